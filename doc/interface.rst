@@ -1,0 +1,166 @@
+========================================
+Transmit IFFT and summation block: ports
+========================================
+
+The block has two AXI4-Stream ports of 256 bits on ``clk``, a request and
+acknowledge register port on ``reg_clk``, and the scan ports. The function
+behind them is given in the specification (doc/plan.rst).
+
+Ports
+=====
+
+=================  ====  =====  =========  ==========================================
+Port               Dir   Bits   Clock      Use
+=================  ====  =====  =========  ==========================================
+clk                in    1                 core clock, 1.125 GHz
+rst_n              in    1      async      core reset, active low
+reg_clk            in    1                 register clock, 100 MHz
+reg_rst_n          in    1      async      register reset, active low
+s_axis_tdata       in    256    clk        deframer data: descriptor or eight elements
+s_axis_tvalid      in    1      clk        deframer beat valid
+s_axis_tlast       in    1      clk        last beat of a packet
+s_axis_tready      out   1      clk        the block takes the beat
+m_axis_tdata       out   256    clk        DFE data: eight samples
+m_axis_tvalid      out   1      clk        DFE beat valid
+m_axis_tlast       out   1      clk        last beat of a burst
+m_axis_tdest       out   3      clk        stream of the burst
+m_axis_tready      in    1      clk        the DFE takes the beat
+reg_req            in    1      reg_clk    access request, held until acknowledged
+reg_we             in    1      reg_clk    1 for a write
+reg_addr           in    12     reg_clk    byte address; bits 1:0 are ignored
+reg_wdata          in    32     reg_clk    write data
+reg_ack            out   1      reg_clk    access done, one cycle
+reg_rdata          out   32     reg_clk    read data, valid with reg_ack
+scan_en            in    1      clk        scan shift enable, 0 in functional use
+scan_in            in    16     clk        scan chain inputs
+scan_out           out   16     clk        scan chain outputs
+=================  ====  =====  =========  ==========================================
+
+Timing at the ports
+-------------------
+
+=====================  ==================  ================  =================
+Group                  Budget outside      Driver            Load
+=====================  ==================  ================  =================
+deframer stream        355 ps of 889 ps    BUFx4_ASAP7_75t_L 5 fF per output
+DFE stream             400 ps of 889 ps    BUFx4_ASAP7_75t_L 5 fF per output
+register port          5 ns of 10 ns       BUFx4_ASAP7_75t_L 5 fF per output
+=====================  ==================  ================  =================
+
+Budgets count from the mean clock arrival at the block's registers. Both stream
+ports have a skid buffer, so ``m_axis_tready`` and ``s_axis_tvalid`` each drive
+one register and none of the pipeline's stall enables.
+
+The pins of both streams sit on the south edge. The DFE pins follow the DFE's
+frozen order: ``m_axis_tdata`` bit 0 to bit 255 (sample-major, I before Q, LSB
+first), and the deframer pins lie beside them in the same order. The pin-order
+file in flow/ is generated from this rule. The register port, clocks, resets and
+scan sit on the west edge.
+
+Streams
+=======
+
+Both streams follow AXI4-Stream: a beat moves in a cycle where valid and ready
+are both high, and valid, data and last hold until then. The descriptor and
+packet rules are in the specification. Within a burst the block sends a beat
+every cycle while the DFE is ready. Between bursts it may idle.
+
+``s_axis_tready`` is low while the core is in reset, until the first
+configuration snapshot has arrived after it, and while the ingress waits for a
+free frame. While the engine is disabled the block takes and drops every beat.
+
+Register port
+=============
+
+A register access is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, and holds
+all four until ``reg_ack`` is high for one cycle, with ``reg_rdata`` valid in
+that cycle. The master then drops ``reg_req``. The block takes the next access
+only after it has seen ``reg_req`` low for a cycle. A local register acknowledges
+within four cycles of the request, and a twiddle commit within 16.
+
+While the register port is in reset ``reg_ack`` stays low, and a request waits
+until the reset has ended. A request that is already raised in the first cycle
+after the reset completes normally.
+
+Registers
+---------
+
+Addresses not listed read 0 and ignore writes, and are acknowledged like the
+others.
+
+=======  =================  ======  =========================================================
+Offset   Name               Access  Fields
+=======  =================  ======  =========================================================
+0x000    INFO               RO      3:0 LANES, the number of butterfly lanes
+0x004    CONTROL            RW      0 ENGINE_ENABLE, reset 0
+0x008    STATUS             RO      0 IDLE (engine disabled and drained), 1 CORE_READY
+                                    (core out of reset with a snapshot)
+0x00C    ERRORS             W1C     0 DESCRIPTOR, 1 LENGTH, 2 COMMIT_REFUSED,
+                                    3 CORE_IN_RESET; sticky, a write of 1 clears a bit
+0x010    DESCRIPTOR_COUNT   RO      15:0 descriptor errors, wrapping; zero after a core reset
+0x014    LENGTH_COUNT       RO      15:0 length errors, wrapping; zero after a core reset
+0x020    STREAM0            RW      0 ENABLE (reset 1), 3:1 CELL_SHIFT (reset 0),
+                                    5:4 PORTS (reset 0)
+0x024    STREAM1 to         RW      as STREAM0, for streams 1 to 7 at 0x024 to 0x03C
+ ...     STREAM7
+0x040    TWIDDLE_ADDRESS    RW      7:0 twiddle word to commit next, reset 0
+0x044    TWIDDLE_DATA0      RW      staged twiddle word bits 31:0
+0x048    TWIDDLE_DATA1      RW      staged twiddle word bits 63:32
+0x04C    TWIDDLE_DATA2      RW      staged twiddle word bits 95:64
+0x050    TWIDDLE_DATA3      RW      staged twiddle word bits 127:96
+0x054    TWIDDLE_COMMIT     WO      a write commits the staged word; reads 0
+=======  =================  ======  =========================================================
+
+PORTS codes 0, 1 and 2 stand for one, two and four CRS ports, and code 3 turns
+CRS zeroing off for the stream. CELL_SHIFT values 6 and 7 act as 0 and 1 (the
+shift is taken modulo 6). Bits of a register that are not listed read 0.
+
+The ERRORS bits DESCRIPTOR and LENGTH are set when the matching counter that
+the core reports changes. A commit that is accepted writes the staged word into
+the twiddle table at TWIDDLE_ADDRESS and then adds one to TWIDDLE_ADDRESS, so a
+table loads with 256 commits from address 0.
+
+Where requests meet
+===================
+
+=====================================  ===================================================
+Case                                   Outcome
+=====================================  ===================================================
+Twiddle commit while the engine is     Refused. The table is unchanged, TWIDDLE_ADDRESS
+enabled or not yet drained             is unchanged, COMMIT_REFUSED is set, and the
+                                       access is acknowledged normally.
+Twiddle commit while idle              Accepted. The word is written, TWIDDLE_ADDRESS
+                                       advances, and the ack follows the write.
+Twiddle commit while the core is in    Not carried out. CORE_IN_RESET is set and the
+reset, or the core enters reset        access is acknowledged without waiting for the
+during the commit                      core.
+Read of STATUS or a counter while the  Answered from the last status that crossed over.
+core is in reset                       CORE_READY reads 0.
+Write to a STREAM register or CONTROL  The register changes at once. The core takes the
+while the engine runs                  new value at its next group boundary, so a
+                                       configuration change never takes effect inside
+                                       a group. A change to ENGINE_ENABLE is also
+                                       taken while the ingress waits between packets.
+Engine disabled inside a group         The open group is closed with its missing parts
+                                       as zero, its burst is sent, the engine drains
+                                       and IDLE rises. Later beats are taken and
+                                       dropped.
+Engine enabled                         The ingress drops beats up to the next
+                                       s_axis_tlast and starts at the next window.
+DFE backpressure                       The burst pauses with m_axis_tvalid, data and
+                                       last held. The engine goes on until a frame
+                                       it needs is still held by the stalled
+                                       summation, and s_axis_tready then falls.
+Descriptor mismatch, malformed         As in the specification's group tracking:
+descriptor, wrong packet length        missing parts are zero, every enabled stream
+                                       still gets one burst a window, and the matching
+                                       counter advances.
+Core reset in mid-traffic              Both streams stop at once, and an open burst
+                                       has no last beat. rst_n must also reset the
+                                       DFE's stream receiver. After it, the block
+                                       starts at the next full window.
+Register reset in mid-traffic          The core goes on with its last snapshot until
+                                       the reset ends, then takes the reset values at
+                                       its next group boundary and stops.
+=====================================  ===================================================

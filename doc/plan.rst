@@ -1,0 +1,464 @@
+=====================================================
+Transmit IFFT and summation block: specification
+=====================================================
+
+``tx_ifft`` turns the frequency-domain resource elements of eight antenna-carrier
+streams into time-domain bursts for the DFE. Each stream is a 20 MHz carrier at
+30.72 Msps that LTE and NR share. For every stream and every LTE symbol window
+the block transforms the LTE symbol, keeps the result in a symbol buffer,
+transforms the NR symbol (or the two 30 kHz NR symbols of the same window), and
+adds the two sample by sample with each cyclic prefix in place. One memory-based
+IFFT engine does all sixteen transforms of a window.
+
+The block runs on one core clock ``clk`` of 1.125 GHz (889 ps) and a register
+clock ``reg_clk`` of 100 MHz that is asynchronous to it. It is implemented flat,
+as one level, on ASAP7. A partition boundary would only cut the 256-bit buses
+between the banks and the lanes, which is where the timing is hardest, so there
+is none.
+
+Ports, registers and the outcome of every collision between requests are given
+in the interface description (doc/interface.rst). This document gives the
+function, the arithmetic, the schedule, the memories, the clocks and resets,
+and the floorplan.
+
+Data flow
+=========
+
+A stream's work in one window is a *group* of packets on the deframer stream:
+the LTE packet, then one NR packet at 15 kHz or two at 30 kHz. Each packet is one
+descriptor beat followed by the elements, eight per beat, in IFFT bin order.
+A 2,048-point packet has 256 element beats and a 1,024-point packet 128, with
+``s_axis_tlast`` on the last beat. A part that is absent (LTE silent in an MBSFN
+subframe, or no NR) is sent as a descriptor beat alone, with ``s_axis_tlast``
+on it. An absent part costs no transform and adds zero.
+
+Streams come in order 0 to 7 within a window, and the deframer always sends all
+eight groups, disabled streams included. The block consumes the packets of a
+disabled stream without a transform, a burst or an error.
+
+For each group the block produces exactly one burst on the DFE stream, with
+``m_axis_tdest`` set to the stream number and ``m_axis_tlast`` on the last beat.
+A burst is the window's samples with the cyclic prefix first: 2,208 samples
+(276 beats) in the first window of each half subframe and 2,192 samples
+(274 beats) in the others.
+
+Sample format
+-------------
+
+A sample is 32 bits, with the 16-bit two's complement I part in the low half and
+Q in the high half. Sample k of a beat is ``tdata[32k+31:32k]``, on both streams.
+Element k of an element beat is bin 8b + k of the packet, where b counts element
+beats from 0.
+
+Descriptor
+----------
+
+The first beat of every packet is its descriptor. Bits not listed are reserved
+and must be zero.
+
+===========  ================  ===================================================
+Bits         Field             Meaning
+===========  ================  ===================================================
+2:0          ``stream``        antenna-carrier stream, 0 to 7
+4:3          ``part``          0 LTE, 1 first (or only) NR symbol, 2 second NR
+                               symbol of a 30 kHz pair, 3 reserved
+5            ``window_start``  set on every packet of stream 0, clear on all others
+6            ``absent``        the part carries no elements
+10:7         ``symbol``        LTE symbol index in the subframe, 0 to 13
+11           ``mbsfn``         the subframe is an MBSFN subframe
+12           ``numerology``    NR subcarrier spacing: 0 for 15 kHz, 1 for 30 kHz
+47:32        ``phase_cos``     NR phase word, real part (Q1.15)
+63:48        ``phase_sin``     NR phase word, imaginary part (Q1.15)
+===========  ================  ===================================================
+
+Every descriptor of a group carries the group's ``symbol``, ``mbsfn`` and
+``numerology``, the LTE descriptor included. The phase word is read from NR
+descriptors only.
+
+A descriptor is *malformed* when any of these holds: ``part`` is 3, ``symbol``
+is above 13, ``window_start`` differs from (``stream`` = 0), ``part`` is 2 while
+``numerology`` is 0, or a reserved bit is set. A malformed packet is consumed up
+to its ``s_axis_tlast``, counted as a descriptor error and otherwise ignored.
+
+A packet whose number of element beats differs from its size (256, 128, or 0 for
+an absent part), or whose descriptor beat carries ``s_axis_tlast`` while the part
+is present, is consumed up to its ``s_axis_tlast``. Its part is then taken as
+zero and a length error is counted.
+
+Group tracking
+--------------
+
+The ingress keeps the position that it expects next, as (stream, part). The
+parts of a group are LTE and NR1 at 15 kHz, and LTE, NR1 and NR2 at 30 kHz. The
+group's numerology is taken from its first accepted descriptor, and the group is
+complete after its last part. A later descriptor of the same group whose
+``symbol``, ``mbsfn`` or ``numerology`` differs is a descriptor error, and its
+part is taken as zero.
+
+When a well-formed descriptor arrives, the block compares its position with the
+expected one:
+
+* **Equal.** The part is processed and the expected position moves on.
+* **Later in the same window** (a later part of the same group, or a later
+  stream). Every part between the two positions is missing and is taken as zero.
+  Each group that this closes gets its burst, a group whose parts are all missing
+  included, so every enabled stream still has one burst in the window. One
+  descriptor error is counted. The named part is then processed.
+* **Earlier, with** ``window_start`` **set.** A new window has begun. The rest of
+  the current window is closed as above (missing parts zero, one burst for every
+  remaining enabled stream, one error counted), and the descriptor is taken as
+  the named position of the new window.
+* **Earlier, without** ``window_start``. The packet is consumed and dropped, and
+  one descriptor error is counted.
+
+A missing group's burst uses the window length of the latest accepted
+descriptor. Parts and groups of a disabled stream follow the same positions but
+produce no transform, burst or error.
+
+After a core reset, and whenever the engine is enabled, the ingress drops beats
+up to and including the next ``s_axis_tlast``. It then consumes packets without
+effect until the descriptor of stream 0, LTE part, arrives, and starts the
+window there. A lost or cut packet therefore costs at most the window it is in.
+
+For example, if stream 3's LTE packet is lost, stream 3's NR descriptor arrives
+while (3, LTE) is expected. It is a later part of the same group, so the block
+takes LTE as zero, transforms the NR part and sends one burst for stream 3. If
+groups 3 and 4 are both lost, the descriptor of (5, LTE) closes group 3 and
+group 4 with zero bursts before group 5 starts.
+
+CRS zeroing
+-----------
+
+NR elements that fall on an LTE cell-specific reference signal (CRS) are set to
+zero (I and Q) as they arrive. NR is rate-matched around the LTE CRS as
+3GPP TS 38.214 "NR; Physical layer procedures for data", section 5.1.4.2
+(resource element level rate matching) describes, and the CRS positions are
+those of 3GPP TS 36.211 "E-UTRA; Physical channels and modulation", section
+6.10.1.2 (mapping to resource elements). The stream's cell shift v\ :sub:`shift`
+(0 to 5) and port count (1, 2 or 4) come from its registers, and the window's
+symbol index and subframe type from the descriptor.
+
+With *l* = ``symbol`` mod 7, a window carries CRS as follows.
+
+==================  ======================================  ==========================
+Port count          CRS windows, normal subframe             CRS subcarriers k
+==================  ======================================  ==========================
+1                   *l* = 0                                  k mod 6 = v\ :sub:`shift`
+1                   *l* = 4                                  k mod 6 = (v\ :sub:`shift` + 3) mod 6
+2                   *l* = 0 or 4                             k mod 3 = v\ :sub:`shift` mod 3
+4                   *l* = 0, 1 or 4                          k mod 3 = v\ :sub:`shift` mod 3
+==================  ======================================  ==========================
+
+In an MBSFN subframe only the control region carries CRS. We take the control
+region as the first two symbols, the most that LTE allows there: ``symbol`` 0
+for every port count, and ``symbol`` 1 with four ports. No other window of an
+MBSFN subframe is masked.
+
+Only elements inside LTE's 1,200 subcarriers can be zeroed. NR's grid of 1,272
+subcarriers reaches past LTE's band edges, and bin 0 is LTE's unused DC
+subcarrier. The LTE subcarrier index k of an NR element is:
+
+* 15 kHz packets: bins 1 to 600 lie at k = bin + 599, and bins 1,448 to 2,047 at
+  k = bin - 1,448. Other bins are never zeroed.
+* 30 kHz packets: bin n is the signed bin b (n for n below 512, else n - 1,024),
+  which lies at LTE frequency f = 2b in 15 kHz units. An element collides when
+  the LTE subcarrier at the same frequency is a CRS. Bins 1 to 300 lie at
+  k = 2n + 599 and bins 724 to 1,023 at k = 2n - 1,448. Both symbols of the pair
+  are masked by the rule of the window they share.
+
+As an example, with two ports and cell shift 0, symbol 0 of an MBSFN subframe
+with a 30 kHz pair zeroes bin 2 (k = 603) but keeps bin 1 (k = 601).
+
+Port count code 3 of the stream register turns masking off for that stream.
+
+Arithmetic
+==========
+
+The IFFT
+--------
+
+We use the constant-geometry radix-2 decimation-in-frequency algorithm. A
+transform of N points (2,048 or 1,024) has P passes (11 or 10). In pass p,
+butterfly j (0 to N/2 - 1) reads samples a = x[j] and b = x[j + N/2] and writes
+samples 2j and 2j + 1, so the read side and the write side are fixed perfect
+shuffles. Each pass scales by one half:
+
+* s = a + b and d = a - b, per component, exactly (17 bits).
+* y[2j] = sat16(rhe(s, 1)).
+* t = d times the twiddle w(e), as an exact complex product
+  (t\ :sub:`re` = d\ :sub:`re` w\ :sub:`cos` - d\ :sub:`im` w\ :sub:`sin`,
+  t\ :sub:`im` = d\ :sub:`re` w\ :sub:`sin` + d\ :sub:`im` w\ :sub:`cos`).
+* y[2j + 1] = sat16(rhe(t, 16)).
+
+Here rhe(v, n) divides v by 2\ :sup:`n` and rounds half to even, and sat16
+saturates to the range -32,768 to 32,767. The twiddle exponent is e = j with its
+low p bits cleared, counted in the 2,048-point table, so a 1,024-point
+transform uses exponent 2e. After the last pass, position r holds output index
+bitrev(r), the P-bit reversal of r. The result approximates
+``numpy.fft.ifft`` of the input, since the P halvings give the 1/N of the
+inverse transform.
+
+Twiddles and phase words
+------------------------
+
+A twiddle or phase word is a complex number in Q1.15: a 16-bit two's complement
+real part (cos) in bits 15:0 and imaginary part (sin) in bits 31:16. The twiddle
+table holds w(e) = exp(+2 pi i e / 2,048) for e = 0 to 1,023, each part
+round(32,768 x value) saturated to 32,767. Word m of the table memory holds
+exponents 4m to 4m + 3, exponent 4m + i in bits 32i + 31 to 32i. Software writes
+the table through the register port. The table generator in the reference model
+gives the standard contents.
+
+Summation
+---------
+
+For output sample t of a window of L samples (2,208 or 2,192), with the LTE
+prefix c = L - 2,048:
+
+* The LTE sample is lte[(t - c) mod 2,048], or 0 when the LTE part is zero.
+* At 15 kHz the NR sample is nr[(t - c) mod 2,048], with the NR part's phase word.
+* At 30 kHz the first symbol's prefix is c1 = 88 in a long window and 72 in a short
+  one, and the second symbol's is c2 = 72. For t below c1 + 1,024 the NR sample is
+  nr1[(t - c1) mod 1,024] with the first phase word, and otherwise
+  nr2[(t - c1 - 1,024 - c2) mod 1,024] with the second.
+* The NR sample times the phase word, as an exact complex product, gives
+  r = rhe(product, 15), up to 18 bits per component. A zero NR part gives r = 0.
+* The output is sat16(LTE + r), per component.
+
+The subframe type does not change the prefixes. The control region of an MBSFN
+subframe keeps the normal prefix (3GPP TS 36.211, section 6.12, OFDM baseband
+signal generation), and 30 kHz NR adds 16 samples to the first symbol of each
+half subframe (3GPP TS 38.211 "NR; Physical channels and modulation", section
+5.3.1), which is the window that LTE lengthens too. Every prefix is a whole
+number of beats, so each burst reads both sources in whole beats.
+
+IFFT engine
+===========
+
+Banks
+-----
+
+A frame is 2,048 samples held as 512 words of four samples (128 bits) in two
+banks. Word w of a frame lives in bank w[0] ^ w[7] ^ w[8] of the pair, at row
+w[8:1]. Frame A is banks 0 and 1, frame B banks 2 and 3. A 1,024-point symbol
+uses half the rows: w[8] selects the symbol of the pair, and the same bank rule
+holds within each half.
+
+In each cycle of a pass the engine reads two words (m and m + 256 at 2,048
+points, m and m + 128 within the half at 1,024) and writes two (2m and 2m + 1).
+Both pairs always fall in different banks, and so does a natural-order load or
+read of eight samples (words 2k and 2k + 1). The reference model checks every
+access of every schedule step at both sizes for this.
+
+A pass reads one frame and writes the other, so the next pass starts only after
+the last write of the pass before.
+
+Lanes and twiddles
+------------------
+
+``LANES`` is 3 or 4. The lanes in one cycle take butterflies j = 4m to 4m + 3 of
+one group. Each pass of a 2,048-point transform needs one twiddle word a cycle:
+word m in pass 0 (four twiddles), word m in pass 1 (two), and one twiddle from
+pass 2 on. A 1,024-point transform uses every second twiddle, so in its passes 0
+and 1 a group needs two twiddle words (2m and 2m + 1). Those two passes run at
+two cycles a group, which adds 256 cycles to each 1,024-point transform at four
+lanes.
+
+With three lanes a gearbox sits between the read shuffle and the lanes. Groups
+are read whole and drained three butterflies a cycle, and the write side
+gathers whole words again, so a pass takes 342 cycles plus its latency. The
+twiddle word travels through the gearbox with its group.
+
+Pipeline from bank read to bank write
+-------------------------------------
+
+The specification's limit is 10 cycles from the edge at which a bank takes the
+read address to the edge at which the destination bank takes the write.
+
+====  =======================================================================
+Edge  Registered result
+====  =======================================================================
+0     read address and enable taken by the two source banks (twiddle address
+      one cycle earlier)
+1     read data, in the channel at the bank pins
+2     read shuffle (bank swap), at the lanes, with the twiddle word beside them
+3     sum and difference (17 bits)
+4     twiddle multiply, partial products compressed
+5     product final addition
+6     scale, round half to even, saturate
+7     write shuffle, in the channel at the destination banks
+8     write taken by the two destination banks
+====  =======================================================================
+
+At three lanes the gearbox adds one edge after edge 2, for 9. One spare cycle is
+left at either lane count, for one wire stage between a bank channel and the
+lanes if the placed design needs it.
+
+Output order
+------------
+
+An unload or reorder reads eight words that share all but the three address bits
+that map to the low three output index bits. Those give four groups of eight
+consecutive outputs, one in each quarter of the symbol. A 32-sample transpose
+register turns them into four natural-order beats. The LTE unload writes the
+symbol buffer one beat (eight samples) a cycle at row = beat index. The NR
+result is reordered into the other frame in natural order (beat k in words 2k
+and 2k + 1), where the summation reads it.
+
+Schedule and cycle budgets
+==========================
+
+==============  =========================  =========================================
+Step            From, to                   Cycles (2,048 points, four lanes)
+==============  =========================  =========================================
+LTE load        deframer, frame X          256, during the previous stream's summation
+LTE passes      X and Y alternately        11 x (256 + pass latency)
+LTE unload      final frame, symbol buffer 256, during the NR load
+NR load         deframer, the free frame   256
+NR passes                                  11 x (256 + pass latency)
+NR reorder      final frame, other frame   256
+Summation       frame and symbol buffer    274 or 276 beats
+==============  =========================  =========================================
+
+With a pass latency of 10 a 15 kHz stream takes about 6,640 cycles, so a window
+of eight streams takes about 53,400 of the 80,357 cycles of an LTE symbol
+(71.4 us at 1.125 GHz). With three lanes a pass takes 342 cycles and a window
+about 68,500. A 30 kHz stream, whose two 1,024-point transforms run their first
+two passes at half rate, takes about 7,000 cycles at four lanes, so its window
+takes about 56,200 cycles at four lanes and 69,300 at three.
+
+The specification's throughput limits are measured at the ports.
+``transform_cycles`` is taken on 12 back-to-back transforms (six groups), from
+the first accepted deframer beat to the last DFE beat of the sixth burst,
+divided by 12, with the deframer offering every beat and the DFE always ready.
+It must not exceed 14,000 / ``LANES``. ``symbol_cycles`` is the longest full
+window of eight groups, measured the same way, and must not exceed 80,357.
+
+Memories
+========
+
+====================  =================  =============  ==========================
+Instance              Macro              Size (um)      Use
+====================  =================  =============  ==========================
+u_bank0 to u_bank3    fakeram_256x128    16.72 x 84.0   frames A and B
+u_twiddle             fakeram_256x128    16.72 x 84.0   1,024 twiddles
+u_symbol_buffer       fakeram7_256x256   33.25 x 84.0   one LTE symbol
+====================  =================  =============  ==========================
+
+All six are single-port without a write mask, with their pins on one vertical
+edge on M4 and a typical Liberty view only (read data 218 ps after the clock,
+50 ps setup and hold). Each sits behind a wrapper. The kit's simulation models
+OR each write into the old word and give unknown data when the macro is not
+enabled, so we keep our own model of each macro type (sim/models), in which a
+write replaces the word. The design never relies on read data held past a cycle
+without a read.
+
+The twiddle macro has no write mask, so the register port stages a whole
+128-bit word and commits it only while the engine is idle (disabled and
+drained). A commit while it is not idle is refused and sets a sticky error bit.
+
+Clocks, resets and test
+=======================
+
+=========  ==============  ===============  ===================================
+Clock      Period (func)   Period (shift)   Domain
+=========  ==============  ===============  ===================================
+clk        0.889 ns        10 ns            everything but the register port
+reg_clk    10 ns           10 ns            register port, asynchronous to clk
+=========  ==============  ===============  ===================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes. The modes are
+``func`` and ``shift``.
+
+The registers are the only master copy of the configuration. A two-phase
+handshake with two-flop synchronizers and held data copies them into a snapshot
+in the clk domain continuously, and the core takes the latest snapshot at each
+group boundary. The engine enable is also taken while the ingress waits between
+packets, so a disable completes even when the deframer stops inside a group.
+Status (idle, core ready and the error counters) crosses back the same way. A
+twiddle commit crosses as a four-phase request with held address and data.
+
+Each domain has its own active-low reset (``rst_n``, ``reg_rst_n``), synchronized
+into the domain and used synchronously, since ASAP7 scan flops have no reset pin.
+The reset must be held for at least four cycles of its domain's clock, with the
+clock running.
+
+A reset of the core domain alone (``rst_n``):
+
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low while it is asserted. An open
+  DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
+  also resets the DFE's stream receiver, so the DFE discards the open burst.
+* The error counters return to zero, and the twiddle table keeps its contents.
+* A register access that needs the core (a twiddle commit) completes with the
+  core-in-reset error bit set instead of waiting.
+* After it, ``s_axis_tready`` stays low until the first snapshot has arrived.
+  The ingress then drops beats up to the next ``s_axis_tlast`` and waits for a
+  window to start, as in Group tracking.
+
+A reset of the register domain alone (``reg_rst_n``):
+
+* ``reg_ack`` stays low while it is asserted, and the core keeps its last
+  snapshot.
+* After it, the registers hold their reset values, which the core takes at the
+  next group boundary (or while it waits between packets). The engine enable's
+  reset value is 0, so the engine closes its open group there and stops.
+
+Every flop is on a scan chain and every clock gate has its test enable on
+``scan_en``. Clock gates and synchronizers are instantiated through wrappers.
+Chains do not mix clocks and do not end on a synchronizer's first stage. Scan
+shift runs at 100 MHz on both clocks.
+
+Units
+=====
+
+==================  ==============================================================
+Unit                Function
+==================  ==============================================================
+reg_port            registers, request and acknowledge, snapshot sender, status
+                    receiver, twiddle commit requester (reg_clk)
+core_sync           snapshot receiver, status sender, twiddle commit (clk)
+ingress             deframer skid buffer, descriptor check, group tracking, CRS
+                    zeroing, frame load
+sequencer           schedule, frame pointer, all bank and twiddle addresses
+bank_mux            bank ports of both frames, word to bank and row mapping
+lanes               read shuffle, gearbox (three lanes), butterflies, twiddle
+                    multipliers, write shuffle
+transpose           unload and reorder from bit-reversed to natural order
+summation           phase compensation with eight complex multipliers, prefix,
+                    saturating add
+egress              DFE skid buffer, burst framing
+==================  ==============================================================
+
+Floorplan
+=========
+
+The core holds the six macros (9,816 um\ :sup:`2`) and the standard cells at a
+starting utilization of 46%, in a 2:1 rectangle with the long edge south.
+
+.. code-block:: text
+
+   north
+   +---------------------------------------------------------------------------+
+   |  [TW>]  [B0>] ch [<B1]        [B2>] ch [<B3]          [<  symbol buffer]  |
+   |         frame A                frame B                                    |
+   |  register    lanes and shuffle, between and below the pairs   summation   |
+   |  port, CDC   sequencer, twiddle registers, ingress            egress      |
+   +---------------------------------------------------------------------------+
+    west pins             south: deframer pins | DFE pins
+
+The macros stand upright along the north edge, so their pins keep M4 access from
+the side. Each bank pair faces across a channel of about 12 um that holds its
+read and write registers, and the lanes sit in the band below and between the
+pairs, so each pass's 256 read bits and 256 write bits run a short vertical
+distance. Every channel lies within about 100 um of the lanes. The twiddle
+macro's pins face the lanes. The symbol buffer sits at the east end above the
+summation and egress, which sit beside the DFE pins, and the ingress above the
+deframer pins. The register port and the synchronizers sit at the west edge.
+Macro halos and soft blockages keep the channel mouths free of unrelated logic,
+and each channel keeps room for about one hold buffer per macro input pin,
+because the typical-only view's 50 ps hold applies at the fast corner too.
+
+Signals route on M1 to M7. M8 and M9 carry the supply mesh, with via stacks
+down to the M1 and M2 rails and straps that join the macros' M4 supply pins.
+The static drop limit is 3% of the supply on each rail, all of it in this level.
+Cells are LVT, with SLVT on at most 35% of them.

@@ -1,0 +1,101 @@
+# Layout stages of tx_ifft, from the synthesized netlist through placement
+# The router's command comes from PNR_EXE, pictures from OpenROAD itself.
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/tx_ifft.v
+LAYOUT_SDC ?= constraints/tx_ifft_func.sdc
+LAYOUT_THREADS ?= $(or $(THREADS),8)
+OPENROAD_EXE ?= openroad
+
+LAYOUT_SETUP = flow/setup.tcl flow/settings.tcl
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# $(call layout_stage,SCRIPT,STAGE)
+define layout_stage
+	@test -n "$(PNR_EXE)" || { echo "PNR_EXE names no router"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)
+	$(LAYOUT_ENV) $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$(2).log flow/$(1).tcl
+endef
+
+.PHONY: floorplan pdn scan place check-floorplan check-floorplan-test check-place-test
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+scan: $(LAYOUT_DIR)/5_stitch.odb
+place: $(LAYOUT_DIR)/6_place.checked $(LAYOUT_DIR)/place.png
+
+flow/pin_order.txt: flow/pin_order.py rtl/tx_ifft.sv
+	python3 flow/pin_order.py
+
+$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_SETUP) $(LAYOUT_NETLIST)
+	$(call layout_stage,floorplan,1_floorplan)
+
+$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
+	$(call layout_stage,pdn,2_pdn)
+
+$(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
+	$(call layout_stage,scan_swap,3_scan)
+
+$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC)
+	$(call layout_stage,global_place,4_global_place)
+
+$(LAYOUT_DIR)/5_stitch.odb: flow/scan_stitch.tcl flow/scan_rules.tcl $(LAYOUT_DIR)/4_global_place.odb
+	$(call layout_stage,scan_stitch,5_stitch)
+
+$(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC)
+	$(call layout_stage,place,6_place)
+
+# Placement checks
+# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected
+# supplies stop the flow here.
+$(LAYOUT_DIR)/6_place.checked: flow/check_place.tcl $(LAYOUT_DIR)/6_place.odb
+	CHECK_DEF=$(LAYOUT_DIR)/6_place.def $(LAYOUT_ENV) $(PNR_EXE) -no_init -exit \
+	  -log $(LAYOUT_DIR)/6_place_checks.log flow/check_place.tcl
+	touch $@
+
+$(LAYOUT_DIR)/place.png: flow/image.tcl $(LAYOUT_DIR)/6_place.odb
+	IMAGE_DEF=$(LAYOUT_DIR)/6_place.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
+
+# Floorplan and scan targets
+check-floorplan: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb
+	CHECK_STAGE=start CHECK_DEF=$(LAYOUT_DIR)/3_scan.def $(PNR_EXE) -no_init -exit flow/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def $(PNR_EXE) -no_init -exit flow/check_floorplan.tcl
+
+# Each check is fed a layout or setting broken in one way and must fail on it with the message given.
+# $(call expect_failure,CHECK SCRIPT,CASE,MESSAGE,ENVIRONMENT)
+define expect_failure
+	@if $(4) $(PNR_EXE) -no_init -exit flow/$(1) > $(LAYOUT_DIR)/broken/$(2).log 2>&1; then \
+	  echo "$(1) passed $(2), which is broken"; exit 1; fi
+	@grep -q "FAIL $(3)" $(LAYOUT_DIR)/broken/$(2).log || { echo "$(1) failed $(2) for another reason"; exit 1; }
+	@echo "$(1) fails $(2), as it should"
+endef
+
+check-floorplan-test: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb
+	@mkdir -p $(LAYOUT_DIR)/broken
+	sed -E 's/^(    - u_bank1\.u_macro .*\) )N( \+ HALO)/\1FS\2/' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/orientation.def
+	sed -E '/^    - m_axis_tdata\[0\] /,/FIXED/s/FIXED \( [0-9]+ /FIXED ( 260000 /' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/pin_order.def
+	sed -E 's/^(    - u_bank0\.u_macro .*) \+ HALO [0-9 ]+;/\1 ;/' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/halo.def
+	sed -E '0,/ \( [^()]* SI \)/s/ \( [^()]* SI \)//' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/chain.def
+	printf 'source flow/settings.tcl\nset core_utilization 0.40\n' > $(LAYOUT_DIR)/broken/utilization.tcl
+	printf 'source flow/settings.tcl\nset signal_layers M2-M8\n' > $(LAYOUT_DIR)/broken/layers.tcl
+	$(call expect_failure,check_floorplan.tcl,orientation,macros: u_bank1 stands in MX,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/orientation.def)
+	$(call expect_failure,check_floorplan.tcl,pin_order,pins: m_axis_tdata\[1\] is out of,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/pin_order.def)
+	$(call expect_failure,check_floorplan.tcl,halo,keep-outs: u_bank0 has no halo,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/halo.def)
+	$(call expect_failure,check_floorplan.tcl,chain,scan: chain,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/chain.def)
+	$(call expect_failure,check_floorplan.tcl,utilization,utilization:,CHECK_STAGE=start CHECK_DEF=$(LAYOUT_DIR)/3_scan.def CHECK_SETTINGS=$(LAYOUT_DIR)/broken/utilization.tcl)
+	$(call expect_failure,check_floorplan.tcl,layers,routing layers: signal_layers,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/6_place.def CHECK_SETTINGS=$(LAYOUT_DIR)/broken/layers.tcl)
+
+check-place-test: $(LAYOUT_DIR)/6_place.odb
+	@mkdir -p $(LAYOUT_DIR)/broken/unmatched $(LAYOUT_DIR)/broken/unconstrained
+	cp constraints/*.sdc $(LAYOUT_DIR)/broken/unmatched
+	echo 'set_false_path -to [get_pins no_such_cell/D]' >> $(LAYOUT_DIR)/broken/unmatched/$(notdir $(LAYOUT_SDC))
+	cp constraints/*.sdc $(LAYOUT_DIR)/broken/unconstrained
+	echo 'set_false_path -to [get_ports m_axis_tlast]' >> $(LAYOUT_DIR)/broken/unconstrained/$(notdir $(LAYOUT_SDC))
+	sed -E 's/^(    - u_bank1\.u_macro \S+ \+ FIXED \( )[0-9]+/\10/' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/macro.def
+	sed -E 's/ \( \* VSS \)//' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/supply.def
+	$(call expect_failure,check_place.tcl,unmatched,constraints:,$(LAYOUT_ENV) LAYOUT_SDC=$(LAYOUT_DIR)/broken/unmatched/$(notdir $(LAYOUT_SDC)) CHECK_DEF=$(LAYOUT_DIR)/6_place.def)
+	$(call expect_failure,check_place.tcl,unconstrained,unconstrained endpoint: m_axis_tlast,$(LAYOUT_ENV) LAYOUT_SDC=$(LAYOUT_DIR)/broken/unconstrained/$(notdir $(LAYOUT_SDC)) CHECK_DEF=$(LAYOUT_DIR)/6_place.def)
+	$(call expect_failure,check_place.tcl,macro,macro u_bank1,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/macro.def)
+	$(call expect_failure,check_place.tcl,supply,supply:,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/supply.def)

@@ -1,0 +1,39 @@
+# Clock domains and synchronizer stages of scan flops, shared by the scan stitch and its check
+
+# The clock pin is traced back through clock gates and buffers to the clock port that feeds it.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[is_buffer $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "the clock of [[$iterm getInst] getName] passes through [$driver getName] ($master)"
+    }
+  }
+  error "the clock of [[$iterm getInst] getName] comes from no port"
+}
+
+# Synchronizer flops are the registers stage1 and stage2 of a sync_2ff or reset_sync instance.
+proc synchronizer_stage {name} {
+  if {[regexp {^(.*[./])stage([12])(\$.*)?$} $name -> prefix stage]} {
+    return [list $prefix $stage]
+  }
+  return {}
+}
+
+# Buffers and inverters, which scan connections and clocks may pass through
+proc is_buffer {master} {
+  regexp {^(BUF|HB|INV|CKINV)} $master
+}

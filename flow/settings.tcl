@@ -1,0 +1,62 @@
+# Layout settings of tx_ifft, by stage (lengths in um)
+
+# Libraries
+set cell_vts {L SL}
+set macro_masters {fakeram_256x128 fakeram7_256x256}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Floorplan
+set core_utilization 0.46
+set core_aspect 0.5
+set core_margin 2.16
+
+# Macro row along the north edge: instance, orientation, space from the previous macro or the core edge.
+# Each bank pair faces across its channel, the twiddle memory faces east and the symbol buffer west.
+set macros_from_west {
+  {u_twiddle MY 10.0}
+  {u_bank0 MY 10.0}
+  {u_bank1 R0 12.0}
+  {u_bank2 MY 30.0}
+  {u_bank3 R0 12.0}
+}
+set macros_from_east {
+  {u_symbol_buffer R0 0.0}
+}
+set macro_halo 1.5
+set channel_max_width 20.0
+set channel_mouth_depth 8.0
+set tap_distance 25
+
+# Pins, as fractions of the edge from its south or west end
+set pin_order_file flow/pin_order.txt
+set pin_spans {
+  deframer {south 0.10 0.52}
+  dfe      {south 0.56 0.98}
+  west     {west  0.03 0.33}
+}
+set pin_layers {south M5 west M4}
+set pin_length 0.192
+
+# Power grid
+set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+set grid_straps {
+  M5 {width 0.12  spacing 0.072 pitch 10.8 offset 2.7}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+  M7 {width 0.544 spacing 0.16  pitch 21.6 offset 5.4}
+  M8 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
+  M9 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
+}
+
+# Scan
+set scan_chains 16
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable_max_fanout 100
+
+# Placement
+set place_density 0.60
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7

@@ -1,0 +1,481 @@
+import random
+
+from tx_ifft import Block, group_burst, malformed, packet, parse_descriptor, descriptor
+from tx_ifft.block import (CONTROL, DESCRIPTOR_COUNT, ERRORS, INFO, LENGTH_COUNT, STATUS,
+                           STREAM0, TWIDDLE_ADDRESS, TWIDDLE_COMMIT, TWIDDLE_DATA0)
+from tx_ifft.fft import twiddle_table
+
+PHASE = (16384, -8192)
+
+
+def tone(n, bins, amplitude=4000):
+    values = [(0, 0)] * n
+    for b in bins:
+        values[b] = (amplitude, -amplitude // 2)
+    return values
+
+
+def group(stream, symbol, numerology=0, data=None, skip=(), mbsfn=0, cut=None, reserved=None,
+          fields=None):
+    """Packets of one group; parts without data are absent."""
+    data = data or {}
+    beats = []
+    for part in ((0, 1) if numerology == 0 else (0, 1, 2)):
+        if part in skip:
+            continue
+        samples = data.get(part)
+        absent = samples is None
+        if cut and part in cut:
+            samples = (samples or [(0, 0)] * 2048)[:cut[part]]
+        desc = dict(stream=stream, part=part, window_start=stream == 0, absent=absent,
+                    symbol=symbol, mbsfn=mbsfn, numerology=numerology,
+                    phase_cos=PHASE[0], phase_sin=PHASE[1])
+        if fields and part in fields:
+            desc.update(fields[part])
+        beats += packet(reserved=(reserved or {}).get(part, 0), samples=samples, **desc)
+    return beats
+
+
+def window(symbol, numerology=0, data=None, skip=(), streams=range(8)):
+    beats = []
+    for stream in streams:
+        if stream in skip and skip[stream] is None:
+            continue
+        beats += group(stream, symbol, numerology, (data or {}).get(stream),
+                       skip.get(stream, ()) if isinstance(skip, dict) else ())
+    return beats
+
+
+def running_block(lanes=4):
+    block = Block(lanes)
+    block.write(CONTROL, 1)
+    # the enable drops up to the next tlast, one packet here
+    block.feed(group(7, 13)[:1])
+    return block
+
+
+def zero_burst(stream, length):
+    return (stream, [0] * (length // 8))
+
+
+def test_register_reset_values_and_masks():
+    for lanes in (3, 4):
+        block = Block(lanes)
+        assert block.read(INFO) == lanes
+        assert block.read(CONTROL) == 0
+        assert block.read(STATUS) == 3
+        assert block.read(ERRORS) == 0
+        for stream in range(8):
+            assert block.read(STREAM0 + 4 * stream) == 1
+        assert block.read(0x100) == 0
+        assert block.read(TWIDDLE_COMMIT) == 0
+    block = Block()
+    block.write(STREAM0 + 8, 0xFFFFFFFF)
+    assert block.read(STREAM0 + 8) == 0x3F
+    assert block.read(STREAM0 + 8 + 3) == 0x3F
+    block.write(0x200, 5)
+    assert block.read(0x200) == 0
+    block.write(TWIDDLE_ADDRESS, 0x1FF)
+    assert block.read(TWIDDLE_ADDRESS) == 0xFF
+
+
+def test_twiddle_commit_loads_and_advances():
+    block = Block()
+    words = [(0x1111 * (m + 1)) << 64 | m for m in range(256)]
+    for word in words:
+        for k in range(4):
+            block.write(TWIDDLE_DATA0 + 4 * k, (word >> (32 * k)) & 0xFFFFFFFF)
+        block.write(TWIDDLE_COMMIT, 1)
+    assert block.table == words
+    assert block.read(TWIDDLE_ADDRESS) == 0
+    assert block.read(ERRORS) == 0
+
+
+def test_commit_refused_while_enabled():
+    block = Block()
+    block.write(CONTROL, 1)
+    assert block.read(STATUS) & 1 == 0
+    block.write(TWIDDLE_ADDRESS, 5)
+    block.write(TWIDDLE_DATA0, 0xDEAD)
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.table == twiddle_table()
+    assert block.read(TWIDDLE_ADDRESS) == 5
+    assert block.read(ERRORS) == 4
+    block.write(ERRORS, 4)
+    assert block.read(ERRORS) == 0
+    block.write(CONTROL, 0)
+    assert block.read(STATUS) & 1 == 1
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.table[5] == 0xDEAD
+    assert block.read(TWIDDLE_ADDRESS) == 6
+
+
+def test_commit_refused_until_the_open_group_is_closed():
+    block = running_block()
+    block.feed(window(0, streams=range(1)))
+    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[:10])
+    block.write(CONTROL, 0)
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(ERRORS) == 4
+    assert block.read(STATUS) & 1 == 0
+    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[10:])
+    assert block.read(STATUS) & 1 == 1
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(TWIDDLE_ADDRESS) == 1
+
+
+def test_commit_while_core_in_reset():
+    block = Block()
+    block.core_reset(hold=True)
+    assert block.read(STATUS) & 2 == 0
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(ERRORS) == 8
+    assert block.read(TWIDDLE_ADDRESS) == 0
+    block.core_release()
+    assert block.read(STATUS) == 3
+
+
+def test_full_window_bit_exact():
+    block = running_block()
+    lte = tone(2048, [1, 600, 1448])
+    nr = tone(2048, [2, 601, 1500])
+    block.write(STREAM0 + 4 * 2, 1 | 2 << 1 | 1 << 4)
+    block.feed(window(7, data={2: {0: lte, 1: nr}, 5: {1: nr}}))
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert all(len(beats) == 276 for _, beats in block.bursts)
+    assert block.bursts[2][1] == group_burst(lte, [nr], [PHASE], 7, 0, 0, ports_code=1,
+                                             cell_shift=2)
+    assert block.bursts[5][1] == group_burst(None, [nr], [PHASE], 7, 0, 0, ports_code=0)
+    assert block.bursts[0] == zero_burst(0, 2208)
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(LENGTH_COUNT) == 0
+    assert block.read(ERRORS) == 0
+
+
+def test_window_at_30_khz():
+    block = running_block()
+    lte = tone(2048, [5])
+    first = tone(1024, [7, 900])
+    second = tone(1024, [9])
+    block.feed(window(3, 1, data={4: {0: lte, 1: first, 2: second}}))
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert all(len(beats) == 274 for _, beats in block.bursts)
+    assert block.bursts[4][1] == group_burst(lte, [first, second], [PHASE, PHASE], 3, 0, 1)
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def test_lost_lte_packet():
+    block = running_block()
+    lte = tone(2048, [5])
+    nr = tone(2048, [6])
+    block.feed(window(1, data={3: {0: lte, 1: nr}}, skip={3: (0,)}))
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[3][1] == group_burst(None, [nr], [PHASE], 1, 0, 0)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+    assert block.read(ERRORS) == 1
+
+
+def test_groups_3_and_4_lost():
+    block = running_block()
+    block.feed(window(2, skip={3: None, 4: None}, streams=range(6)))
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2, 3, 4, 5]
+    assert block.bursts[3] == zero_burst(3, 2192)
+    assert block.bursts[4] == zero_burst(4, 2192)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_lost_nr2_at_30_khz():
+    block = running_block()
+    first = tone(1024, [7])
+    block.feed(window(0, 1, data={1: {1: first}}, skip={1: (2,)}, streams=range(3)))
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2]
+    assert block.bursts[1][1] == group_burst(None, [first, None], [PHASE, PHASE], 0, 0, 1)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_disabled_stream_consumed_silently():
+    block = running_block()
+    block.write(STREAM0 + 4 * 2, 0)
+    beats = window(4, streams=range(2))
+    beats += group(2, 4, data={0: tone(2048, [1])}, cut={0: 800})
+    beats += group(2, 4, skip=(0,))
+    beats += window(4, streams=range(3, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == [0, 1, 3, 4, 5, 6, 7]
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(LENGTH_COUNT) == 0
+
+
+def test_disabled_stream_missing_is_no_error():
+    block = running_block()
+    block.write(STREAM0 + 4 * 4, 0)
+    block.feed(window(4, skip={4: None}))
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2, 3, 5, 6, 7]
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def test_malformed_descriptors():
+    good = parse_descriptor(descriptor(1, 0, 0, 0, 5, 0, 0))
+    assert not malformed(good)
+    cases = [descriptor(1, 3, 0, 0, 5, 0, 0), descriptor(1, 0, 0, 0, 14, 0, 0),
+             descriptor(1, 0, 1, 0, 5, 0, 0), descriptor(0, 0, 0, 0, 5, 0, 0),
+             descriptor(1, 2, 0, 0, 5, 0, 0), descriptor(1, 0, 0, 0, 5, 0, 0, reserved=1 << 13),
+             descriptor(1, 0, 0, 0, 5, 0, 0, reserved=1 << 255)]
+    for beat in cases:
+        assert malformed(parse_descriptor(beat))
+
+
+def test_malformed_packet_is_counted_and_ignored():
+    block = running_block()
+    lte = tone(2048, [5])
+    nr = tone(2048, [6])
+    beats = window(5, streams=range(3))
+    beats += group(3, 5, data={0: lte, 1: nr}, reserved={0: 1 << 20})
+    beats += window(5, streams=range(4, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[3][1] == group_burst(None, [nr], [PHASE], 5, 0, 0)
+    # the malformed packet, then the NR descriptor that skips the LTE part
+    assert block.read(DESCRIPTOR_COUNT) == 2
+    assert block.read(LENGTH_COUNT) == 0
+
+
+def test_cut_and_overlong_packets():
+    block = running_block()
+    lte = tone(2048, [5])
+    nr = tone(2048, [6])
+    beats = window(6, streams=range(1))
+    beats += group(1, 6, data={0: lte, 1: nr}, cut={1: 800})
+    beats += group(2, 6, data={0: lte, 1: nr + nr[:8]})
+    beats += group(3, 6, data={0: lte}, cut={0: 0})
+    beats += packet(4, 0, 0, 1, 6, 0, 0, samples=lte) + group(4, 6, skip=(0,))
+    beats += window(6, streams=range(5, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[1][1] == group_burst(lte, [None], [PHASE], 6, 0, 0)
+    assert block.bursts[2][1] == group_burst(lte, [None], [PHASE], 6, 0, 0)
+    assert block.bursts[3] == zero_burst(3, 2192)
+    assert block.bursts[4] == zero_burst(4, 2192)
+    assert block.read(LENGTH_COUNT) == 4
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(ERRORS) == 2
+
+
+def test_new_window_while_mid_window():
+    block = running_block()
+    beats = window(6, streams=range(5)) + group(5, 6, skip=(1,))
+    beats += window(7, data={1: {0: tone(2048, [9])}})
+    block.feed(beats)
+    dests = [dest for dest, _ in block.bursts]
+    assert dests == list(range(8)) * 2
+    # the old window's missing groups keep its short length
+    assert all(len(beats) == 274 for _, beats in block.bursts[:8])
+    assert all(len(beats) == 276 for _, beats in block.bursts[8:])
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_later_stream_in_a_new_window_uses_its_length():
+    block = running_block()
+    block.feed(window(6))
+    block.feed(window(7, skip={0: None}))
+    assert len(block.bursts) == 16
+    assert block.bursts[8] == zero_burst(0, 2208)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_earlier_without_window_start_is_dropped():
+    block = running_block()
+    beats = window(2, streams=range(3))
+    beats += group(1, 2, data={0: tone(2048, [5])})
+    beats += window(2, streams=range(3, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[1] == zero_burst(1, 2192)
+    assert block.read(DESCRIPTOR_COUNT) == 2
+
+
+def test_symbol_mismatch_zeroes_the_part():
+    block = running_block()
+    lte = tone(2048, [5])
+    nr = tone(2048, [6])
+    beats = window(2, streams=range(2))
+    beats += group(2, 2, data={0: lte, 1: nr}, fields={1: {"symbol": 3}})
+    beats += window(2, streams=range(3, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[2][1] == group_burst(lte, [None], [PHASE], 2, 0, 0)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_enable_drops_to_tlast_and_waits_for_a_window():
+    block = Block()
+    block.feed(window(0))
+    assert block.bursts == []
+    block.write(CONTROL, 1)
+    block.feed(window(1))
+    assert block.bursts == []
+    block.feed(window(2))
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def test_enable_mid_packet_starts_at_next_window():
+    block = Block()
+    first = window(0, data={0: {0: tone(2048, [1])}})
+    block.feed(first[:5])
+    block.write(CONTROL, 1)
+    block.feed(first[5:])
+    assert block.bursts == []
+    block.feed(window(1))
+    assert len(block.bursts) == 8
+
+
+def test_disable_inside_a_group_closes_it():
+    block = running_block()
+    lte = tone(2048, [5])
+    beats = window(3, streams=range(2)) + group(2, 3, data={0: lte}, skip=(1,))
+    block.feed(beats)
+    block.write(CONTROL, 0)
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2]
+    assert block.bursts[2][1] == group_burst(lte, [None], [PHASE], 3, 0, 0)
+    assert block.read(STATUS) & 1 == 1
+    block.feed(group(2, 3, skip=(0,)) + window(3, streams=range(3, 8)) + window(4))
+    assert len(block.bursts) == 3
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def test_stream_register_taken_at_group_boundary():
+    block = running_block()
+    block.feed(window(3, streams=range(3)) + group(3, 3, skip=(1,)))
+    block.write(STREAM0 + 4 * 3, 0)
+    block.write(STREAM0 + 4 * 4, 0)
+    block.feed(group(3, 3, skip=(0,)) + window(3, streams=range(4, 8)) + window(4))
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2, 3, 5, 6, 7, 0, 1, 2, 5, 6, 7]
+
+
+def test_core_reset_mid_packet():
+    block = running_block()
+    lte = tone(2048, [5])
+    first = window(8, data={2: {0: lte}}, skip={1: None})
+    block.feed(first[:100])
+    count = len(block.bursts)
+    assert count == 2 and block.read(DESCRIPTOR_COUNT) == 1
+    block.core_reset(hold=True)
+    assert block.read(STATUS) == 0
+    assert block.read(DESCRIPTOR_COUNT) == 1
+    try:
+        block.beat(0, 1)
+    except RuntimeError:
+        pass
+    else:
+        raise AssertionError("a beat was taken while the core was in reset")
+    block.core_release()
+    assert block.core_resets == [count]
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(STATUS) == 2
+    block.feed(first[100:])
+    assert len(block.bursts) == count
+    block.feed(window(9, data={2: {0: lte}}))
+    assert [dest for dest, _ in block.bursts[count:]] == list(range(8))
+    assert block.bursts[count + 2][1] == group_burst(lte, [None], [PHASE], 9, 0, 0)
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def test_register_reset_stops_the_engine_at_group_boundary():
+    block = running_block()
+    block.write(STREAM0 + 4 * 1, 0)
+    block.feed(window(3, streams=range(3))[:-5])
+    block.register_reset(hold=True)
+    try:
+        block.read(STATUS)
+    except RuntimeError:
+        pass
+    else:
+        raise AssertionError("a register was read while the port was in reset")
+    block.feed(window(3, streams=range(3))[-5:])
+    assert [dest for dest, _ in block.bursts] == [0, 2]
+    block.feed(group(3, 3)[:1])
+    block.register_release()
+    assert block.read(CONTROL) == 0
+    assert block.read(STREAM0 + 4) == 1
+    assert [dest for dest, _ in block.bursts] == [0, 2, 3]
+    assert block.read(STATUS) == 3
+    block.feed(group(3, 3)[1:] + window(3, streams=range(4, 8)) + window(4))
+    assert len(block.bursts) == 3
+
+
+def test_error_bits_follow_counters():
+    block = running_block()
+    block.feed(window(0, skip={1: None}))
+    assert block.read(ERRORS) == 1
+    block.write(ERRORS, 3)
+    assert block.read(ERRORS) == 0
+    block.feed(window(1)[:2] + packet(1, 0, 0, 0, 1, 0, 0, samples=[]))
+    assert block.read(ERRORS) == 2
+    assert block.read(LENGTH_COUNT) == 1
+
+
+def test_descriptor_counter_wraps():
+    block = running_block()
+    block.feed(window(0, streams=range(1)))
+    bad = descriptor(1, 3, 0, 1, 0, 0, 0)
+    for _ in range(65537):
+        block.beat(bad, 1)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_one_burst_per_enabled_stream_per_window_under_random_loss():
+    rng = random.Random(7)
+    block = running_block()
+    disabled = {6}
+    block.write(STREAM0 + 4 * 6, 0)
+    symbols = []
+    for index in range(40):
+        symbol = index % 14
+        symbols.append(symbol)
+        beats = []
+        for stream in range(8):
+            numerology = rng.randint(0, 1)
+            parts = (0, 1) if numerology == 0 else (0, 1, 2)
+            kept = [part for part in parts if stream == 0 and part == 0 or rng.random() > 0.15]
+            for part in kept:
+                cut = rng.random() < 0.1
+                samples = None if not cut else [(0, 0)] * 8 * rng.randint(0, 3)
+                beats += packet(stream, part, stream == 0, not cut, symbol, 0, numerology,
+                                samples=samples)
+        block.feed(beats)
+    block.feed(window(0))
+    enabled = [stream for stream in range(8) if stream not in disabled]
+    assert len(block.bursts) == len(enabled) * 41
+    for index, symbol in enumerate(symbols):
+        chunk = block.bursts[index * 7:(index + 1) * 7]
+        assert [dest for dest, _ in chunk] == enabled
+        assert all(len(beats) == (276 if symbol % 7 == 0 else 274) for _, beats in chunk)
+        assert all(beat == 0 for _, beats in chunk for beat in beats)
+    assert block.read(DESCRIPTOR_COUNT) > 0
+    assert block.read(LENGTH_COUNT) > 0
+
+
+def test_second_nr_part_in_a_15_khz_group_closes_it():
+    block = running_block()
+    lte = tone(2048, [5])
+    beats = window(2, streams=range(2))
+    beats += group(2, 2, data={0: lte}, skip=(1,))
+    beats += packet(2, 2, 0, 1, 2, 0, 1)
+    beats += window(2, streams=range(3, 8))
+    block.feed(beats)
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert block.bursts[2][1] == group_burst(lte, [None], [PHASE], 2, 0, 0)
+    assert block.read(DESCRIPTOR_COUNT) == 1
+
+
+def test_configuration_inside_a_group_waits_for_its_end():
+    block = running_block()
+    block.feed(window(3, streams=range(3)) + group(3, 3, skip=(1,)))
+    block.write(STREAM0 + 4 * 1, 0)
+    # a stray packet of stream 1 still counts against the configuration in force
+    block.feed(group(1, 3, skip=(1,)))
+    assert block.read(DESCRIPTOR_COUNT) == 1
+    block.feed(group(3, 3, skip=(0,)))
+    block.feed(group(1, 3, skip=(1,)))
+    assert block.read(DESCRIPTOR_COUNT) == 1

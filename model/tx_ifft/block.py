@@ -2,7 +2,7 @@
 
 from .arith import unpack_beat
 from .fft import twiddle_table
-from .packets import (PART_LTE, PART_NR1, PART_NR2, STREAMS, element_beats, long_window,
+from .packets import (PART_LTE, PART_NR1, PART_NR2, STREAMS, element_beats,
                       malformed, parse_descriptor, window_length)
 from .summation import group_burst
 

@@ -3,26 +3,27 @@
 from .arith import beats_from_samples, complex_product, rhe, sat16
 from .crs import apply_crs
 from .fft import ifft
-from .packets import LONG_WINDOW, SHORT_WINDOW, long_window
+from . import packets
+from .packets import LONG_WINDOW, SHORT_WINDOW
 
 LTE_SIZE = 2048
 NR30_SIZE = 1024
 
 
-def prefixes(long, numerology):
+def prefixes(long_window, numerology):
     """(LTE prefix, NR prefixes) in samples."""
-    length = LONG_WINDOW if long else SHORT_WINDOW
+    length = LONG_WINDOW if long_window else SHORT_WINDOW
     lte_prefix = length - LTE_SIZE
     if numerology == 0:
         return lte_prefix, (lte_prefix,)
-    return lte_prefix, (88 if long else 72, 72)
+    return lte_prefix, (88 if long_window else 72, 72)
 
 
-def summation_samples(lte, nr_parts, phases, long, numerology,
+def summation_samples(lte, nr_parts, phases, long_window, numerology,
                       lte_zero=False, nr_zero=(False, False)):
     """The burst's samples; a part given as None counts as zero."""
-    length = LONG_WINDOW if long else SHORT_WINDOW
-    lte_prefix, nr_prefixes = prefixes(long, numerology)
+    length = LONG_WINDOW if long_window else SHORT_WINDOW
+    lte_prefix, nr_prefixes = prefixes(long_window, numerology)
     lte_zero = lte_zero or lte is None
     count = 1 if numerology == 0 else 2
     zero = [nr_zero[k] or k >= len(nr_parts) or nr_parts[k] is None for k in range(count)]
@@ -46,15 +47,15 @@ def summation_samples(lte, nr_parts, phases, long, numerology,
     return out
 
 
-def summation(lte, nr_parts, phases, long, numerology,
+def summation(lte, nr_parts, phases, long_window, numerology,
               lte_zero=False, nr_zero=(False, False)):
     """The burst as 256-bit beats, 276 in a long window and 274 in a short one.
 
     lte and nr_parts hold natural-order time samples (the IFFT results), and
     phases the (cos, sin) word of each NR part.
     """
-    return beats_from_samples(summation_samples(lte, nr_parts, phases, long, numerology,
-                                                lte_zero, nr_zero))
+    return beats_from_samples(summation_samples(lte, nr_parts, phases, long_window,
+                                                numerology, lte_zero, nr_zero))
 
 
 def group_burst(lte, nr_parts, phases, symbol, mbsfn, numerology,
@@ -76,4 +77,4 @@ def group_burst(lte, nr_parts, phases, symbol, mbsfn, numerology,
             raise ValueError("an NR part at numerology %d has %d elements" % (numerology, size))
         masked = apply_crs(part, symbol, mbsfn, ports_code, cell_shift)
         nr_time.append(ifft(masked, len(masked), table))
-    return summation(lte_time, nr_time, phases, long_window(symbol), numerology)
+    return summation(lte_time, nr_time, phases, packets.long_window(symbol), numerology)

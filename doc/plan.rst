@@ -111,14 +111,29 @@ expected one:
 * **Earlier, without** ``window_start``. The packet is consumed and dropped, and
   one descriptor error is counted.
 
-A missing group's burst uses the window length of the latest accepted
-descriptor. Parts and groups of a disabled stream follow the same positions but
-produce no transform, burst or error.
+A missing group's burst uses the window length of the descriptor that closes
+it when that descriptor belongs to the same window, and otherwise that of the
+latest descriptor accepted before it. Parts and groups of a disabled stream
+follow the same positions but produce no transform, burst or error.
+
+A descriptor counts at most one descriptor error, however many parts it skips
+or groups it closes, and errors count only against enabled streams. A malformed
+descriptor always counts, since its stream field cannot be trusted. Packets
+consumed while the block waits for a window to start count nothing, and neither
+does closing a group on a disable. A packet taken at its position with a wrong
+length counts a length error, even when its descriptor was also a mismatch.
 
 After a core reset, and whenever the engine is enabled, the ingress drops beats
 up to and including the next ``s_axis_tlast``. It then consumes packets without
 effect until the descriptor of stream 0, LTE part, arrives, and starts the
-window there. A lost or cut packet therefore costs at most the window it is in.
+window there. A single lost or cut packet therefore costs at most the window
+it is in.
+
+Two losses in a row can cost more. If a window is unfinished and the whole
+stream 0 group of the next window is lost as well, every packet of the new
+window is earlier than the expected position and carries no window start, so
+all of them are dropped. That window then has no bursts. The block is back in
+step at the window after it.
 
 For example, if stream 3's LTE packet is lost, stream 3's NR descriptor arrives
 while (3, LTE) is expected. It is a later part of the same group, so the block

@@ -131,9 +131,10 @@ it is in.
 
 Two losses in a row can cost more. If a window is unfinished and the whole
 stream 0 group of the next window is lost as well, every packet of the new
-window is earlier than the expected position and carries no window start, so
-all of them are dropped. That window then has no bursts. The block is back in
-step at the window after it.
+window up to the expected position is earlier and carries no window start,
+so it is dropped, and the packets after it are taken into the old window, where
+their symbol differs and they count as zero. That window's bursts are then zero
+or missing. The block is back in step at the window after it.
 
 For example, if stream 3's LTE packet is lost, stream 3's NR descriptor arrives
 while (3, LTE) is expected. It is a later part of the same group, so the block

@@ -1,0 +1,97 @@
+# Ports, derates and crossings of tx_ifft, shared by both modes
+# The mode file sets clk_period, creates the clocks and holds scan_en before this file is read.
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAMs have a typical view only, so their own delays get twice the derate of the cells.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set port_outside [at_mean_arrival reg_clk]
+
+# Deframer stream
+set deframer_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$core_outside -max 355 $deframer_inputs
+set_input_delay {*}$core_outside -min 0 $deframer_inputs
+set_output_delay {*}$core_outside -max 355 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# DFE stream
+set dfe_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tdest[*]}]
+set_input_delay {*}$core_outside -max 400 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+set_output_delay {*}$core_outside -max 400 $dfe_outputs
+set_output_delay {*}$core_outside -min 0 $dfe_outputs
+
+# Register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$port_outside -max 5000 $register_inputs
+set_input_delay {*}$port_outside -min 0 $register_inputs
+set_output_delay {*}$port_outside -max 5000 $register_outputs
+set_output_delay {*}$port_outside -min 0 $register_outputs
+
+# Scan ports
+# A chain holds the flops of one clock, so each scan port is timed on the clock of the flop at
+# its end, found through buffers and inverters. Before stitching a port reaches no flop and is
+# timed on clk. The tester and package take 40% of the port's clock period each way.
+proc scan_port_clock {port} {
+  set direction [get_property $port direction]
+  set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction==$direction"]
+  for {set level 0} {$level < 4 && [llength $pins]} {incr level} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+      if {[llength $clock_pins]} {
+        return [get_name [lindex [get_property [lindex $clock_pins 0] clocks] 0]]
+      }
+      set across [expr {$direction eq "input" ? "output" : "input"}]
+      foreach cell_pin [get_pins -quiet -of_objects $cell -filter "direction==$across"] {
+        lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $cell_pin] -filter "direction==$direction"]
+      }
+    }
+    set pins $next
+  }
+  return clk
+}
+
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set clock clk
+  catch {set clock [scan_port_clock $port]}
+  set outside [expr {$clock eq "clk" ? $core_outside : $port_outside}]
+  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay {*}$outside -max $budget $port
+    set_input_delay {*}$outside -min 0 $port
+  } else {
+    set_output_delay {*}$outside -max $budget $port
+    set_output_delay {*}$outside -min 0 $port
+  }
+}
+
+# Resets
+# Both resets are asynchronous at the pins and go only into reset synchronizers. The input
+# delay gives each a start on its own clock, the maximum delay bounds the wire to the first
+# stage by one core clock period, and hold has no meaning for an asynchronous edge.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# Crossings between reg_clk and clk
+# Every path between the two clocks ends at a two-flop synchronizer or at a register that
+# loads held data after a synchronized request. One core clock period bounds the data
+# skew against the request, and hold has no meaning between unrelated clocks.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

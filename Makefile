@@ -1,0 +1,66 @@
+# Build and checks of tx_ifft
+# Every tool is named in tools/tools.mk, and the layout stages come from flow/flow.mk.
+
+SHELL := /bin/bash
+
+TOP            := tx_ifft
+LANES          ?=
+SDC_FUNC       := constraints/tx_ifft_func.sdc
+SDC_SHIFT      := constraints/tx_ifft_shift.sdc
+SDC_FILES      := $(SDC_FUNC) $(SDC_SHIFT) constraints/tx_ifft_common.sdc
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/tx_ifft.toml
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Placed design, as the layout stages leave it
+PLACED_DEF     := $(LAYOUT_DIR)/6_place.def
+PLACED_NETLIST := $(LAYOUT_DIR)/6_place.v
+
+.PHONY: synth synth-sizing eqcheck-synth eqcheck-place signoff-design signoff-early-synth \
+        signoff-early ci FORCE
+
+# Synthesis
+synth: build/synth/$(TOP).v
+
+build/synth/parameters: FORCE
+	mkdir -p $(@D)
+	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+
+build/synth/$(TOP).v: build/synth/parameters $(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT)
+	$(call synthesize,build/synth,$(LANES))
+
+# Both lane counts side by side, for sizing
+synth-sizing:
+	$(call synthesize,build/synth/lanes3,3)
+	$(call synthesize,build/synth/lanes4,4)
+
+# Equivalence with the RTL
+eqcheck-synth: build/synth/$(TOP).v
+	$(call prove_equal,build/eqcheck/synth,build/synth/$(TOP).v,build/synth/stages,no)
+
+eqcheck-place: $(LAYOUT_DIR)/6_place.odb
+	$(call prove_equal,build/eqcheck/place,$(PLACED_NETLIST),build/synth/stages,yes)
+
+# Sign-off
+signoff-design:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design
+
+signoff-early-synth: build/synth/$(TOP).v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early build/synth/$(TOP).v --out build/signoff-early-synth
+
+signoff-early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+# Continuous integration: each step stops the run when it fails
+ci:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) eqcheck-place
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan
+
+FORCE:

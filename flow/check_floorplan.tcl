@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 set expected {}
 foreach entry [concat $macros_from_west $macros_from_east] {
   lassign $entry name orientation
-  set found [lmap inst $macros {expr {[regexp "^[string map {. \\.} $name]\[./\]" [$inst getName]] ? $inst : [continue]}}]
+  set found [lmap inst $macros {expr {[regexp "(^|\[./\])[string map {. \\.} $name]\[./\]" [$inst getName]] ? $inst : [continue]}}]
   if {[llength $found] != 1} {
     fail "macros: [llength $found] instances match $name"
     continue

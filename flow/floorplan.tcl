@@ -59,7 +59,7 @@ set core_y1 [expr {$core_margin + $core_height}]
 proc find_macro {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp "^[string map {. \\.} $name]\[./\]" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])[string map {. \\.} $name]\[./\]" [$inst getName]]} {
       lappend found $inst
     }
   }

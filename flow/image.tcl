@@ -1,4 +1,4 @@
-# Picture of a layout stage, drawn from its DEF
+# Pictures of a layout stage, drawn from its DEF, at full size and as a small copy
 # Environment: IMAGE_DEF and IMAGE_PNG
 source [file join [file dirname [info script]] settings.tcl]
 set def_file $::env(IMAGE_DEF)
@@ -19,16 +19,15 @@ set view {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7} {
-    gui::set_display_controls "Layers/$layer" visible false
-  }
-  gui::set_display_controls "Nets/Signal" visible false
   save_image -width 1600 $png_file
+  save_image -width 640 [file rootname $png_file]_small.png
 }
 gui::show $view false

@@ -18,7 +18,7 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$(2).log flow/$(1).tcl
 endef
 
-.PHONY: floorplan pdn scan place check-floorplan check-floorplan-test check-place-test
+.PHONY: floorplan pdn scan place route-estimate check-floorplan check-floorplan-test check-place-test
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -57,6 +57,10 @@ $(LAYOUT_DIR)/6_place.checked: flow/check_place.tcl $(LAYOUT_DIR)/6_place.odb
 $(LAYOUT_DIR)/place.png: flow/image.tcl $(LAYOUT_DIR)/6_place.odb
 	IMAGE_DEF=$(LAYOUT_DIR)/6_place.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
+
+# Congestion of the placed design by a global route
+route-estimate: $(LAYOUT_DIR)/6_place.odb
+	$(call layout_stage,route_estimate,6_place_route_estimate)
 
 # Floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb

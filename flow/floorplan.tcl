@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($macro_area + $cell_area) / $core_utilization}]
 
-set row_height 0.270
-set site_width 0.054
+foreach lib [$db getLibs] {
+  if {[$lib findSite $site] ne "NULL"} {
+    set site_width [expr {[[$lib findSite $site] getWidth] / double($dbu)}]
+    set row_height [expr {[[$lib findSite $site] getHeight] / double($dbu)}]
+  }
+}
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

@@ -18,7 +18,7 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$(2).log flow/$(1).tcl
 endef
 
-.PHONY: floorplan pdn scan place route-estimate check-floorplan check-floorplan-test check-place-test
+.PHONY: floorplan pdn scan place route-estimate ir-estimate check-floorplan check-floorplan-test check-place-test
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -61,6 +61,10 @@ $(LAYOUT_DIR)/place.png: flow/image.tcl $(LAYOUT_DIR)/6_place.odb
 # Congestion of the placed design by a global route
 route-estimate: $(LAYOUT_DIR)/6_place.odb
 	$(call layout_stage,route_estimate,6_place_route_estimate)
+
+# Static drop of the grid at a flat activity
+ir-estimate: $(LAYOUT_DIR)/6_place.odb
+	$(call layout_stage,ir_estimate,6_place_ir_estimate)
 
 # Floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb

@@ -29,7 +29,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Memories
 # Their supply pins are horizontal M4 bars across the whole macro, which M5 straps pick up.
 define_pdn_grid -name memories -macro -cells $macro_masters -halo [lrepeat 4 [expr {$macro_halo - 0.5}]] -grid_over_boundary
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

@@ -47,6 +47,7 @@ set grid_straps {
   M8 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
   M9 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
 }
+set ir_activity 0.2
 
 # Scan
 set scan_chains 16

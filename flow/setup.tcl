@@ -37,8 +37,12 @@ proc save_stage {name} {
   puts [format "Stage %s: %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
 
+# The platform gives M8 and M9 no resistance, which stops the drop analysis, so they get the
+# values of the extraction rules.
 proc read_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
   source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -207,7 +207,8 @@ module reg_port
           end
         end
 
-        COMMIT_RESULT: begin
+        // COMMIT_RESULT, and the unused codes
+        default: begin
           state <= RELEASE;
           acknowledge <= 1'b1;
         end

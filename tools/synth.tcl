@@ -7,8 +7,9 @@ file mkdir $out_dir/reports
 set_thread_count $threads
 
 # Slow corner libraries, LVT first since the first file sets the units
+# SLVT goes only where a path needs it; the unit report gives its share of the cells.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set vts {LVT}
+set vts {LVT SLVT}
 if {[info exists ::env(SYNTH_VTS)] && $::env(SYNTH_VTS) ne ""} {
   set vts $::env(SYNTH_VTS)
 }
@@ -57,6 +58,7 @@ write_netlist -flat -paths $out_dir/tx_ifft.v
 
 # Cells and flops by unit, from the instance names of the flat netlist
 set units [dict create]
+set slvt_cells 0
 set netlist [open $out_dir/tx_ifft.v]
 while {[gets $netlist line] >= 0} {
   if {![regexp {^\s+(\w+)\s+\\?(\S+)\s+\($} $line -> cell name]} continue
@@ -71,6 +73,7 @@ while {[gets $netlist line] >= 0} {
   }
   dict incr units $unit,cells
   if {[string match DFF* $cell]} { dict incr units $unit,flops }
+  if {[string match *_ASAP7_75t_SL $cell]} { incr slvt_cells }
   dict set units $unit,seen 1
 }
 close $netlist
@@ -88,4 +91,5 @@ foreach key [lsort [dict keys $units *,seen]] {
   incr total_flops $flops
 }
 puts $report [format "%-28s %8d %8d" total $total_cells $total_flops]
+puts $report [format "SLVT cells %d of %d (%.1f%%)" $slvt_cells $total_cells [expr {100.0 * $slvt_cells / $total_cells}]]
 close $report

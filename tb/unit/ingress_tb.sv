@@ -245,23 +245,23 @@ module ingress_tb;
   end
 
   always @(posedge clk) begin
-    if (load_valid) begin
+    if (rst_n && load_valid) begin
       load_words.push_back(load_word);
       load_beats.push_back(load_data);
       load_frames.push_back(load_frame_out);
       last_load_cycle = cycle;
     end
-    if (descriptor_error) descriptor_errors++;
-    if (length_error) length_errors++;
+    if (rst_n && descriptor_error) descriptor_errors++;
+    if (rst_n && length_error) length_errors++;
   end
 
   int record_visible_cycle = -1;
 
   always @(posedge clk) begin
-    if (part_valid && record_visible_cycle < 0) begin
+    if (rst_n && part_valid && record_visible_cycle < 0) begin
       record_visible_cycle = cycle;
     end
-    if (part_valid && part_ready) begin
+    if (rst_n && part_valid && part_ready) begin
       check_record(part_info, record_visible_cycle);
       record_visible_cycle = -1;
     end

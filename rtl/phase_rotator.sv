@@ -27,9 +27,9 @@ module phase_rotator (
   logic [32:0] imaginary_carry;
 
   logic [32:0] real_sum_q;
-  logic [32:1] real_carry_q;
+  logic [32:2] real_carry_q;
   logic [32:0] imaginary_sum_q;
-  logic [32:1] imaginary_carry_q;
+  logic [32:2] imaginary_carry_q;
 
   logic [32:0] real_product;
   logic [32:0] imaginary_product;
@@ -109,17 +109,18 @@ module phase_rotator (
     {imaginary_carry, imaginary_sum} = reduce(imaginary_rows);
   end
 
-  // compressed products; bit 0 of a carry vector is always zero
+  // Compressed products. Bits 1:0 of the final carry vectors are always zero in
+  // this tree, so they have no register.
   always_ff @(posedge clk) begin
     real_sum_q <= real_sum;
-    real_carry_q <= real_carry[32:1];
+    real_carry_q <= real_carry[32:2];
     imaginary_sum_q <= imaginary_sum;
-    imaginary_carry_q <= imaginary_carry[32:1];
+    imaginary_carry_q <= imaginary_carry[32:2];
   end
 
   // final addition and rounding, half to even
-  assign real_product = real_sum_q + {real_carry_q, 1'b0};
-  assign imaginary_product = imaginary_sum_q + {imaginary_carry_q, 1'b0};
+  assign real_product = real_sum_q + {real_carry_q, 2'b00};
+  assign imaginary_product = imaginary_sum_q + {imaginary_carry_q, 2'b00};
 
   always_ff @(posedge clk) begin
     real_floor <= real_product[32:15];

@@ -99,6 +99,18 @@ module summation_tb;
     end
   end
 
+  // a beat that is not taken holds
+  logic         held = 1'b0;
+  logic [259:0] held_beat;
+
+  always @(posedge clk) begin
+    if (held && (!m_axis_tvalid || {m_axis_tdest, m_axis_tlast, m_axis_tdata} !== held_beat)) begin
+      fail("DFE beat changed before it was taken");
+    end
+    held = rst_n && m_axis_tvalid && !m_axis_tready;
+    held_beat = {m_axis_tdest, m_axis_tlast, m_axis_tdata};
+  end
+
   // DFE backpressure
   always @(negedge clk) begin
     m_axis_tready = rst_n && ($urandom_range(99) < ready_percent);

@@ -35,7 +35,8 @@ module summation
   output logic [2:0]   beat_dest
 );
 
-  // output queue, sized to the six beats in flight from issue to queue
+  // Six places cover the six cycles from an issue decision to the pop of its beat, so a
+  // DFE that is always ready gets a beat every cycle.
   localparam int QUEUE_DEPTH = 6;
 
   // burst lengths and where each read starts, in beats
@@ -49,7 +50,7 @@ module summation
   localparam logic [8:0] LONG_NR2_FIRST = 9'd139;
   localparam logic [8:0] SHORT_NR2_FIRST = 9'd137;
 
-  // -2^17 for the flipped sign of each of the sixteen rows
+  // the -2^17 * 4^j of all sixteen flipped sign bits, modulo 2^33
   localparam logic [32:0] SIGN_OFFSET = 33'h0aaac0000;
 
   burst_info_t info;

@@ -1,8 +1,9 @@
 # Unit tests of the ingress, CRS mask, summation and egress, run from the repository root
-# Vectors come from the reference model at run time. Every run starts from a random
-# register state, since the benches also check that no control output is unknown.
 
 PERIPHERY_BUILD := build/periphery
+
+# Registers start at random values, since the benches also check that no control
+# output is unknown after reset.
 PERIPHERY_SEED  ?= 1
 UNIT_VERILATOR  := verilator --binary --timing --x-initial unique --x-assign unique \
                    -Wno-fatal -Wno-lint -Wno-style -j 4

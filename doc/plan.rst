@@ -390,7 +390,8 @@ The registers are the only master copy of the configuration. A two-phase
 handshake with two-flop synchronizers and held data copies them into a snapshot
 in the clk domain continuously, and the core takes the latest snapshot at each
 group boundary. The engine enable is also taken while the ingress waits between
-packets, so a disable completes even when the deframer stops inside a group.
+packets, so a disable completes even when the deframer stops inside a group,
+and at once while no group is open, even in the middle of a dropped packet.
 Status (idle, core ready and the error counters) crosses back the same way. A
 twiddle commit crosses as a four-phase request with held address and data.
 
@@ -401,8 +402,9 @@ clock running.
 
 A reset of the core domain alone (``rst_n``):
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` are low while it is asserted. An open
-  DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
+* ``s_axis_tready`` and ``m_axis_tvalid`` fall at the third ``clk`` edge after
+  ``rst_n`` falls, when the synchronized reset reaches the logic, and stay low
+  until the reset has ended. An open DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
   also resets the DFE's stream receiver, so the DFE discards the open burst.
 * The error counters return to zero, and the twiddle table keeps its contents.
 * A register access that needs the core (a twiddle commit) completes with the

@@ -16,7 +16,7 @@ module butterfly_lane_tb;
   int          errors;
   int          file;
 
-  always #1 clk = ~clk;
+  always #5 clk = ~clk;
 
   butterfly_lane dut (
     .clk        (clk),
@@ -42,7 +42,7 @@ module butterfly_lane_tb;
         twiddle = vectors[5 * k + 2];
       end
       @(posedge clk);
-      #0.5;
+      #2;
       if (k >= DEPTH - 1 && k - (DEPTH - 1) < count) begin
         int c;
         c = k - (DEPTH - 1);

@@ -53,9 +53,11 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Macros
-# Every memory stands upright along the north edge. Origins go on a 0.432 um grid, common to the
-# placement sites (0.054) and the M4 and M5 tracks (0.048), so that the side pins stay on track.
-set macro_grid 0.432
+# Every memory stands upright along the north edge. Origins go on 0.432 um in x, common to the
+# placement sites (0.054) and the M5 tracks (0.048), and on 0.048 um in y, so that the side pins
+# sit on M4 tracks.
+set macro_grid_x 0.432
+set macro_grid_y 0.048
 set core_x0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set core_y1 [expr {$core_margin + $core_height}]
@@ -85,8 +87,8 @@ foreach entry $macros_from_west {
   lassign $entry name orientation space
   set inst [find_macro $name]
   lassign [macro_size $inst] width height
-  set x [expr {ceil(($x + $space) / $macro_grid) * $macro_grid}]
-  set y [expr {floor(($core_y1 - $height) / $macro_grid) * $macro_grid}]
+  set x [expr {ceil(($x + $space) / $macro_grid_x) * $macro_grid_x}]
+  set y [expr {floor(($core_y1 - $height) / $macro_grid_y) * $macro_grid_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   lappend placed_macros $inst
   set x [expr {$x + $width}]
@@ -96,8 +98,8 @@ foreach entry $macros_from_east {
   lassign $entry name orientation space
   set inst [find_macro $name]
   lassign [macro_size $inst] width height
-  set x [expr {floor(($x - $space - $width) / $macro_grid) * $macro_grid}]
-  set y [expr {floor(($core_y1 - $height) / $macro_grid) * $macro_grid}]
+  set x [expr {floor(($x - $space - $width) / $macro_grid_x) * $macro_grid_x}]
+  set y [expr {floor(($core_y1 - $height) / $macro_grid_y) * $macro_grid_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   lappend placed_macros $inst
 }

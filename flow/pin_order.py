@@ -9,10 +9,31 @@ RTL = ROOT / "rtl" / "tx_ifft.sv"
 OUTPUT = ROOT / "flow" / "pin_order.txt"
 
 
+def balanced(text, start):
+    depth = 0
+    for i in range(start, len(text)):
+        depth += {"(": 1, ")": -1}.get(text[i], 0)
+        if depth == 0:
+            return text[start + 1:i], i + 1
+    sys.exit("pin_order.py: unbalanced parentheses in the header of tx_ifft")
+
+
 def read_ports():
-    text = RTL.read_text()
-    header = re.search(r"module\s+tx_ifft\s*(?:#\s*\(.*?\)\s*)?\(\s*(.*?)\);", text, re.S).group(1)
-    header = re.sub(r"//[^\n]*", "", header)
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", RTL.read_text(), flags=re.S)
+    position = re.search(r"\bmodule\s+tx_ifft\b", text).end()
+
+    # Package imports and the parameter list come ahead of the ports.
+    while True:
+        rest = text[position:].lstrip()
+        position = len(text) - len(rest)
+        if rest.startswith("import"):
+            position = text.index(";", position) + 1
+        elif rest.startswith("#"):
+            _, position = balanced(text, text.index("(", position))
+        else:
+            break
+    header, _ = balanced(text, position)
+
     ports = {}
     for declaration in header.split(","):
         match = re.fullmatch(r"\s*(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*", declaration)

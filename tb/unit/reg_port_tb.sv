@@ -236,6 +236,8 @@ module reg_port_tb;
 
   // register master
   int last_cycles;
+  int longest_local = 0;
+  int longest_commit = 0;
 
   task automatic access(input logic we, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] rdata);
@@ -279,11 +281,13 @@ module reg_port_tb;
     allowed.push_back(registers);
     access(1'b1, address, data, unused);
     check(last_cycles <= 4, $sformatf("write of %h took %0d cycles", address, last_cycles));
+    longest_local = last_cycles > longest_local ? last_cycles : longest_local;
   endtask
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     access(1'b0, address, '0, data);
     check(last_cycles <= 4, $sformatf("read of %h took %0d cycles", address, last_cycles));
+    longest_local = last_cycles > longest_local ? last_cycles : longest_local;
   endtask
 
   task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
@@ -298,6 +302,7 @@ module reg_port_tb;
     access(1'b1, TWIDDLE_COMMIT, $urandom, unused);
     cycles = last_cycles;
     check(cycles <= 16, $sformatf("commit took %0d cycles", cycles));
+    longest_commit = cycles > longest_commit ? cycles : longest_commit;
   endtask
 
   task automatic stage_word(input logic [7:0] address, input logic [127:0] word);
@@ -858,6 +863,7 @@ module reg_port_tb;
     test_register_reset_sweep();
     test_register_reset_first_cycle();
 
+    $display("longest local access %0d cycles, longest commit %0d cycles", longest_local, longest_commit);
     $display("%0d checks, %0d misses", checks, failures);
     if (failures == 0) begin
       $display("BENCH PASS");

@@ -30,10 +30,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 reason = "asynchronous reset pins, each taken into its domain by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.config_request", "u_reg_port.status_acknowledge", "u_reg_port.commit_request",
+        "u_core_sync.config_acknowledge", "u_core_sync.status_request", "u_core_sync.commit_acknowledge",
+        "u_core_sync.core_resetting"]
+reason = "handshake requests and acknowledges between the register port and the core, and the core's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.config_hold"]
+to = ["u_core_sync.config_snapshot"]
+reason = "configuration word held by the register port until the core acknowledges it, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.staging[*].value", "u_reg_port.twiddle_address"]
+to = ["u_core_sync.twiddle_write_data", "u_core_sync.twiddle_write_address"]
+reason = "twiddle word and address held through the four-phase commit, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_sync.status_hold", "u_core_sync.status_fresh", "u_core_sync.commit_accepted"]
+to = ["u_reg_port.status", "u_reg_port.status_is_fresh", "u_reg_port.commit_result"]
+reason = "status and the commit answer held by the core until the register port acknowledges, loaded on the synchronized request"
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -81,7 +81,15 @@ within four cycles of the request, and a twiddle commit within 16.
 
 While the register port is in reset ``reg_ack`` stays low, and a request waits
 until the reset has ended. A request that is already raised in the first cycle
-after the reset completes normally.
+after the reset completes normally. The reset reaches the port through its
+synchronizer, so ``reg_ack`` can still pulse in the first two ``reg_clk`` cycles
+after ``reg_rst_n`` falls.
+
+After a core reset the core needs about 128 ``clk`` cycles before it takes a
+commit. CORE_READY rises when it can, and a commit before then ends with
+CORE_IN_RESET, so software waits for CORE_READY. STATUS and the two counters read
+0 for a few ``reg_clk`` cycles after a register reset, until the first status has
+crossed. That first status sets no error bit.
 
 Registers
 ---------
@@ -134,7 +142,10 @@ Twiddle commit while idle              Accepted. The word is written, TWIDDLE_AD
                                        advances, and the ack follows the write.
 Twiddle commit while the core is in    Not carried out. CORE_IN_RESET is set and the
 reset, or the core enters reset        access is acknowledged without waiting for the
-during the commit                      core.
+during the commit                      core. If the reset comes after the word was
+                                       written, the word stays in the table while
+                                       TWIDDLE_ADDRESS does not advance, so repeating
+                                       the commit is harmless.
 Read of STATUS or a counter while the  Answered from the last status that crossed over.
 core is in reset                       CORE_READY reads 0.
 Write to a STREAM register or CONTROL  The register changes at once. The core takes the

@@ -1,0 +1,359 @@
+// Runs of the tx_ifft testbench, included in the harness
+
+localparam int QUIET = 40000;
+localparam int COMPARE_EXACT = 0;
+localparam int COMPARE_TOLERANT = 2;
+
+// Queue pieces, let the deframer run and wait for all their bursts
+task automatic play(input string pieces [$]);
+  int packet;
+  int entry;
+  int bursts;
+  int total;
+  total = dfe.bursts_done;
+  foreach (pieces[i]) begin
+    queue(pieces[i], packet, entry, bursts);
+    total += bursts;
+  end
+  release_all();
+  wait_bursts(total, QUIET);
+endtask
+
+// One measured piece: cycles from its first accepted beat to the end of a burst
+task automatic measure(input string piece, input int burst, output longint cycles);
+  int packet;
+  int entry;
+  int bursts;
+  int base;
+  base = dfe.bursts_done;
+  queue(piece, packet, entry, bursts);
+  release_all();
+  wait_bursts(base + bursts, QUIET);
+  cycles = dfe.burst_end_cycle[base + burst - 1] - deframer.packet_cycle[packet] + 1;
+endtask
+
+// Workload: 12 transforms, then a 15 kHz and a 30 kHz MBSFN window, each from an
+// idle engine with every beat offered and the DFE always ready
+task automatic run_workload();
+  longint transform_span;
+  longint window15;
+  longint window30;
+  longint symbol_cycles;
+  realtime traffic_start;
+
+  watchdog_cycles = 400000;
+  start("streams_mixed");
+  traffic_start = $realtime;
+
+  measure("groups15", 6, transform_span);
+  measure("window15", 8, window15);
+  measure("window30", 8, window30);
+  check_all_taken();
+  expect_counters(0, 0);
+
+  symbol_cycles = window15 > window30 ? window15 : window30;
+  $display("workload: 12 transforms in %0d cycles, 15 kHz window %0d, 30 kHz window %0d",
+           transform_span, window15, window30);
+  $display("FIGURE lanes %0d", lanes);
+  $display("FIGURE transform_cycles %0d", (transform_span + 11) / 12);
+  $display("FIGURE symbol_cycles %0d", symbol_cycles);
+  $display("FIGURE traffic_start_ns %0d", longint'(traffic_start));
+  $display("FIGURE traffic_end_ns %0d", longint'($realtime));
+endtask
+
+// CRS zeroing: two sets of stream registers over normal and MBSFN windows
+task automatic run_crs();
+  int packet;
+  watchdog_cycles = 600000;
+  start("streams_crs_a");
+  play('{"crs_a_normal0", "crs_a_normal11", "crs_a_normal8", "crs_a_mbsfn0", "crs_a_mbsfn1"});
+
+  disable_engine();
+  set_streams("streams_crs_b");
+  enable_engine();
+  send("flush", packet);
+  play('{"crs_b_normal7", "crs_b_normal4"});
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
+// Absent LTE and NR parts at both numerologies
+task automatic run_absent();
+  watchdog_cycles = 250000;
+  start("streams_mixed");
+  play('{"absent_mbsfn5", "absent_normal2"});
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
+// DFE backpressure and deframer gaps, drawn from the seed
+task automatic run_backpressure();
+  watchdog_cycles = 500000;
+  start("streams_mixed");
+  dfe.ready_percent = 40 + (seed * 17) % 41;
+  deframer.gap_percent = 5 + (seed * 7) % 21;
+  $display("backpressure: DFE ready %0d%%, deframer gaps %0d%%", dfe.ready_percent,
+           deframer.gap_percent);
+  play('{"window15", "window30", "groups15"});
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
+// Errors: each faulty window is followed by a clean one, all bit-exact
+task automatic run_errors();
+  string faulty [4];
+  logic [31:0] counts [8];
+  int packet;
+  int entry;
+  int bursts;
+  int base;
+  int descriptor_errors;
+  int length_errors;
+  int previous_descriptor;
+  int previous_length;
+  logic [31:0] flags;
+
+  watchdog_cycles = 650000;
+  faulty = '{"errors_dropped", "errors_cut", "errors_malformed", "errors_lost"};
+  for (int i = 0; i < 8; i++) begin
+    counts[i] = 'x;
+  end
+  $readmemh({CASES, "errors_counts.hex"}, counts);
+  start("streams_errors");
+  previous_descriptor = 0;
+  previous_length = 0;
+
+  for (int k = 0; k < 8; k++) begin
+    if ($isunknown(counts[k])) begin
+      abort($sformatf("error count %0d missing", k));
+    end
+    base = dfe.bursts_done;
+    queue(k % 2 == 0 ? faulty[k / 2] : "errors_window", packet, entry, bursts);
+    release_all();
+    wait_bursts(base + bursts, QUIET);
+    wait_packets(deframer.count, QUIET);
+
+    // The deframer has stopped at the end of the piece, so the counts are final
+    descriptor_errors = int'(counts[k][31:16]);
+    length_errors = int'(counts[k][15:0]);
+    expect_counters(descriptor_errors, length_errors);
+    read_register(ERRORS, flags);
+    check(flags[0] == (descriptor_errors != previous_descriptor),
+          $sformatf("ERRORS.DESCRIPTOR is %b after piece %0d", flags[0], k));
+    check(flags[1] == (length_errors != previous_length),
+          $sformatf("ERRORS.LENGTH is %b after piece %0d", flags[1], k));
+    check(flags[3:2] == 0, $sformatf("ERRORS reads 0x%08h after piece %0d", flags, k));
+    write_register(ERRORS, DESCRIPTOR_ERROR | LENGTH_ERROR);
+    expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+    previous_descriptor = descriptor_errors;
+    previous_length = length_errors;
+  end
+  check_all_taken();
+endtask
+
+// Core reset, then register reset, each alone in mid-traffic
+task automatic run_resets();
+  int packet;
+  int entry;
+  int bursts;
+  int base;
+  int done_before;
+  logic [31:0] data;
+  string ending;
+
+  watchdog_cycles = 500000;
+  start("streams_mixed");
+
+  // Core reset inside the third group's LTE packet
+  base = dfe.bursts_done;
+  queue("window15", packet, entry, bursts);
+  release_all();
+  while (deframer.packet_index < packet + 4 || deframer.beat_index < 100) begin
+    @(posedge clk);
+  end
+  @(negedge clk);
+  rst_n = 0;
+  done_before = dfe.bursts_done - base;
+  check(done_before < bursts, "the window ended before the core reset");
+  $display("resets: core reset after %0d bursts, with %0d beats of a burst open", done_before,
+           dfe.open_beats);
+
+  // A commit while the core is in reset is not carried out
+  wait_reg_cycles(5);
+  commit_twiddle(7, '1);
+  expect_register(ERRORS, 32'hf, CORE_IN_RESET, "ERRORS after a commit in reset");
+  expect_register(TWIDDLE_ADDRESS, 32'hff, 7, "TWIDDLE_ADDRESS after a commit in reset");
+  wait_reg_cycles(10);
+
+  // Register access and stream beat in the first cycle after the reset
+  @(negedge clk);
+  rst_n = 1;
+  check(deframer.tvalid === 1'b1, "no stream beat offered as the core reset ends");
+  read_register(STATUS, data);
+  check(dfe.dropped_bursts <= 1, "more than one open burst at the core reset");
+
+  // The next full window is bit-exact; the rest of the cut one is consumed without effect
+  queue("window15", packet, entry, bursts);
+  dfe.expect_from(entry);
+  release_all();
+  wait_bursts(base + done_before + bursts, QUIET);
+  check(dfe.pointer == dfe.count, "bursts after the core reset do not match the next window");
+  wait_status(CORE_READY, CORE_READY, "CORE_READY after the core reset");
+  expect_counters(0, 0);
+  write_register(ERRORS, CORE_IN_RESET);
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+
+  // Register reset after two bursts of a window; the open group may close with
+  // missing parts, so only the last burst before the stop may differ in content
+  base = dfe.bursts_done;
+  queue("window15", packet, entry, bursts);
+  dfe.mode = COMPARE_TOLERANT;
+  release_all();
+  wait_bursts(base + 2, QUIET);
+  @(negedge reg_clk);
+  reg_rst_n = 0;
+  fork
+    begin
+      wait_reg_cycles(2);
+      write_register(STREAM0 + 12'h8, 32'h2b);
+    end
+    begin
+      wait_reg_cycles(6);
+      reg_rst_n = 1;
+    end
+  join
+  wait_status(IDLE, IDLE, "IDLE after the register reset");
+  wait_packets(deframer.count, QUIET);
+  wait_cycles(2000);
+  done_before = dfe.bursts_done - base;
+  ending = dfe.burst_differs[base + done_before - 1] ? "closed early" : "whole";
+  $display("resets: the engine stopped after %0d bursts, the last %s", done_before, ending);
+  check(done_before >= 2 && done_before <= bursts,
+        $sformatf("%0d bursts of the window before the stop", done_before));
+  for (int j = 0; j < done_before - 1; j++) begin
+    check(!dfe.burst_differs[base + j], $sformatf("burst %0d before the stop differs", j));
+  end
+  check(dfe.open_beats == 0, "a burst is open after the stop");
+  dfe.mode = COMPARE_EXACT;
+
+  // Reset values, and the write raised during the reset
+  expect_register(CONTROL, 32'hffff_ffff, 0, "CONTROL after the register reset");
+  for (int i = 0; i < 8; i++) begin
+    expect_register(STREAM0 + 12'(4 * i), 32'hffff_ffff, i == 2 ? 32'h2b : STREAM_RESET,
+                    $sformatf("STREAM%0d after the register reset", i));
+  end
+  expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 0, "TWIDDLE_ADDRESS after the register reset");
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after the register reset");
+  read_lanes();
+
+  // Back to work with the same table: a bit-exact window
+  set_streams("streams_mixed");
+  enable_engine();
+  send("flush", packet);
+  base = dfe.bursts_done;
+  queue("window15", packet, entry, bursts);
+  dfe.expect_from(entry);
+  release_all();
+  wait_bursts(base + bursts, QUIET);
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
+// Twiddle commits: refused while the engine runs, accepted when idle
+task automatic run_twiddle();
+  int packet;
+  int entry;
+  int bursts;
+  int base;
+  logic [127:0] changed [1];
+  logic [31:0] data;
+
+  watchdog_cycles = 350000;
+  changed[0] = 'x;
+  $readmemh({CASES, "twiddle_changed.hex"}, changed);
+  if ($isunknown(changed[0])) begin
+    abort("twiddle_changed.hex missing");
+  end
+  start("streams_twiddle");
+
+  // Refused while running; later transforms still use the old word
+  base = dfe.bursts_done;
+  queue("twiddle_window", packet, entry, bursts);
+  release_all();
+  wait_bursts(base + 1, QUIET);
+  commit_twiddle(5, changed[0]);
+  expect_register(ERRORS, 32'hf, COMMIT_REFUSED, "ERRORS after a commit while running");
+  expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 5, "TWIDDLE_ADDRESS after a refused commit");
+  wait_bursts(base + bursts, QUIET);
+  write_register(ERRORS, COMMIT_REFUSED);
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+
+  // Accepted when idle; the changed word shows in every later transform
+  disable_engine();
+  write_register(TWIDDLE_COMMIT, 32'h1);
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after a commit while idle");
+  expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 6, "TWIDDLE_ADDRESS after an accepted commit");
+  for (int i = 0; i < 4; i++) begin
+    expect_register(TWIDDLE_DATA0 + 12'(4 * i), 32'hffff_ffff, changed[0][32*i +: 32],
+                    $sformatf("TWIDDLE_DATA%0d", i));
+  end
+  expect_register(TWIDDLE_COMMIT, 32'hffff_ffff, 0, "TWIDDLE_COMMIT");
+  enable_engine();
+  send("flush", packet);
+  base = dfe.bursts_done;
+  expect_bursts("twiddle_window_changed", entry);
+  bursts = dfe.bursts_from(entry);
+  send("twiddle_window", packet);
+  release_all();
+  wait_bursts(base + bursts, QUIET);
+
+  // The standard word back
+  disable_engine();
+  commit_twiddle(5, twiddles[5]);
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after restoring the word");
+  enable_engine();
+  send("flush", packet);
+  play('{"twiddle_window"});
+  check_all_taken();
+endtask
+
+// Engine disable with the deframer stopped inside a group
+task automatic run_disable();
+  int packet;
+  int entry;
+  int bursts;
+  int base;
+  int tail;
+
+  watchdog_cycles = 300000;
+  start("streams_mixed");
+
+  // Two whole groups and the third group's LTE packet
+  base = dfe.bursts_done;
+  queue("disable_head", packet, entry, bursts);
+  release_all();
+  wait_bursts(base + bursts - 1, QUIET);
+  wait_packets(deframer.count, QUIET);
+  wait_cycles(1000);
+  check(dfe.bursts_done == base + bursts - 1, "the open group sent its burst before the disable");
+
+  // The open group closes, its burst is sent and IDLE rises
+  write_register(CONTROL, 0);
+  wait_bursts(base + bursts, QUIET);
+  wait_status(IDLE, IDLE, "IDLE after the disable");
+
+  // The rest of the window is taken and dropped
+  send("disable_tail", tail);
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  wait_cycles(2000);
+  check(dfe.bursts_done == base + bursts, "a burst came while the engine was disabled");
+  expect_counters(0, 0);
+
+  // Enabled again, a bit-exact window
+  enable_engine();
+  send("flush", packet);
+  play('{"window15"});
+  check_all_taken();
+  expect_counters(0, 0);
+endtask

@@ -12,6 +12,17 @@
     "rtl/core_sync.sv",
     "rtl/crs_mask.sv",
     "rtl/ingress.sv",
+    "rtl/sequencer.sv",
+    "rtl/read_issue.sv",
+    "rtl/bank_mux.sv",
+    "rtl/read_shuffle.sv",
+    "rtl/gearbox.sv",
+    "rtl/twiddle_select.sv",
+    "rtl/twiddle_multiplier.sv",
+    "rtl/butterfly_lane.sv",
+    "rtl/write_shuffle.sv",
+    "rtl/transpose.sv",
+    "rtl/ifft_engine.sv",
     "rtl/phase_rotator.sv",
     "rtl/summation.sv",
     "rtl/egress.sv",

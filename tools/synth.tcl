@@ -47,7 +47,7 @@ if {$lanes eq "-"} {
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/reports/results.txt
 report_cell_usage > $out_dir/reports/cells.txt

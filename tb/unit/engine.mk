@@ -23,13 +23,21 @@ unit-butterfly_lane: engine-vectors
 	$(ENGINE_BUILD)/lane/lane_tb $(ENGINE_RUN_ARGS) | tee $(ENGINE_BUILD)/lane.log
 	grep -q "UNIT PASS" $(ENGINE_BUILD)/lane.log
 
-# both lane counts
+# Both lane counts, the directed run and random runs
+ENGINE_RANDOM_SEEDS ?= 1 2 3 4
+
 unit-ifft_engine: engine-vectors
 	for lanes in 4 3; do \
 	  $(ENGINE_VERILATOR) -GLANES=$$lanes --top-module ifft_engine_tb --Mdir $(ENGINE_BUILD)/lanes$$lanes \
 	    -o engine_tb -f tb/unit/ifft_engine.f || exit 1; \
 	  $(ENGINE_BUILD)/lanes$$lanes/engine_tb $(ENGINE_RUN_ARGS) | tee $(ENGINE_BUILD)/lanes$$lanes.log; \
 	  grep -q "UNIT PASS" $(ENGINE_BUILD)/lanes$$lanes.log || exit 1; \
+	  for seed in $(ENGINE_RANDOM_SEEDS); do \
+	    $(ENGINE_BUILD)/lanes$$lanes/engine_tb $(ENGINE_RUN_ARGS) +test=random +seed=$$seed \
+	      > $(ENGINE_BUILD)/lanes$$lanes.random$$seed.log 2>&1; \
+	    grep -E "bursts|errors" $(ENGINE_BUILD)/lanes$$lanes.random$$seed.log; \
+	    grep -q "UNIT PASS" $(ENGINE_BUILD)/lanes$$lanes.random$$seed.log || exit 1; \
+	  done; \
 	done
 
 # Each fault must stop the run at the named assertion.

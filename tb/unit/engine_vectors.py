@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "model"))
 
-from tx_ifft import ifft_passes, rhe, sat16, twiddle_table  # noqa: E402
+from tx_ifft import ifft, rhe, sat16, twiddle_table  # noqa: E402
 from tx_ifft.arith import pack_sample  # noqa: E402
 from tx_ifft.fft import table_twiddles  # noqa: E402
 
@@ -69,41 +69,37 @@ def frame_words(samples):
     return words
 
 
+def write_words(path, words, digits):
+    with open(path, "w") as out:
+        for word in words:
+            out.write("%0*x\n" % (digits, word))
+
+
 def engine_vectors(out_dir):
+    """Two 2,048-point and three 1,024-point inputs with the model's natural-order results."""
     rng = random.Random(23)
     table = twiddle_table()
-    with open(os.path.join(out_dir, "twiddle_table.hex"), "w") as out:
-        for word in table:
-            out.write("%032x\n" % word)
-    # one 2,048-point and two 1,024-point inputs (the pair shares a frame)
+    write_words(os.path.join(out_dir, "twiddle_table.hex"), table, 32)
     inputs = {
-        "x2048": [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(2048)],
-        "x1024a": [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(1024)],
-        "x1024b": [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(1024)],
+        "x2048_0": [(rng.randint(-20000, 20000), rng.randint(-20000, 20000)) for _ in range(2048)],
+        "x2048_1": [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(2048)],
+        "x1024_0": [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(1024)],
+        "x1024_1": [(rng.randint(-3000, 3000), rng.randint(-3000, 3000)) for _ in range(1024)],
+        "x1024_2": [(rng.randint(-9000, 9000), rng.randint(-9000, 9000)) for _ in range(1024)],
     }
-    inputs["x2048"][5] = (-32768, -32768)
-    inputs["x2048"][1029] = (32767, 32767)
+    inputs["x2048_0"][5] = (-32768, -32768)
+    inputs["x2048_0"][1029] = (32767, 32767)
     for name, samples in inputs.items():
         n = len(samples)
-        final = ifft_passes(samples, n, table)[-1]
-        with open(os.path.join(out_dir, name + "_in.hex"), "w") as out:
-            for word in frame_words(samples):
-                out.write("%032x\n" % word)
-        # bit-reversed storage order, as the last pass leaves it
-        with open(os.path.join(out_dir, name + "_passes.hex"), "w") as out:
-            for word in frame_words(final):
-                out.write("%032x\n" % word)
-        # natural order beats of eight samples
-        bits = n.bit_length() - 1
-        natural = [None] * n
-        for r, value in enumerate(final):
-            natural[int(format(r, "0%db" % bits)[::-1], 2)] = value
-        with open(os.path.join(out_dir, name + "_out.hex"), "w") as out:
-            for k in range(n // 8):
-                beat = 0
-                for i in range(8):
-                    beat |= pack_sample(*natural[8 * k + i]) << (32 * i)
-                out.write("%064x\n" % beat)
+        natural = ifft(samples, n, table)
+        write_words(os.path.join(out_dir, name + "_in.hex"), frame_words(samples), 32)
+        beats = []
+        for k in range(n // 8):
+            beat = 0
+            for i in range(8):
+                beat |= pack_sample(*natural[8 * k + i]) << (32 * i)
+            beats.append(beat)
+        write_words(os.path.join(out_dir, name + "_out.hex"), beats, 64)
 
 
 if __name__ == "__main__":

@@ -151,6 +151,36 @@ task automatic run_errors();
   check_all_taken();
 endtask
 
+// Register reset with a write raised while it is asserted. The port may still
+// acknowledge in the first two cycles, so the request is raised after them.
+task automatic register_reset();
+  @(negedge reg_clk);
+  reg_rst_n = 0;
+  fork
+    begin
+      wait_reg_cycles(4);
+      write_register(STREAM0 + 12'h8, 32'h2b);
+    end
+    begin
+      wait_reg_cycles(8);
+      reg_rst_n = 1;
+    end
+  join
+endtask
+
+// Reset values, and the write raised during the reset
+task automatic check_reset_values();
+  expect_register(CONTROL, 32'hffff_ffff, 0, "CONTROL after the register reset");
+  for (int i = 0; i < 8; i++) begin
+    expect_register(STREAM0 + 12'(4 * i), 32'hffff_ffff, i == 2 ? 32'h2b : STREAM_RESET,
+                    $sformatf("STREAM%0d after the register reset", i));
+  end
+  expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 0, "TWIDDLE_ADDRESS after the register reset");
+  expect_register(ERRORS, 32'hf, 0, "ERRORS after the register reset");
+  expect_counters(0, 0);
+  read_lanes();
+endtask
+
 // Core reset, then register reset, each alone in mid-traffic
 task automatic run_resets();
   int packet;
@@ -203,25 +233,36 @@ task automatic run_resets();
   write_register(ERRORS, CORE_IN_RESET);
   expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
 
-  // Register reset after two bursts of a window; the open group may close with
-  // missing parts, so only the last burst before the stop may differ in content
+  // Register reset while the engine works and the deframer has stopped after
+  // a group's LTE packet. The reset values reach the core while the ingress
+  // waits between packets, so that group closes with NR as zero.
+  base = dfe.bursts_done;
+  queue("disable_head", packet, entry, bursts);
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  $display("resets: register reset with %0d of %0d bursts sent", dfe.bursts_done - base, bursts);
+  register_reset();
+  wait_status(IDLE, IDLE, "IDLE after the register reset");
+  wait_bursts(base + bursts, QUIET);
+  send("disable_tail", packet);
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  wait_cycles(2000);
+  check(dfe.bursts_done == base + bursts, "a burst came after the engine stopped");
+  check_reset_values();
+  set_streams("streams_mixed");
+  enable_engine();
+  send("flush", packet);
+
+  // Register reset after two bursts of a running window. The open group may
+  // close with missing parts, so the last burst before the stop is checked for
+  // framing only and every earlier one for content.
   base = dfe.bursts_done;
   queue("window15", packet, entry, bursts);
   dfe.mode = COMPARE_TOLERANT;
   release_all();
   wait_bursts(base + 2, QUIET);
-  @(negedge reg_clk);
-  reg_rst_n = 0;
-  fork
-    begin
-      wait_reg_cycles(2);
-      write_register(STREAM0 + 12'h8, 32'h2b);
-    end
-    begin
-      wait_reg_cycles(6);
-      reg_rst_n = 1;
-    end
-  join
+  register_reset();
   wait_status(IDLE, IDLE, "IDLE after the register reset");
   wait_packets(deframer.count, QUIET);
   wait_cycles(2000);
@@ -235,16 +276,7 @@ task automatic run_resets();
   end
   check(dfe.open_beats == 0, "a burst is open after the stop");
   dfe.mode = COMPARE_EXACT;
-
-  // Reset values, and the write raised during the reset
-  expect_register(CONTROL, 32'hffff_ffff, 0, "CONTROL after the register reset");
-  for (int i = 0; i < 8; i++) begin
-    expect_register(STREAM0 + 12'(4 * i), 32'hffff_ffff, i == 2 ? 32'h2b : STREAM_RESET,
-                    $sformatf("STREAM%0d after the register reset", i));
-  end
-  expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 0, "TWIDDLE_ADDRESS after the register reset");
-  expect_register(ERRORS, 32'hf, 0, "ERRORS after the register reset");
-  read_lanes();
+  check_reset_values();
 
   // Back to work with the same table: a bit-exact window
   set_streams("streams_mixed");

@@ -431,6 +431,17 @@ def check_resets(pieces, table, expected):
         run.block.beat(data, last)
     assert run.block.bursts[before:] == expected["window15"], "register reset"
 
+    run = Runner(pieces, table)
+    run.start("streams_mixed")
+    run.close()
+    before = len(run.block.bursts)
+    for data, last in all_beats(pieces, "disable_head"):
+        run.block.beat(data, last)
+    run.block.register_reset()
+    for data, last in all_beats(pieces, "disable_tail"):
+        run.block.beat(data, last)
+    assert run.block.bursts[before:] == expected["disable_head"], "register reset in a group"
+
 
 def write_file(name, lines):
     with open(os.path.join(CASES, name), "w") as out:

@@ -1,5 +1,6 @@
 # Build and checks of tx_ifft
-# Every tool is named in tools/tools.mk, and the layout stages come from flow/flow.mk.
+# Every tool is named in tools/tools.mk; the layout stages come from flow/flow.mk and the
+# testbench recipes from tb/bench.mk.
 
 SHELL := /bin/bash
 
@@ -12,8 +13,11 @@ RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/tx_ifft.toml
 
+.DEFAULT_GOAL  := synth
+
 include tools/tools.mk
 include flow/flow.mk
+include tb/bench.mk
 
 # Placed design, as the layout stages leave it
 PLACED_DEF     := $(LAYOUT_DIR)/6_place.def

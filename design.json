@@ -42,8 +42,9 @@
     "files": ["tb/reg_master.sv", "tb/deframer_driver.sv", "tb/dfe_monitor.sv", "tb/tx_ifft_bench.sv", "tb/tx_ifft_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
-    "plusargs": ["+test=workload", "+test=crs", "+test=absent", "+test=backpressure", "+test=errors",
-                 "+test=resets", "+test=twiddle", "+test=disable"]
+    "plusargs": ["+test=workload +seed=1", "+test=crs +seed=1", "+test=absent +seed=1",
+                 "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=errors +seed=1",
+                 "+test=resets +seed=1", "+test=twiddle +seed=1", "+test=disable +seed=1"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tx_ifft/block.py",

@@ -32,6 +32,9 @@ module dfe_monitor #(
   int errors = 0;
   int mode = EXACT;
   int ready_percent = 100;
+  int stall_longest = 0;
+  int stall_left = 0;
+  bit stalling = 0;
   int reset_cycles = 0;
   bit checking = 0;
   logic [31:0] random_state = 32'h2545f491;
@@ -216,8 +219,16 @@ module dfe_monitor #(
       stalled_dest <= tdest;
     end
 
+    // Long stalls, when enabled, alternate with stretches of random readiness
     random_state = xorshift(random_state);
-    ready_draw <= (random_state % 100) < 32'(ready_percent);
+    if (stall_longest > 0 && stall_left == 0) begin
+      stalling = !stalling;
+      stall_left = 1 + int'(random_state % 32'(stall_longest));
+      random_state = xorshift(random_state);
+    end else if (stall_left > 0) begin
+      stall_left--;
+    end
+    ready_draw <= !stalling && (random_state % 100) < 32'(ready_percent);
   end
 
 endmodule

@@ -408,6 +408,7 @@ module tx_ifft_bench (
       "crs": run_crs();
       "absent": run_absent();
       "backpressure": run_backpressure();
+      "stalls": run_stalls();
       "errors": run_errors();
       "resets": run_resets();
       "twiddle": run_twiddle();

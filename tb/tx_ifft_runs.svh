@@ -99,13 +99,27 @@ task automatic run_backpressure();
   expect_counters(0, 0);
 endtask
 
+// DFE stalls of up to 6,000 cycles, longer than a group, with random readiness
+// between them, over a window whose groups mix both numerologies
+task automatic run_stalls();
+  watchdog_cycles = 600000;
+  start("streams_mixed");
+  dfe.stall_longest = 6000;
+  dfe.ready_percent = 70;
+  deframer.gap_percent = 10;
+  play('{"window30", "numerology_mixed", "window15"});
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
 // Errors: each faulty window is followed by a clean one, all bit-exact
 task automatic run_errors();
-  string faulty [4];
-  logic [31:0] counts [8];
+  localparam int PIECES = 10;
+  string packets [PIECES];
+  string bursts [PIECES];
+  logic [31:0] counts [PIECES];
   int packet;
   int entry;
-  int bursts;
   int base;
   int descriptor_errors;
   int length_errors;
@@ -113,24 +127,29 @@ task automatic run_errors();
   int previous_length;
   logic [31:0] flags;
 
-  watchdog_cycles = 650000;
-  faulty = '{"errors_dropped", "errors_cut", "errors_malformed", "errors_lost"};
-  for (int i = 0; i < 8; i++) begin
-    counts[i] = 'x;
+  watchdog_cycles = 800000;
+  packets = '{"errors_dropped", "errors_window", "errors_cut", "errors_window",
+              "errors_malformed", "errors_window", "errors_lost", "errors_window",
+              "errors_tail", "errors_window"};
+  bursts = packets;
+  bursts[PIECES - 1] = "errors_window_after_tail";
+  for (int k = 0; k < PIECES; k++) begin
+    counts[k] = 'x;
   end
   $readmemh({CASES, "errors_counts.hex"}, counts);
   start("streams_errors");
   previous_descriptor = 0;
   previous_length = 0;
 
-  for (int k = 0; k < 8; k++) begin
+  for (int k = 0; k < PIECES; k++) begin
     if ($isunknown(counts[k])) begin
       abort($sformatf("error count %0d missing", k));
     end
     base = dfe.bursts_done;
-    queue(k % 2 == 0 ? faulty[k / 2] : "errors_window", packet, entry, bursts);
+    expect_bursts(bursts[k], entry);
+    send(packets[k], packet);
     release_all();
-    wait_bursts(base + bursts, QUIET);
+    wait_bursts(base + dfe.bursts_from(entry), QUIET);
     wait_packets(deframer.count, QUIET);
 
     // The deframer has stopped at the end of the piece, so the counts are final
@@ -139,10 +158,10 @@ task automatic run_errors();
     expect_counters(descriptor_errors, length_errors);
     read_register(ERRORS, flags);
     check(flags[0] == (descriptor_errors != previous_descriptor),
-          $sformatf("ERRORS.DESCRIPTOR is %b after piece %0d", flags[0], k));
+          $sformatf("ERRORS.DESCRIPTOR is %b after %s", flags[0], packets[k]));
     check(flags[1] == (length_errors != previous_length),
-          $sformatf("ERRORS.LENGTH is %b after piece %0d", flags[1], k));
-    check(flags[3:2] == 0, $sformatf("ERRORS reads 0x%08h after piece %0d", flags, k));
+          $sformatf("ERRORS.LENGTH is %b after %s", flags[1], packets[k]));
+    check(flags[3:2] == 0, $sformatf("ERRORS reads 0x%08h after %s", flags, packets[k]));
     write_register(ERRORS, DESCRIPTOR_ERROR | LENGTH_ERROR);
     expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
     previous_descriptor = descriptor_errors;

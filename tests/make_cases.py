@@ -130,6 +130,17 @@ def window(name, symbol, mbsfn, numerology, contents=None, streams=range(8)):
     return packets
 
 
+def window_of_numerologies(name, symbol, mbsfn, numerologies):
+    """Packets of a window whose groups have their own numerology each."""
+    source = Source(name)
+    packets = []
+    for stream, numerology in enumerate(numerologies):
+        parts = (LTE, NR1) if numerology == 0 else (LTE, NR1, NR2)
+        for part in parts:
+            packets.append(part_packet(source, stream, part, symbol, mbsfn, numerology))
+    return packets
+
+
 def stream_register(enable, shift, ports):
     return int(enable) | shift << 1 | ports << 4
 
@@ -145,6 +156,16 @@ STREAM_SETS = {
                        [(0, 0), (1, 1), (2, 2), (0, 3), (1, 4), (2, 5)]] + [0x0, 0x0],
     "streams_twiddle": [stream_register(s in (0, 3, 7), s % 6, s % 3) for s in range(8)],
 }
+
+
+# The errors run as (packets, bursts) pieces, the same order as the bench's
+ERRORS_RUN = [
+    ("errors_dropped", None), ("errors_window", None),
+    ("errors_cut", None), ("errors_window", None),
+    ("errors_malformed", None), ("errors_window", None),
+    ("errors_lost", None), ("errors_window", None),
+    ("errors_tail", None), ("errors_window", "errors_window_after_tail"),
+]
 
 
 def flush_piece():
@@ -184,6 +205,13 @@ def errors_pieces():
     repeat = part_packet(source, 1, NR1, 10, 0, 0)
     packets = packets[:6] + [repeat] + packets[10:]
     pieces["errors_lost"] = packets
+
+    # A mismatch with a long symbol, then the last enabled group lost: the next
+    # window start closes it with the length of the last accepted descriptor.
+    source = Source("errors_tail")
+    packets = window("errors_tail", 3, 0, 0, absent7)
+    packets[9] = part_packet(source, 4, NR1, 3, 0, 0, fields={"symbol": 0})
+    pieces["errors_tail"] = packets[:10]
     return pieces
 
 
@@ -202,6 +230,10 @@ def pieces():
                               (7, LTE): (CONSTANT, 0x80008000)})
     out["window30"] = window("window30", 0, 1, 1,
                              {(1, NR2): (EXTREME, 0), (6, LTE): (ZERO, 0)})
+
+    # 15 and 30 kHz groups in one window, under long DFE stalls
+    out["numerology_mixed"] = window_of_numerologies("numerology_mixed", 0, 1,
+                                                     [0, 1, 0, 1, 1, 0, 0, 1])
 
     # CRS zeroing
     out["crs_a_normal0"] = window("crs_a_normal0", 0, 0, 0)
@@ -337,6 +369,12 @@ def play_runs(pieces, table):
     merge(run)
 
     run = Runner(pieces, table)
+    run.start("streams_mixed")
+    for name in ("window30", "numerology_mixed", "window15"):
+        run.piece(name)
+    merge(run)
+
+    run = Runner(pieces, table)
     run.start("streams_crs_a")
     for name in ("crs_a_normal0", "crs_a_normal11", "crs_a_normal8", "crs_a_mbsfn0",
                  "crs_a_mbsfn1"):
@@ -358,10 +396,8 @@ def play_runs(pieces, table):
 
     run = Runner(pieces, table)
     run.start("streams_errors")
-    for k in range(8):
-        name = ("errors_dropped", "errors_cut", "errors_malformed", "errors_lost")[k // 2] \
-            if k % 2 == 0 else "errors_window"
-        run.piece(name)
+    for packets, bursts in ERRORS_RUN:
+        run.piece(packets, bursts)
         counts.append(run.counters())
     merge(run)
 

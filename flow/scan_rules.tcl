@@ -1,4 +1,4 @@
-# Clock domains and synchronizer stages of scan flops, shared by the scan stitch and its check
+# Clock domains and synchronizer stages of scan flops, for the scan stitch and its check
 
 # The clock pin is traced back through clock gates and buffers to the clock port that feeds it.
 proc clock_port {iterm} {

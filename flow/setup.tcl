@@ -1,4 +1,4 @@
-# Views, settings and stage files shared by the layout stages
+# Views, settings and stage files common to the layout stages
 source [file join [file dirname [info script]] settings.tcl]
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

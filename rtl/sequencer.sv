@@ -279,7 +279,10 @@ module sequencer
   // and whose other frame has no pending work, and it joins the half of a pending
   // 1,024-point part where there is one, so a pair ends in one frame.
   always_comb begin
-    grant_blocked = !load_request || any_loading || load_grant
+    // The record of a granted part must find room in the queue, or the load would stay
+    // open and block the transforms that free the queue. Records before the part are
+    // all in by the time of its request, so no grant while one is still offered.
+    grant_blocked = !load_request || any_loading || load_grant || part_valid || count == 2'(DEPTH)
                   || state == TRANSFORM_RUN || state == REORDER_RUN || transform_go || reorder_go;
     for (int f = 0; f < 2; f++) begin
       frame_free[f] = quarter[2 * f] == FREE && quarter[2 * f + 1] == FREE && !any_pending;

@@ -32,6 +32,9 @@ unit-ifft_engine: engine-vectors
 	    -o engine_tb -f tb/unit/ifft_engine.f || exit 1; \
 	  $(ENGINE_BUILD)/lanes$$lanes/engine_tb $(ENGINE_RUN_ARGS) | tee $(ENGINE_BUILD)/lanes$$lanes.log; \
 	  grep -q "UNIT PASS" $(ENGINE_BUILD)/lanes$$lanes.log || exit 1; \
+	  $(ENGINE_BUILD)/lanes$$lanes/engine_tb $(ENGINE_RUN_ARGS) +test=absent > $(ENGINE_BUILD)/lanes$$lanes.absent.log 2>&1; \
+	  grep -E "bursts|errors" $(ENGINE_BUILD)/lanes$$lanes.absent.log; \
+	  grep -q "UNIT PASS" $(ENGINE_BUILD)/lanes$$lanes.absent.log || exit 1; \
 	  for seed in $(ENGINE_RANDOM_SEEDS); do \
 	    $(ENGINE_BUILD)/lanes$$lanes/engine_tb $(ENGINE_RUN_ARGS) +test=random +seed=$$seed \
 	      > $(ENGINE_BUILD)/lanes$$lanes.random$$seed.log 2>&1; \

@@ -4,7 +4,8 @@
 // The directed run loads an LTE-only group, an LTE and NR group with the NR load
 // during the unload, and a 30 kHz pair without LTE, then groups back to back at each
 // numerology, and prints the read-to-write latency, each job's cycles and the burst
-// period. +test=random draws absent, short and missing parts, stalls and slow bursts.
+// period. +test=absent runs absent parts behind loaded ones, and +test=random draws
+// absent, short and missing parts, stalls and slow bursts.
 // +fault=conflict and +fault=late_write break the engine's own checks and must fail.
 module ifft_engine_tb;
   import tx_ifft_pkg::*;
@@ -212,10 +213,16 @@ module ifft_engine_tb;
     part_info.symbol = symbol;
     part_info.numerology = numerology;
     part_info.phase = phase;
+    // taken at the edge that sees part_ready, which the queue holds through the cycle
     part_valid = 1'b1;
-    do begin
+    forever begin
+      logic taken;
+      taken = part_ready;
       step();
-    end while (!part_ready);
+      if (taken) begin
+        break;
+      end
+    end
     part_valid = 1'b0;
   endtask
 
@@ -546,6 +553,18 @@ module ifft_engine_tb;
         end
         repeat ($urandom_range(3) == 0 ? $urandom_range(500) : 0) step();
       end
+      wait (bursts == groups);
+    end else if (test == "absent") begin
+      // Absent parts in a row behind a loaded part that waits for a burst's frame:
+      // the zero records fill the queue while the next loaded part is granted.
+      send_group(3'd0, 4'd0, 1'b1, -1, 0, 1, 0);
+      send_group(3'd1, 4'd0, 1'b1, -1, 2, -1, 0);
+      send_group(3'd2, 4'd0, 1'b1, -1, -1, 0, 0);
+      send_group(3'd3, 4'd0, 1'b0, 0, -1, -1, 0);
+      send_group(3'd4, 4'd0, 1'b0, -1, 1, -1, 0);
+      send_group(3'd5, 4'd0, 1'b1, -1, -1, -1, 0);
+      send_group(3'd6, 4'd0, 1'b0, 1, 0, -1, 0);
+      groups = 7;
       wait (bursts == groups);
     end else begin
       // first groups one at a time

@@ -95,7 +95,6 @@ module sequencer
   logic          push;
   logic          pop;
   logic          take;
-  logic          queue_write;
 
   // group in progress
   state_t        state;
@@ -159,7 +158,6 @@ module sequencer
   assign part_ready = count != 2'(DEPTH);
   assign push = part_valid && part_ready;
   assign take = (pop || !current_valid) && count != 2'd0;
-  assign queue_write = push;
 
   always_comb begin
     incoming.info = part_info;
@@ -167,7 +165,7 @@ module sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (queue_write) begin
+    if (push) begin
       records[tail] <= incoming;
     end
     if (take) begin
@@ -182,13 +180,13 @@ module sequencer
       count <= '0;
       current_valid <= 1'b0;
     end else begin
-      if (queue_write) begin
+      if (push) begin
         tail <= (tail == 2'(DEPTH - 1)) ? 2'd0 : tail + 2'd1;
       end
       if (take) begin
         head <= (head == 2'(DEPTH - 1)) ? 2'd0 : head + 2'd1;
       end
-      count <= count + 2'(queue_write) - 2'(take);
+      count <= count + 2'(push) - 2'(take);
       if (take) begin
         current_valid <= 1'b1;
       end else if (pop) begin
@@ -400,16 +398,6 @@ module sequencer
     end else begin
       burst_start <= 1'b0;
       case (state)
-        FETCH: begin
-          if (current_valid) begin
-            group_open <= 1'b1;
-            if (current_loaded) begin
-              state <= TRANSFORM_WAIT;
-            end else if (current.info.group_last) begin
-              state <= (|nr_pending) ? REORDER_WAIT : BURST_WAIT;
-            end
-          end
-        end
         TRANSFORM_WAIT: begin
           if (transform_go) begin
             state <= TRANSFORM_RUN;
@@ -469,8 +457,16 @@ module sequencer
             state <= FETCH;
           end
         end
+        // FETCH, and any code that reset has not yet cleared
         default: begin
-          state <= FETCH;
+          if (current_valid) begin
+            group_open <= 1'b1;
+            if (current_loaded) begin
+              state <= TRANSFORM_WAIT;
+            end else if (current.info.group_last) begin
+              state <= (|nr_pending) ? REORDER_WAIT : BURST_WAIT;
+            end
+          end
         end
       endcase
     end

@@ -282,7 +282,7 @@ lanes.
 
 With three lanes a gearbox sits between the read shuffle and the lanes. Groups
 are read whole and drained three butterflies a cycle, and the write side
-gathers whole words again, so a pass takes 342 cycles plus its latency. The
+gathers whole words again, so a pass takes 341 cycles plus its latency. The
 twiddle word travels through the gearbox with its group.
 
 Pipeline from bank read to bank write
@@ -296,8 +296,8 @@ Edge  Registered result
 ====  =======================================================================
 0     read address and enable taken by the two source banks (twiddle address
       one cycle earlier)
-1     read data, in the channel at the bank pins
-2     read shuffle (bank swap), at the lanes, with the twiddle word beside them
+1     read data after the bank swap, in the channel at the bank pins
+2     read data at the lanes, with the twiddle word beside them
 3     sum and difference (17 bits)
 4     twiddle multiply, partial products compressed
 5     product final addition
@@ -306,7 +306,9 @@ Edge  Registered result
 8     write taken by the two destination banks
 ====  =======================================================================
 
-At three lanes the gearbox adds one edge after edge 2, for 9. One spare cycle is
+The bank swap sits ahead of edge 1 because the summation shares that register
+and must see its frame data registered two cycles after its request. At three
+lanes the gearbox adds one edge after edge 2, for 9. One spare cycle is
 left at either lane count, for one wire stage between a bank channel and the
 lanes if the placed design needs it.
 
@@ -338,7 +340,7 @@ Summation       frame and symbol buffer    274 or 276 beats
 
 With a pass latency of 10 a 15 kHz stream takes about 6,640 cycles, so a window
 of eight streams takes about 53,400 of the 80,357 cycles of an LTE symbol
-(71.4 us at 1.125 GHz). With three lanes a pass takes 342 cycles and a window
+(71.4 us at 1.125 GHz). With three lanes a pass takes 341 cycles and a window
 about 68,500. A 30 kHz stream, whose two 1,024-point transforms run their first
 two passes at half rate, takes about 7,000 cycles at four lanes, so its window
 takes about 56,200 cycles at four lanes and 69,300 at three.

@@ -24,6 +24,8 @@ module reg_master (
   int last_cycles;
   int reset_cycles;
   realtime edge_time;
+  int hold_longest = 0;
+  logic [31:0] random_state = 32'h1b873593;
 
   initial begin
     errors = 0;
@@ -80,6 +82,19 @@ module reg_master (
     read_data = reg_rdata;
     last_cycles = cycles;
     accesses++;
+
+    // A slow master may hold the request after the acknowledge
+    if (hold_longest > 0) begin
+      random_state = random_state ^ (random_state << 13);
+      random_state = random_state ^ (random_state >> 17);
+      random_state = random_state ^ (random_state << 5);
+      repeat (random_state % 32'(hold_longest + 1)) begin
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) begin
+          error($sformatf("second acknowledge at 0x%03h while the request was held", address));
+        end
+      end
+    end
 
     reg_req = 0;
     @(negedge reg_clk);

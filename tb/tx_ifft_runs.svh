@@ -89,12 +89,13 @@ endtask
 // DFE backpressure and deframer gaps, drawn from the seed
 task automatic run_backpressure();
   watchdog_cycles = 500000;
+  regs.hold_longest = 3;
   start("streams_mixed");
   dfe.ready_percent = 40 + (seed * 17) % 41;
   deframer.gap_percent = 5 + (seed * 7) % 21;
   $display("backpressure: DFE ready %0d%%, deframer gaps %0d%%", dfe.ready_percent,
            deframer.gap_percent);
-  play('{"window15", "window30", "groups15"});
+  play('{"window15", "window30"});
   check_all_taken();
   expect_counters(0, 0);
 endtask
@@ -107,7 +108,7 @@ task automatic run_stalls();
   dfe.stall_longest = 6000;
   dfe.ready_percent = 70;
   deframer.gap_percent = 10;
-  play('{"window30", "numerology_mixed", "window15"});
+  play('{"window30", "numerology_mixed", "absent_all", "absent_mbsfn5", "absent_normal2"});
   check_all_taken();
   expect_counters(0, 0);
 endtask
@@ -208,6 +209,7 @@ task automatic run_resets();
   int base;
   int done_before;
   logic [31:0] data;
+  logic [31:0] ending_address;
   string ending;
 
   watchdog_cycles = 500000;
@@ -297,6 +299,33 @@ task automatic run_resets();
   dfe.mode = COMPARE_EXACT;
   check_reset_values();
 
+  // The core enters reset during an accepted commit. The word is the table's
+  // own, so the table is right whether or not it was written, and the
+  // address must not advance when the commit ends in CORE_IN_RESET.
+  write_register(TWIDDLE_ADDRESS, 9);
+  for (int i = 0; i < 4; i++) begin
+    write_register(TWIDDLE_DATA0 + 12'(4 * i), twiddles[9][32*i +: 32]);
+  end
+  fork
+    write_register(TWIDDLE_COMMIT, 32'h1);
+    begin
+      wait_reg_cycles(2);
+      @(negedge clk);
+      rst_n = 0;
+    end
+  join
+  wait_reg_cycles(10);
+  @(negedge clk);
+  rst_n = 1;
+  read_register(ERRORS, data);
+  read_register(TWIDDLE_ADDRESS, ending_address);
+  $display("resets: commit cut by a core reset ends with ERRORS 0x%0h, TWIDDLE_ADDRESS %0d",
+           data, ending_address);
+  check(data[3:0] == CORE_IN_RESET[3:0] && ending_address == 9
+        || data[3:0] == 0 && ending_address == 10, "commit cut by a core reset");
+  write_register(ERRORS, CORE_IN_RESET);
+  wait_status(CORE_READY, CORE_READY, "CORE_READY after the core reset");
+
   // Back to work with the same table: a bit-exact window
   set_streams("streams_mixed");
   enable_engine();
@@ -376,7 +405,7 @@ task automatic run_disable();
   int base;
   int tail;
 
-  watchdog_cycles = 300000;
+  watchdog_cycles = 450000;
   start("streams_mixed");
 
   // Two whole groups and the third group's LTE packet
@@ -405,6 +434,42 @@ task automatic run_disable();
   enable_engine();
   send("flush", packet);
   play('{"window15"});
+
+  // Disable in the middle of the packet that the ingress drops after an enable
+  disable_engine();
+  enable_engine();
+  send("disable_dropped", packet);
+  release_all();
+  while (deframer.beat_index < 100) begin
+    @(posedge clk);
+  end
+  deframer.stop_at = packet;
+  write_register(CONTROL, 0);
+  wait_status(IDLE, IDLE, "IDLE with a dropped packet open");
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  enable_engine();
+  send("flush", packet);
+  play('{"groups15"});
+
+  // Disable while the ingress waits for a window to start, inside a packet
+  // that it consumes without effect
+  disable_engine();
+  enable_engine();
+  send("disable_waiting", packet);
+  release_all();
+  while (deframer.packet_index < packet + 2 || deframer.beat_index < 100) begin
+    @(posedge clk);
+  end
+  deframer.stop_at = packet + 2;
+  write_register(CONTROL, 0);
+  wait_status(IDLE, IDLE, "IDLE while waiting for a window");
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  enable_engine();
+  send("flush", packet);
+  play('{"groups15"});
+  check(dfe.bursts_done == base + bursts + 24, "bursts while no window was open");
   check_all_taken();
   expect_counters(0, 0);
 endtask

@@ -206,12 +206,23 @@ def errors_pieces():
     packets = packets[:6] + [repeat] + packets[10:]
     pieces["errors_lost"] = packets
 
-    # A mismatch with a long symbol, then the last enabled group lost: the next
-    # window start closes it with the length of the last accepted descriptor.
+    # One-beat faults, a 15 kHz group given a 30 kHz NR2 part, a packet of 600
+    # beats, and a mismatch with a long symbol before the last enabled group is
+    # lost: the next window start closes that group with the length of the
+    # last accepted descriptor.
     source = Source("errors_tail")
     packets = window("errors_tail", 3, 0, 0, absent7)
-    packets[9] = part_packet(source, 4, NR1, 3, 0, 0, fields={"symbol": 0})
-    pieces["errors_tail"] = packets[:10]
+    tail = packets[:4]
+    tail.append(part_packet(source, 1, NR1, 3, 0, 0, "absent", fields={"part": 3}))
+    tail.append(packets[4])
+    tail.append(part_packet(source, 2, NR2, 3, 0, 1))
+    tail.append(part_packet(source, 3, LTE, 3, 0, 0, count=600))
+    tail.append(packets[7])
+    tail.append(part_packet(source, 1, LTE, 3, 0, 0, count=600))
+    tail.append(part_packet(source, 2, LTE, 3, 0, 0, "absent"))
+    tail.append(packets[8])
+    tail.append(part_packet(source, 4, NR1, 3, 0, 0, fields={"symbol": 0}))
+    pieces["errors_tail"] = tail
     return pieces
 
 
@@ -230,6 +241,10 @@ def pieces():
                               (7, LTE): (CONSTANT, 0x80008000)})
     out["window30"] = window("window30", 0, 1, 1,
                              {(1, NR2): (EXTREME, 0), (6, LTE): (ZERO, 0)})
+
+    # A window of absent parts only: eight zero bursts from 16 one-beat packets
+    out["absent_all"] = window("absent_all", 9, 0, 0,
+                               {(s, part): "absent" for s in range(8) for part in (LTE, NR1)})
 
     # 15 and 30 kHz groups in one window, under long DFE stalls
     out["numerology_mixed"] = window_of_numerologies("numerology_mixed", 0, 1,
@@ -266,6 +281,14 @@ def pieces():
     packets = window("disable_window", 2, 0, 0)
     out["disable_head"] = packets[:5]
     out["disable_tail"] = packets[5:]
+
+    # disable while a packet is dropped after the enable, and while the
+    # ingress waits for a window to start
+    source = Source("disable_idle")
+    out["disable_dropped"] = [part_packet(source, 5, LTE, 2, 0, 0)]
+    out["disable_waiting"] = [part_packet(source, 3, LTE, 2, 0, 0),
+                              part_packet(source, 3, NR1, 2, 0, 0, "absent"),
+                              part_packet(source, 4, LTE, 2, 0, 0)]
     return out
 
 
@@ -370,7 +393,7 @@ def play_runs(pieces, table):
 
     run = Runner(pieces, table)
     run.start("streams_mixed")
-    for name in ("window30", "numerology_mixed", "window15"):
+    for name in ("window30", "numerology_mixed", "absent_all", "absent_mbsfn5", "absent_normal2"):
         run.piece(name)
     merge(run)
 
@@ -428,6 +451,16 @@ def play_runs(pieces, table):
     run.write(CONTROL, 1)
     run.piece("flush")
     run.piece("window15")
+    for name in ("disable_dropped", "disable_waiting"):
+        run.close()
+        run.write(CONTROL, 0)
+        run.write(CONTROL, 1)
+        run.piece(name)
+        run.close()
+        run.write(CONTROL, 0)
+        run.write(CONTROL, 1)
+        run.piece("flush")
+        run.piece("groups15")
     merge(run)
 
     return expected, counts

@@ -190,16 +190,16 @@ module bank_mux (
 
   // One requester per bank and per memory in any cycle
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    a_one_requester: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_requester: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({engine_reads[bank], engine_writes[bank], loads[bank], summation_reads[bank]}));
   end
 
   // Loads and summation reads name the even word of a pair
-  a_even_load: assert property (@(posedge clk) disable iff (!rst_n) load_valid |-> !load_word[0]);
-  a_even_read: assert property (@(posedge clk) disable iff (!rst_n) frame_read |-> !frame_read_word[0]);
+  a_even_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load_valid |-> !load_word[0]);
+  a_even_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) frame_read |-> !frame_read_word[0]);
 
-  a_one_reader: assert property (@(posedge clk) disable iff (!rst_n) !(engine_read && frame_read));
-  a_symbol_port: assert property (@(posedge clk) disable iff (!rst_n) !(engine_symbol_write && symbol_read));
-  a_twiddle_port: assert property (@(posedge clk) disable iff (!rst_n) !(twiddle_write && engine_twiddle_read));
+  a_one_reader: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_read && frame_read));
+  a_symbol_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(engine_symbol_write && symbol_read));
+  a_twiddle_port: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(twiddle_write && engine_twiddle_read));
 
 endmodule

@@ -59,6 +59,6 @@ module gearbox (
   end
 
   // A fourth group in a row would find three butterflies held and no room.
-  a_room: assert property (@(posedge clk) disable iff (!rst_n) arrival |-> held_count != 2'd3);
+  a_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrival |-> held_count != 2'd3);
 
 endmodule

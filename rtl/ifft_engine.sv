@@ -410,14 +410,14 @@ module ifft_engine
   // Reads from before the reset was released are not followed.
   a_latency_limit: assert property (@(posedge clk) LATENCY <= 10);
 
-  a_write_follows_read: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_follows_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, LATENCY) && $past(pass_read, LATENCY)
     |-> pass_write && pass_write_row_out == $past(pass_write_row, LATENCY)
         && pass_write_frame_out != $past(engine_read_frame, LATENCY));
 
-  a_read_before_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_before_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $past(rst_n, LATENCY) && pass_write |-> $past(pass_read, LATENCY));
 
-  a_one_writer: assert property (@(posedge clk) disable iff (!rst_n) !(pass_write && reorder_write));
+  a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_write && reorder_write));
 
 endmodule

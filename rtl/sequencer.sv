@@ -601,10 +601,10 @@ module sequencer
   end
 
   // Record checks
-  a_record_of_load: assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_of_load: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push && part_info.granted |-> load_open && part_info.frame == load_open_frame
                                   && (!load_open_size1024 || part_info.half == load_open_half));
-  a_record_size: assert property (@(posedge clk) disable iff (!rst_n)
+  a_record_size: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push && part_info.granted && !part_info.zero
     |-> load_open_size1024 == (part_info.part != PART_LTE && part_info.numerology));
 

@@ -1,0 +1,48 @@
+# Checks of the project's own beside sign-off, included by the Makefile
+include tools/checks.mk
+
+CHECKS_DIR          := build/checks
+SELFTEST_DIR        := $(CHECKS_DIR)/selftest
+TOP_MAKEFILE        := $(firstword $(MAKEFILE_LIST))
+CHECK_RTL_FILES     ?= $(RTL_FILES)
+CHECK_MACRO_MODELS  := sim/models/fakeram_256x128.v sim/models/fakeram7_256x256.v
+CHECK_MACROS        := fakeram_256x128 fakeram7_256x256
+CHECK_RTL_MODELS    := $(CHECK_MACRO_MODELS) tb/unit/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: checks checks-selftest
+
+# Each check must fail on its broken input, with the message given
+# $(call expect_check_failure,TARGET,CASE,MESSAGE,VARIABLES)
+define expect_check_failure
+	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(1) $(4) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+	  echo "$(1) passed $(2), which is broken"; exit 1; fi
+	@grep -q "$(3)" $(SELFTEST_DIR)/$(2).log || { echo "$(1) failed $(2) for another reason"; tail -5 $(SELFTEST_DIR)/$(2).log; exit 1; }
+	@echo "$(1) fails on $(2), as it must: $$(grep -m 1 "$(3)" $(SELFTEST_DIR)/$(2).log)"
+endef
+
+# Scan shift through every chain of the stitched netlist
+CHECK_SCAN_NETLIST  ?= $(LAYOUT_DIR)/6_place.v
+CHECK_SCAN_DIR      ?= $(CHECKS_DIR)/scan
+
+.PHONY: check-scan selftest-scan
+checks: check-scan
+checks-selftest: selftest-scan
+
+check-scan: $(CHECK_SCAN_NETLIST)
+	@mkdir -p $(CHECK_SCAN_DIR)
+	python3 checks/scan_chains.py bench $< $(CHECK_SCAN_DIR)
+	python3 checks/cell_models.py $(CHECK_SCAN_DIR)/cells.v $< $(CHECK_MACROS)
+	printf '%s\n' $(CHECK_SCAN_DIR)/cells.v $(CHECK_MACRO_MODELS) $< $(CHECK_SCAN_DIR)/scan_tb.sv > $(CHECK_SCAN_DIR)/files.f
+	$(call check_simulate,$(CHECK_SCAN_DIR)/files.f,scan_tb,$(CHECK_SIM_NETLIST),$(CHECK_SCAN_DIR)/sim.log) \
+	  || { tail -20 $(CHECK_SCAN_DIR)/sim.log; exit 1; }
+	python3 checks/scan_chains.py judge $(CHECK_SCAN_DIR) $(CHECK_SCAN_DIR)/sim.log
+
+selftest-scan: $(CHECK_SCAN_NETLIST)
+	@mkdir -p $(SELFTEST_DIR)/scan
+	python3 checks/scan_chains.py bench $< $(SELFTEST_DIR)/scan > /dev/null
+	for fault in cut swap enable; do \
+	  python3 checks/break_netlist.py $$fault $< $(SELFTEST_DIR)/scan/chains.json 3 100 $(SELFTEST_DIR)/scan_$$fault.v || exit 1; \
+	done
+	$(call expect_check_failure,check-scan,scan_cut,SCAN FAIL chain 3: after 100 flops,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_cut.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_cut)
+	$(call expect_check_failure,check-scan,scan_swap,SCAN FAIL 5 scan flops are on no chain,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_swap.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_swap)
+	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)

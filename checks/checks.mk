@@ -46,3 +46,38 @@ selftest-scan: $(CHECK_SCAN_NETLIST)
 	$(call expect_check_failure,check-scan,scan_cut,SCAN FAIL chain 3: after 100 flops,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_cut.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_cut)
 	$(call expect_check_failure,check-scan,scan_swap,SCAN FAIL 5 scan flops are on no chain,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_swap.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_swap)
 	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
+
+# No unknown control output after reset, in four states
+# The RTL's assertions are left out here: their disable conditions read the synchronized reset,
+# which is unknown until its first edges, so they fire in four states before any reset can act.
+# The testbench runs keep them.
+CHECK_SYNTH_NETLIST ?= build/synth/$(TOP).v
+CHECK_RESET_DIR     ?= $(CHECKS_DIR)/reset_x
+
+.PHONY: check-reset-x check-reset-x-rtl check-reset-x-synth selftest-reset-x
+checks: check-reset-x
+checks-selftest: selftest-reset-x
+
+# $(call reset_x_run,FOLDER,DESIGN FILES,OPTIONS)
+define reset_x_run
+	@mkdir -p $(1)
+	printf '%s\n' $(2) checks/reset_x_tb.sv > $(1)/files.f
+	$(call check_simulate,$(1)/files.f,reset_x_tb,$(CHECK_SIM_NO_ASSERT) $(3),$(1)/sim.log); status=$$?; \
+	  grep -h '^- \|RESET X\|FIGURE\|rror' $(1)/sim.log; \
+	  [ $$status = 0 ] && [ "$$(grep -cx 'RESET X PASS' $(1)/sim.log)" = 1 ]
+endef
+
+check-reset-x: check-reset-x-rtl check-reset-x-synth
+
+check-reset-x-rtl: $(CHECK_RTL_FILES)
+	$(call reset_x_run,$(CHECK_RESET_DIR)/rtl,$(CHECK_RTL_FILES) $(CHECK_RTL_MODELS),)
+
+check-reset-x-synth: $(CHECK_SYNTH_NETLIST)
+	@mkdir -p $(CHECK_RESET_DIR)/synth
+	python3 checks/cell_models.py $(CHECK_RESET_DIR)/synth/cells.v $< $(CHECK_MACROS)
+	$(call reset_x_run,$(CHECK_RESET_DIR)/synth,$(CHECK_RESET_DIR)/synth/cells.v $(CHECK_MACRO_MODELS) $<,$(CHECK_SIM_NETLIST))
+
+selftest-reset-x:
+	@mkdir -p $(SELFTEST_DIR)/rtl_reset
+	sed '/full <= 2.b00;/d' rtl/skid_buffer.sv > $(SELFTEST_DIR)/rtl_reset/skid_buffer.sv
+	$(call expect_check_failure,check-reset-x-rtl,reset_term,RESET X FAIL m_axis_tvalid unknown,CHECK_RTL_FILES="$(subst rtl/skid_buffer.sv,$(SELFTEST_DIR)/rtl_reset/skid_buffer.sv,$(RTL_FILES))" CHECK_RESET_DIR=$(SELFTEST_DIR)/reset_term)

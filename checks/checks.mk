@@ -81,3 +81,21 @@ selftest-reset-x:
 	@mkdir -p $(SELFTEST_DIR)/rtl_reset
 	sed '/full <= 2.b00;/d' rtl/skid_buffer.sv > $(SELFTEST_DIR)/rtl_reset/skid_buffer.sv
 	$(call expect_check_failure,check-reset-x-rtl,reset_term,RESET X FAIL m_axis_tvalid unknown,CHECK_RTL_FILES="$(subst rtl/skid_buffer.sv,$(SELFTEST_DIR)/rtl_reset/skid_buffer.sv,$(RTL_FILES))" CHECK_RESET_DIR=$(SELFTEST_DIR)/reset_term)
+
+# SLVT share and utilization of the synthesized netlist and each layout
+CHECK_SYNTH_NETLIST ?= build/synth/$(TOP).v
+CHECK_LAYOUTS       ?= $(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def
+CHECK_MIX_DIR       ?= $(CHECKS_DIR)/cell_mix
+
+.PHONY: check-cell-mix selftest-cell-mix
+checks: check-cell-mix
+checks-selftest: selftest-cell-mix
+
+check-cell-mix: $(CHECK_SYNTH_NETLIST) $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECK_MIX_DIR)
+	python3 checks/cell_mix.py $^ > $(CHECK_MIX_DIR)/cell_mix.txt; status=$$?; cat $(CHECK_MIX_DIR)/cell_mix.txt; exit $$status
+
+selftest-cell-mix: $(LAYOUT_DIR)/6_place.def
+	@mkdir -p $(SELFTEST_DIR)
+	sed -E 's/^(    - \S+ (SDFHx1|AO32x1))_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(SELFTEST_DIR)/slvt.def
+	$(call expect_check_failure,check-cell-mix,slvt,CELL MIX FAIL $(SELFTEST_DIR)/slvt.def: SLVT,CHECK_LAYOUTS=$(SELFTEST_DIR)/slvt.def CHECK_MIX_DIR=$(SELFTEST_DIR)/slvt)

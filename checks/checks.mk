@@ -99,3 +99,26 @@ selftest-cell-mix: $(LAYOUT_DIR)/6_place.def
 	@mkdir -p $(SELFTEST_DIR)
 	sed -E 's/^(    - \S+ (SDFHx1|AO32x1))_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(SELFTEST_DIR)/slvt.def
 	$(call expect_check_failure,check-cell-mix,slvt,CELL MIX FAIL $(SELFTEST_DIR)/slvt.def: SLVT,CHECK_LAYOUTS=$(SELFTEST_DIR)/slvt.def CHECK_MIX_DIR=$(SELFTEST_DIR)/slvt)
+
+# Skew and insertion delay of the clock tree
+CHECK_CTS_DB        ?= $(LAYOUT_DIR)/7_cts.odb
+CHECK_CTS_PARASITICS ?= placement
+CHECK_CLOCK_DIR     ?= $(CHECKS_DIR)/clock_tree
+
+.PHONY: check-clock-tree selftest-clock-tree
+checks: check-clock-tree
+checks-selftest: selftest-clock-tree
+
+check-clock-tree: $(CHECK_CTS_DB)
+	@mkdir -p $(CHECK_CLOCK_DIR)
+	$(LAYOUT_ENV) CHECK_DB=$< CHECK_PARASITICS=$(CHECK_CTS_PARASITICS) $(PNR_EXE) -no_init -exit \
+	  -log $(CHECK_CLOCK_DIR)/clock_tree.log checks/clock_tree.tcl > /dev/null 2>&1; status=$$?; \
+	  sed -n '/^Register clock arrival/,/^Timer/p' $(CHECK_CLOCK_DIR)/clock_tree.log | grep -v '^Timer'; \
+	  grep '^CLOCK TREE' $(CHECK_CLOCK_DIR)/clock_tree.log || tail -5 $(CHECK_CLOCK_DIR)/clock_tree.log; \
+	  [ $$status = 0 ] && grep -qx 'CLOCK TREE PASS' $(CHECK_CLOCK_DIR)/clock_tree.log
+
+selftest-clock-tree: $(CHECK_CTS_DB)
+	@mkdir -p $(SELFTEST_DIR)
+	$(LAYOUT_ENV) CHECK_DB=$< BROKEN_DB=$(SELFTEST_DIR)/clock_root.odb $(PNR_EXE) -no_init -exit \
+	  checks/break_clock_tree.tcl > $(SELFTEST_DIR)/clock_root_make.log 2>&1
+	$(call expect_check_failure,check-clock-tree,clock_root,CLOCK TREE FAIL clock clk,CHECK_CTS_DB=$(SELFTEST_DIR)/clock_root.odb CHECK_CLOCK_DIR=$(SELFTEST_DIR)/clock_root)

@@ -122,3 +122,33 @@ selftest-clock-tree: $(CHECK_CTS_DB)
 	$(LAYOUT_ENV) CHECK_DB=$< BROKEN_DB=$(SELFTEST_DIR)/clock_root.odb $(PNR_EXE) -no_init -exit \
 	  checks/break_clock_tree.tcl > $(SELFTEST_DIR)/clock_root_make.log 2>&1
 	$(call expect_check_failure,check-clock-tree,clock_root,CLOCK TREE FAIL clock clk,CHECK_CTS_DB=$(SELFTEST_DIR)/clock_root.odb CHECK_CLOCK_DIR=$(SELFTEST_DIR)/clock_root)
+
+# Throughput and bank read to bank write, from the workload run at each lane count
+# The design starts from random register values, as in the testbench's own runs.
+CHECK_BENCH_FILES   := tb/reg_master.sv tb/deframer_driver.sv tb/dfe_monitor.sv tb/tx_ifft_bench.sv
+CHECK_LANES         ?= 4 3
+CHECK_BENCH_DIR     ?= $(CHECKS_DIR)/throughput
+
+.PHONY: check-throughput selftest-throughput
+checks: check-throughput
+checks-selftest: selftest-throughput
+
+check-throughput: $(CHECK_RTL_FILES)
+	@mkdir -p $(CHECK_BENCH_DIR)
+	status=0; \
+	for lanes in $(CHECK_LANES); do \
+	  top=tx_ifft_tb; [ $$lanes = 3 ] && top=tx_ifft_tb_lanes3; \
+	  printf '%s\n' -Itb $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES) tb/$$top.sv \
+	    checks/bank_latency.sv checks/bank_latency_bind.sv > $(CHECK_BENCH_DIR)/files$$lanes.f; \
+	  $(call check_simulate,$(CHECK_BENCH_DIR)/files$$lanes.f,$$top,$(CHECK_SIM_RANDOM_START) +test=workload +seed=1,$(CHECK_BENCH_DIR)/workload$$lanes.log) \
+	    || { status=1; grep -m 5 'rror\|FATAL' $(CHECK_BENCH_DIR)/workload$$lanes.log; }; \
+	  python3 checks/bench_figures.py $(CHECK_BENCH_DIR)/workload$$lanes.log $$lanes || status=1; \
+	done; \
+	exit $$status
+
+selftest-throughput:
+	@mkdir -p $(SELFTEST_DIR)/rtl_slow $(SELFTEST_DIR)/rtl_late
+	sed 's/gap = LANES == 3 && /gap = /' rtl/read_issue.sv > $(SELFTEST_DIR)/rtl_slow/read_issue.sv
+	sed 's/LATENCY = (LANES == 3) ? 9 : 8;/LATENCY = (LANES == 3) ? 9 : 11;/' rtl/ifft_engine.sv > $(SELFTEST_DIR)/rtl_late/ifft_engine.sv
+	$(call expect_check_failure,check-throughput,slow_passes,THROUGHPUT FAIL transform_cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/read_issue.sv,$(SELFTEST_DIR)/rtl_slow/read_issue.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/slow_passes)
+	$(call expect_check_failure,check-throughput,late_writes,THROUGHPUT FAIL bank read to bank write takes 11 cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/ifft_engine.sv,$(SELFTEST_DIR)/rtl_late/ifft_engine.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/late_writes)

@@ -1,6 +1,6 @@
-=======================
+============================
 First placement of the block
-=======================
+============================
 
 ``make place`` on the synthesized netlist of commit 54807ff (LANES 4), with
 the committed functional-mode constraints, 5% OCV, the SRAMs derated 10%,

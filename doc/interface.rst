@@ -39,13 +39,13 @@ scan_out           out   16     clk        scan chain outputs
 Timing at the ports
 -------------------
 
-=====================  ==================  ================  =================
-Group                  Budget outside      Driver            Load
-=====================  ==================  ================  =================
-deframer stream        355 ps of 889 ps    BUFx4_ASAP7_75t_L 5 fF per output
-DFE stream             400 ps of 889 ps    BUFx4_ASAP7_75t_L 5 fF per output
-register port          5 ns of 10 ns       BUFx4_ASAP7_75t_L 5 fF per output
-=====================  ==================  ================  =================
+=====================  ==================  ==================  =================
+Group                  Budget outside      Driver              Load
+=====================  ==================  ==================  =================
+deframer stream        355 ps of 889 ps    BUFx4_ASAP7_75t_L   5 fF per output
+DFE stream             400 ps of 889 ps    BUFx4_ASAP7_75t_L   5 fF per output
+register port          5 ns of 10 ns       BUFx4_ASAP7_75t_L   5 fF per output
+=====================  ==================  ==================  =================
 
 Budgets count from the mean clock arrival at the block's registers. Both stream
 ports have a skid buffer, so ``m_axis_tready`` and ``s_axis_tvalid`` each drive

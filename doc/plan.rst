@@ -326,17 +326,17 @@ and 2k + 1), where the summation reads it.
 Schedule and cycle budgets
 ==========================
 
-==============  =========================  =========================================
-Step            From, to                   Cycles (2,048 points, four lanes)
-==============  =========================  =========================================
-LTE load        deframer, frame X          256, during the previous stream's summation
-LTE passes      X and Y alternately        11 x (256 + pass latency)
-LTE unload      final frame, symbol buffer 256, during the NR load
-NR load         deframer, the free frame   256
-NR passes                                  11 x (256 + pass latency)
-NR reorder      final frame, other frame   256
-Summation       frame and symbol buffer    274 or 276 beats
-==============  =========================  =========================================
+==============  ==========================  ============================================
+Step            From, to                    Cycles (2,048 points, four lanes)
+==============  ==========================  ============================================
+LTE load        deframer, frame X           256, during the previous stream's summation
+LTE passes      X and Y alternately         11 x (256 + pass latency)
+LTE unload      final frame, symbol buffer  256, during the NR load
+NR load         deframer, the free frame    256
+NR passes                                   11 x (256 + pass latency)
+NR reorder      final frame, other frame    256
+Summation       frame and symbol buffer     274 or 276 beats
+==============  ==========================  ============================================
 
 With a pass latency of 10 a 15 kHz stream takes about 6,640 cycles, so a window
 of eight streams takes about 53,400 of the 80,357 cycles of an LTE symbol

@@ -1,11 +1,8 @@
 # Simulator options of the project's own checks, included by checks/checks.mk
 
-# Every run is four-state from unknown registers, unless it adds CHECK_SIM_RANDOM_START, which
-# starts the design's registers from random values in two states as Verilator does.
-CHECK_SIM_FLAGS        := --timescale 1ns/1ps --threads 4 --seed 1
-CHECK_SIM_NETLIST      := -nospecify
-CHECK_SIM_NO_ASSERT    := --no-assert
-CHECK_SIM_RANDOM_START := --two-state=random:1 --two-state-module $(TOP)
+# Every run is four-state from unknown registers.
+CHECK_SIM_FLAGS   := --timescale 1ns/1ps --threads 4 --seed 1
+CHECK_SIM_NETLIST := -nospecify
 
 # $(call check_simulate,FILE LIST,TOP,OPTIONS,LOG)
 define check_simulate

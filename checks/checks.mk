@@ -48,9 +48,6 @@ selftest-scan: $(CHECK_SCAN_NETLIST)
 	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
 
 # No unknown control output after reset, in four states
-# The RTL's assertions are left out here: their disable conditions read the synchronized reset,
-# which is unknown until its first edges, so they fire in four states before any reset can act.
-# The testbench runs keep them.
 CHECK_SYNTH_NETLIST ?= build/synth/$(TOP).v
 CHECK_RESET_DIR     ?= $(CHECKS_DIR)/reset_x
 
@@ -62,7 +59,7 @@ checks-selftest: selftest-reset-x
 define reset_x_run
 	@mkdir -p $(1)
 	printf '%s\n' $(2) checks/reset_x_tb.sv > $(1)/files.f
-	$(call check_simulate,$(1)/files.f,reset_x_tb,$(CHECK_SIM_NO_ASSERT) $(3),$(1)/sim.log); status=$$?; \
+	$(call check_simulate,$(1)/files.f,reset_x_tb,$(3),$(1)/sim.log); status=$$?; \
 	  grep -h '^- \|RESET X\|FIGURE\|rror' $(1)/sim.log; \
 	  [ $$status = 0 ] && [ "$$(grep -cx 'RESET X PASS' $(1)/sim.log)" = 1 ]
 endef
@@ -124,7 +121,6 @@ selftest-clock-tree: $(CHECK_CTS_DB)
 	$(call expect_check_failure,check-clock-tree,clock_root,CLOCK TREE FAIL clock clk,CHECK_CTS_DB=$(SELFTEST_DIR)/clock_root.odb CHECK_CLOCK_DIR=$(SELFTEST_DIR)/clock_root)
 
 # Throughput and bank read to bank write, from the workload run at each lane count
-# The design starts from random register values, as in the testbench's own runs.
 CHECK_BENCH_FILES   := tb/reg_master.sv tb/deframer_driver.sv tb/dfe_monitor.sv tb/tx_ifft_bench.sv
 CHECK_LANES         ?= 4 3
 CHECK_BENCH_DIR     ?= $(CHECKS_DIR)/throughput
@@ -140,7 +136,7 @@ check-throughput: $(CHECK_RTL_FILES)
 	  top=tx_ifft_tb; [ $$lanes = 3 ] && top=tx_ifft_tb_lanes3; \
 	  printf '%s\n' -Itb $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES) tb/$$top.sv \
 	    checks/bank_latency.sv checks/bank_latency_bind.sv > $(CHECK_BENCH_DIR)/files$$lanes.f; \
-	  $(call check_simulate,$(CHECK_BENCH_DIR)/files$$lanes.f,$$top,$(CHECK_SIM_RANDOM_START) +test=workload +seed=1,$(CHECK_BENCH_DIR)/workload$$lanes.log) \
+	  $(call check_simulate,$(CHECK_BENCH_DIR)/files$$lanes.f,$$top,+test=workload +seed=1,$(CHECK_BENCH_DIR)/workload$$lanes.log) \
 	    || { status=1; grep -m 5 'rror\|FATAL' $(CHECK_BENCH_DIR)/workload$$lanes.log; }; \
 	  python3 checks/bench_figures.py $(CHECK_BENCH_DIR)/workload$$lanes.log $$lanes || status=1; \
 	done; \

@@ -60,12 +60,18 @@ signoff-early:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
 # Continuous integration: each step stops the run when it fails
+# The own checks that need no clock tree run here; the clock tree check runs with the layout.
+CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput \
+             selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput
+
 ci:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci
+	python3 model/run_model.py selftest
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) eqcheck-place
 	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-floorplan-test check-place-test
+	$(MAKE) $(CI_CHECKS)
 
 FORCE:

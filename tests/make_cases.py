@@ -277,6 +277,18 @@ def pieces():
         idle.update({(s, LTE): "absent", (s, NR1): "absent", (s, NR2): "absent"})
     out["twiddle_window"] = window("twiddle_window", 0, 1, 1, idle)
 
+    # Frame grants, as a 30 kHz window in three pieces. The bench holds the last
+    # piece back until stream 1's burst has begun, so stream 2's NR1 part needs a
+    # half while that burst reads NR1 data, and stream 3's NR1 part comes while
+    # stream 2's result still waits.
+    packets = window("frames_window", 5, 0, 1,
+                     {(0, NR1): "absent", (0, NR2): "absent", (1, NR2): "absent",
+                      (2, LTE): "absent", (2, NR2): "absent", (3, LTE): "absent",
+                      (5, NR1): "absent", (7, LTE): "absent", (7, NR1): "absent"})
+    out["frames_lead"] = packets[:3]
+    out["frames_held"] = packets[3:6]
+    out["frames_rest"] = packets[6:]
+
     # disable inside a group
     packets = window("disable_window", 2, 0, 0)
     out["disable_head"] = packets[:5]
@@ -394,6 +406,12 @@ def play_runs(pieces, table):
     run = Runner(pieces, table)
     run.start("streams_mixed")
     for name in ("window30", "numerology_mixed", "absent_all", "absent_mbsfn5", "absent_normal2"):
+        run.piece(name)
+    merge(run)
+
+    run = Runner(pieces, table)
+    run.start("streams_mixed")
+    for name in ("frames_lead", "frames_held", "frames_rest"):
         run.piece(name)
     merge(run)
 

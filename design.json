@@ -43,8 +43,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "plusargs": ["+test=workload +seed=1", "+test=crs +seed=1", "+test=absent +seed=1",
-                 "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls +seed=1",
-                 "+test=errors +seed=1",
+                 "+test=frames +seed=1", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
+                 "+test=stalls +seed=1", "+test=errors +seed=1",
                  "+test=resets +seed=1", "+test=twiddle +seed=1", "+test=disable +seed=1"]
   },
   "spec": "doc/plan.rst",

@@ -407,6 +407,7 @@ module tx_ifft_bench (
       "workload": run_workload();
       "crs": run_crs();
       "absent": run_absent();
+      "frames": run_frames();
       "backpressure": run_backpressure();
       "stalls": run_stalls();
       "errors": run_errors();

@@ -86,6 +86,41 @@ task automatic run_absent();
   expect_counters(0, 0);
 endtask
 
+// Frame grants in a 30 kHz window. Stream 2 is held back until stream 1's burst
+// has begun, so its NR1 part asks for a half while that burst reads NR1 data from
+// one half of a frame and the other frame is free.
+task automatic run_frames();
+  int packet;
+  int entry;
+  int bursts;
+  int rest;
+  int base;
+  int waited;
+
+  watchdog_cycles = 250000;
+  start("streams_mixed");
+  play('{"frames_lead"});
+
+  base = dfe.bursts_done;
+  queue("frames_held", packet, entry, bursts);
+  release_all();
+  waited = 0;
+  while (dfe.bursts_done == base && dfe.open_beats == 0) begin
+    @(posedge clk);
+    waited++;
+    if (waited > QUIET) begin
+      abort("stream 1's burst never began");
+    end
+  end
+  check(dfe.bursts_done == base, "stream 1's burst ended before stream 2 was sent");
+
+  queue("frames_rest", packet, entry, rest);
+  release_all();
+  wait_bursts(base + bursts + rest, QUIET);
+  check_all_taken();
+  expect_counters(0, 0);
+endtask
+
 // DFE backpressure and deframer gaps, drawn from the seed
 task automatic run_backpressure();
   watchdog_cycles = 500000;

@@ -28,10 +28,10 @@ module twiddle_multiplier (
 
   logic [WIDTH-1:0] rows_re [ROWS];
   logic [WIDTH-1:0] rows_im [ROWS];
-  logic [WIDTH-1:0] partial_re [3];
-  logic [WIDTH-1:0] partial_im [3];
-  logic [WIDTH-1:0] partial_re_q [3];
-  logic [WIDTH-1:0] partial_im_q [3];
+  logic [2:0][WIDTH-1:0] partial_re;
+  logic [2:0][WIDTH-1:0] partial_im;
+  logic [2:0][WIDTH-1:0] partial_re_q;
+  logic [2:0][WIDTH-1:0] partial_im_q;
 
   // One Booth row: digit (neg, one, two) times x, top bit inverted, at weight 4^i
   function automatic logic [WIDTH-1:0] booth_row(

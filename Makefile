@@ -18,6 +18,7 @@ SIGNOFF_CONFIG := signoff/tx_ifft.toml
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tools/bench.mk
 include checks/checks.mk
 
 # Placed design, as the layout stages leave it

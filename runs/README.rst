@@ -37,3 +37,12 @@ means that the stage was not reached.
      - 55 (estimate)
      - -
      - 20,016
+   * - `bench_mutants <bench_mutants.rst>`_
+     - 2ba633d
+     - RTL: bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

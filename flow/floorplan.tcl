@@ -111,9 +111,13 @@ foreach inst [$block getInsts] {
 }
 
 # Keep-outs
-# Each macro gets a halo, and the rows under it are cut by the taps below. The mouth of each
-# pin channel gets a soft blockage, so that global placement leaves the channel's wires room
-# to leave it, while repair buffers may still go there.
+# Each macro gets a halo, and the rows under it are cut by the taps below. Each pin channel
+# gets a soft blockage over its whole height and a wider one at its mouth, so that global
+# placement leaves the channel to its wires, while repair buffers may still go there. A
+# narrow gap between two macros that is no pin channel gets a soft blockage over its whole
+# height too. Logic that global placement put in a channel or gap reached the far side of a
+# memory over it, where M6 is the only horizontal layer, and overflowed M6 at the memory's
+# edges.
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst $placed_macros {
   odb::dbBox_create $inst $halo $halo $halo $halo
@@ -141,11 +145,18 @@ for {set i 0} {$i < [llength $row] - 1} {incr i} {
   set x0 [expr {[[$west getBBox] xMax] / double($dbu)}]
   set x1 [expr {[[$east getBBox] xMin] / double($dbu)}]
   if {$x1 - $x0 > $channel_max_width || ([pin_side $west] ne "east" && [pin_side $east] ne "west")} {
+    if {$x1 - $x0 <= $gap_max_width} {
+      set y0 [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin]) / double($dbu)}]
+      puts [format "Gap: %s to %s, %.2f um wide" [$west getName] [$east getName] [expr {$x1 - $x0}]]
+      create_blockage -soft -region [list $x0 $y0 $x1 $core_y1]
+    }
     continue
   }
   set y1 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin]) / double($dbu)}]
   puts [format "Channel: %s to %s, %.2f um wide" [$west getName] [$east getName] [expr {$x1 - $x0}]]
-  create_blockage -soft -region [list $x0 [expr {$y1 - $channel_mouth_depth}] $x1 $y1]
+  create_blockage -soft -region [list $x0 $y1 $x1 $core_y1]
+  create_blockage -soft -region [list [expr {$x0 - $channel_mouth_overhang}] [expr {$y1 - $channel_mouth_depth}] \
+    [expr {$x1 + $channel_mouth_overhang}] $y1]
 }
 
 # Pins

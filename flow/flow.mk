@@ -107,3 +107,77 @@ check-place-test: $(LAYOUT_DIR)/6_place.odb
 	$(call expect_failure,check_place.tcl,unconstrained,unconstrained endpoint: m_axis_tlast,$(LAYOUT_ENV) LAYOUT_SDC=$(LAYOUT_DIR)/broken/unconstrained/$(notdir $(LAYOUT_SDC)) CHECK_DEF=$(LAYOUT_DIR)/6_place.def)
 	$(call expect_failure,check_place.tcl,macro,macro u_bank1,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/macro.def)
 	$(call expect_failure,check_place.tcl,supply,supply:,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/supply.def)
+
+# Layout stages behind placement: clock trees, global and detailed route, fill and the GDS
+.PHONY: cts global-route route finish gds
+
+cts: $(LAYOUT_DIR)/7_cts.odb
+global-route: $(LAYOUT_DIR)/8_global_route.odb
+route: $(LAYOUT_DIR)/9_route.odb
+finish: $(LAYOUT_DIR)/10_final.odb
+gds: $(LAYOUT_DIR)/10_final.gds
+
+$(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_SDC)
+	$(call layout_stage,cts,7_cts)
+
+$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/7_cts.odb
+	$(call layout_stage,global_route,8_global_route)
+
+$(LAYOUT_DIR)/9_route.odb: flow/route.tcl $(LAYOUT_DIR)/8_global_route.odb
+	$(call layout_stage,route,9_route)
+
+$(LAYOUT_DIR)/10_final.odb: flow/finish.tcl $(LAYOUT_DIR)/9_route.odb
+	$(call layout_stage,finish,10_final)
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and merges the cells' own
+# layouts, which stay instances. The memories have no layout and stay black boxes.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/10_final.gds: flow/gds.py $(LAYOUT_DIR)/10_final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEF) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@
+
+# Hand-off views for the level above
+# The timing models come from one session a corner, with constraints whose inputs have no
+# driving cell, since a driver on the clock port would be counted into every arc.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,tx_ifft.gds tx_ifft.lef tx_ifft.v tx_ifft.spef tx_ifft.sdc \
+  tx_ifft_ss.lib tx_ifft_ff.lib pin_order.txt)
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
+
+.PHONY: handoff signoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC)): $(LAYOUT_SDC) constraints/tx_ifft_common.sdc
+	mkdir -p $(@D)
+	cp $(LAYOUT_SDC) $@
+	sed '/^set_driving_cell/d' constraints/tx_ifft_common.sdc > $(@D)/tx_ifft_common.sdc
+
+$(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft.lef $(HANDOFF_DIR)/tx_ifft.v &: flow/handoff.tcl \
+    $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
+	$(HANDOFF_ENV) HANDOFF_CORNER=slow $(PNR_EXE) -no_init -exit -log $(HANDOFF_DIR)/handoff_ss.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tx_ifft_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
+	$(HANDOFF_ENV) HANDOFF_CORNER=fast $(PNR_EXE) -no_init -exit -log $(HANDOFF_DIR)/handoff_ff.log flow/handoff.tcl
+
+$(HANDOFF_DIR)/tx_ifft.gds: $(LAYOUT_DIR)/10_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/tx_ifft.spef $(HANDOFF_DIR)/tx_ifft.sdc: $(HANDOFF_DIR)/tx_ifft.%: $(LAYOUT_DIR)/10_final.odb
+	mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/10_final.$* $@
+
+$(HANDOFF_DIR)/pin_order.txt: flow/pin_order.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+# Whole sign-off of the routed layout, rebuilt from the netlist up as needed
+signoff: $(LAYOUT_DIR)/10_final.gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full

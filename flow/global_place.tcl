@@ -4,6 +4,6 @@ load_stage 3_scan
 read_constraints
 set_dont_use $dont_use_cells
 
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
 
 save_stage 4_global_place

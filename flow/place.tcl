@@ -4,9 +4,11 @@ load_stage 5_stitch
 read_constraints
 set_dont_use $dont_use_cells
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
 
+# Every port that switches gets a buffer of its own, as sign-off asks.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 detailed_placement

@@ -6,6 +6,7 @@ set macro_masters {fakeram_256x128 fakeram7_256x256}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set corner_libraries {slow SS typical TT fast FF}
 
 # Floorplan
 set core_utilization 0.46
@@ -26,7 +27,9 @@ set macros_from_east {
 }
 set macro_halo 1.5
 set channel_max_width 20.0
-set channel_mouth_depth 8.0
+set channel_mouth_depth 12.0
+set channel_mouth_overhang 4.0
+set gap_max_width 40.0
 set tap_distance 25
 
 # Pins, as fractions of the edge from its south or west end
@@ -56,8 +59,23 @@ set scan_enable_max_fanout 100
 
 # Placement
 set place_density 0.60
+# Global placement spreads cells where routes would fill more than 80% of a gcell. At the
+# default of 100% the bank multiplexer's routes overflowed beside the middle bank pair.
+set place_route_target 0.80
+
+# Clock tree
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_max_slew 45
+set clock_ndr half
+set setup_margin 10
+set hold_margin 2
 
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
+set route_time_limit 5400
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -14,15 +14,27 @@ foreach macro $macro_masters {
   read_lef $platform_dir/lef/$macro.lef
 }
 
-# Slow corner timing views, macros with their typical view
-foreach vt $cell_vts {
-  foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
-                 SIMPLE_*_SS_nldm_211120.lib.gz SEQ_*_SS_nldm_220123.lib} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
-  }
+# Timing views, macros with their typical view at every corner
+# A stage times the slow corner alone, in the default scene, unless it names its corners in
+# stage_corners before it sources this file.
+set named_corners [info exists stage_corners]
+if {$named_corners} {
+  define_corners {*}$stage_corners
+} else {
+  set stage_corners {slow}
 }
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
+foreach corner $stage_corners {
+  set corner_option [expr {$named_corners ? [list -corner $corner] : {}}]
+  set suffix [dict get $corner_libraries $corner]
+  foreach vt $cell_vts {
+    foreach group [list AO_*_${suffix}_nldm_211120.lib.gz INVBUF_*_${suffix}_nldm_220122.lib.gz \
+                     OA_*_${suffix}_nldm_211120.lib.gz SIMPLE_*_${suffix}_nldm_211120.lib.gz SEQ_*_${suffix}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$macro.lib
+  }
 }
 
 proc load_stage {name} {
@@ -41,8 +53,60 @@ proc save_stage {name} {
 # values of the extraction rules.
 proc read_constraints {} {
   read_sdc $::env(LAYOUT_SDC)
+
+  # Behind the clock tree a stage sets clock_tree_built before this, so that the port budgets
+  # count from the registers' mean clock arrival.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Setup and hold at each corner of the stage, in ps
+proc report_corners {} {
+  foreach corner $::stage_corners {
+    set scene [sta::find_scene $corner]
+    puts [format "Corner %s: setup worst slack %.1f ps, TNS %.1f ps, hold worst slack %.1f ps, TNS %.1f ps" $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# Clock arrival at each corner, in ps: the registers' mean and spread, midway between early and
+# late as the port budgets count it, and each memory against that mean
+proc report_clock_arrivals {} {
+  set memories [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+  foreach corner $::stage_corners {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set times {}
+      foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        if {![string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          continue
+        }
+        lappend times [pin_arrival $pin $corner]
+      }
+      set times [lsearch -all -inline -not $times {}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts [format "Clock %s at %s: %d registers, mean %.1f ps, from %+.1f to %+.1f ps of it" $name $corner \
+        [llength $times] $mean [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}]]
+      foreach memory $memories {
+        set pin [get_pins -of_objects $memory -filter "is_clock"]
+        if {$name in [lmap clock_of_pin [get_property $pin clocks] {get_name $clock_of_pin}]} {
+          puts [format "  memory %s at %+.1f ps" [get_full_name $memory] [expr {[pin_arrival $pin $corner] - $mean}]]
+        }
+      }
+    }
+  }
+}
+
+proc pin_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return {}
 }

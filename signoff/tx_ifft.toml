@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tx_ifft.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/10_final.def"
+gds = "build/layout/10_final.gds"
 
 [[mode]]
 name = "func"

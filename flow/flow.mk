@@ -18,7 +18,7 @@ define layout_stage
 	$(LAYOUT_ENV) $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$(2).log flow/$(1).tcl
 endef
 
-.PHONY: floorplan pdn scan place route-estimate ir-estimate check-floorplan check-floorplan-test check-place-test
+.PHONY: floorplan pdn scan place route-estimate ir-estimate ir-final check-floorplan check-floorplan-test check-place-test
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -63,8 +63,13 @@ route-estimate: $(LAYOUT_DIR)/6_place.odb
 	$(call layout_stage,route_estimate,6_place_route_estimate)
 
 # Static drop of the grid at a flat activity
+ir-estimate: export IR_STAGE = 6_place
 ir-estimate: $(LAYOUT_DIR)/6_place.odb
 	$(call layout_stage,ir_estimate,6_place_ir_estimate)
+
+ir-final: export IR_STAGE = 10_final
+ir-final: $(LAYOUT_DIR)/10_final.odb
+	$(call layout_stage,ir_estimate,10_final_ir_estimate)
 
 # Floorplan and scan targets
 check-floorplan: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb
@@ -114,7 +119,7 @@ check-place-test: $(LAYOUT_DIR)/6_place.odb
 cts: $(LAYOUT_DIR)/7_cts.odb
 global-route: $(LAYOUT_DIR)/8_global_route.odb
 route: $(LAYOUT_DIR)/9_route.odb
-finish: $(LAYOUT_DIR)/10_final.odb
+finish: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/10_final.gds
 
 $(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_SDC)
@@ -128,6 +133,10 @@ $(LAYOUT_DIR)/9_route.odb: flow/route.tcl $(LAYOUT_DIR)/8_global_route.odb
 
 $(LAYOUT_DIR)/10_final.odb: flow/finish.tcl $(LAYOUT_DIR)/9_route.odb
 	$(call layout_stage,finish,10_final)
+
+$(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/10_final.odb
+	IMAGE_DEF=$(LAYOUT_DIR)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
 
 # GDS
 # KLayout streams the final DEF with the platform's layer map and merges the cells' own

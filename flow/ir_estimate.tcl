@@ -1,7 +1,9 @@
-# Static drop of the placed tx_ifft's grid, as an estimate ahead of sign-off
+# Static drop of tx_ifft's grid at the stage IR_STAGE, as an estimate ahead of sign-off
 # Cells toggle at a flat activity, and each macro draws the specification's analysis power.
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_place
+set stage $::env(IR_STAGE)
+load_stage $stage
+set ::clock_tree_built [expr {$stage ne "6_place"}]
 read_constraints
 estimate_parasitics -placement
 
@@ -22,5 +24,5 @@ set_power_activity -input -activity $ir_activity
 report_power
 
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $layout_dir/6_place_ir_$net.csv
+  analyze_power_grid -net $net -voltage_file $layout_dir/${stage}_ir_$net.csv
 }

@@ -55,7 +55,9 @@ def main():
     if missing:
         sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
-    layout.write(args.out)
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(args.out, save_options)
     print(f"gds: {args.out}, top cell {top.name}, {merged} cells merged from {len(args.gds)} libraries")
 
 

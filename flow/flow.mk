@@ -1,5 +1,5 @@
-# Layout stages of tx_ifft, from the synthesized netlist through placement
-# The router's command comes from PNR_EXE, pictures from OpenROAD itself.
+# Layout stages of tx_ifft, from the synthesized netlist to the GDS and the hand-off views
+# The router's command comes from PNR_EXE, pictures from OpenROAD itself and the GDS from KLayout.
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/tx_ifft.v

@@ -7,6 +7,10 @@ Slacks are at the SS corner in ps, area is standard-cell area in um\ :sup:`2`.
 Overflow is the global router's count of overflowing gcell edges, and a dash
 means that the stage was not reached.
 
+signoff.csv holds the figures of the last recorded whole sign-off. It is
+written by ``signoff run signoff/tx_ifft.toml --record``, and sign-off's record
+check holds every later whole run to it.
+
 .. list-table::
    :header-rows: 1
 
@@ -46,3 +50,21 @@ means that the stage was not reached.
      - -
      - -
      - -
+   * - `route_overflow <route_overflow.rst>`_
+     - 2f8d96c
+     - global route, stopped at overflow
+     - +22.1 (global routes)
+     - 0
+     - +16.7 (FF +5.6)
+     - 56
+     - -
+     - 20,657
+   * - `route_first <route_first.rst>`_
+     - 9866224
+     - GDS, whole sign-off
+     - +38.8
+     - 0
+     - +8.8 (FF +4.3)
+     - 0
+     - 0
+     - 20,591

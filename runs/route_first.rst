@@ -91,6 +91,12 @@ as stale. Those rows were removed and the run's figures recorded in
 runs/signoff.csv. ``--only slack,electrical,clocks`` on the same layout took
 14 minutes and agreed.
 
+``make signoff`` in a clean checkout of commit 21e406e then synthesized, laid
+out and streamed the block and ran the whole sign-off in 22.4 minutes, with
+22.7 GB in use at the peak. It ended in SIGNOFF PASS: 29 checks passed, the
+record check among them, and frozen, antenna, rebuilt, levels and faults do
+not apply.
+
 What is open
 ============
 

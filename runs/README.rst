@@ -61,7 +61,7 @@ check holds every later whole run to it.
      - 20,657
    * - `route_first <route_first.rst>`_
      - 9866224
-     - GDS, whole sign-off
+     - GDS, SIGNOFF PASS
      - +38.8
      - 0
      - +8.8 (FF +4.3)

@@ -37,13 +37,16 @@ foreach lib [$db getLibs] {
 }
 set core_width [expr {ceil(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $core_aspect / $row_height) * $row_height}]
+puts [format "Outline: this netlist at %.2f would give a core of %.3f x %.3f um" \
+  $core_utilization $core_width $core_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Outline: macros %.1f um2, cells after scan swap %.1f um2 (%d flops counted as scan flops)" \
   $macro_area $cell_area $flops]
-puts [format "Outline: (%.1f + %.1f) / %.2f = %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $macro_area $cell_area $core_utilization $core_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: frozen core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
 puts [format "Outline: starting utilization %.2f%%" \
   [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 

@@ -13,6 +13,10 @@ set core_utilization 0.46
 set core_aspect 0.5
 set core_margin 2.16
 
+# Outline frozen at RTL freeze: the core that 46% gave on the first scan-inserted netlist of the
+# frozen RTL. The floorplan still prints the outline that the netlist at hand would give.
+set frozen_core {291.276 145.800}
+
 # Macro row along the north edge: instance, orientation, space from the previous macro or the core edge.
 # Each bank pair faces across its channel, the twiddle memory faces east and the symbol buffer west.
 set macros_from_west {

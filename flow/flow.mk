@@ -187,6 +187,14 @@ $(HANDOFF_DIR)/pin_order.txt: flow/pin_order.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-# Whole sign-off of the routed layout, rebuilt from the netlist up as needed
+# Whole sign-off of the routed layout, rebuilt from the netlist up as needed, then the own
+# checks on the routed netlist and layout. The checks run even when sign-off fails, and the
+# target fails if either does.
+ROUTED_CHECKS = CHECK_SCAN_NETLIST=$(LAYOUT_DIR)/10_final.v \
+  CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/10_final.def"
+
 signoff: $(LAYOUT_DIR)/10_final.gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	$(MAKE) checks checks-selftest $(ROUTED_CHECKS) || status=1; \
+	exit $$status

@@ -478,7 +478,23 @@ Macro halos and soft blockages keep the channel mouths free of unrelated logic,
 and each channel keeps room for about one hold buffer per macro input pin,
 because the typical-only view's 50 ps hold applies at the fast corner too.
 
+The outline was set from the first scan-inserted netlist of the frozen RTL:
+9,815 um\ :sup:`2` of macros and 9,692 um\ :sup:`2` of cells at 46% give a core of
+291.276 x 145.800 um, in a die of 295.596 x 150.120 um (44,375 um\ :sup:`2`). The
+outline is frozen with the RTL.
+
 Signals route on M1 to M7. M8 and M9 carry the supply mesh, with via stacks
 down to the M1 and M2 rails and straps that join the macros' M4 supply pins.
 The static drop limit is 3% of the supply on each rail, all of it in this level.
 Cells are LVT, with SLVT on at most 35% of them.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that the README names for it, together with
+the outline above. The last changes before the freeze came from sign-off's
+reports: the twiddle multiplier's partial-product registers became packed
+arrays so that the RTL comparison pairs every register, and the assertions
+wait for a known reset so that four-state runs start quietly. From the freeze
+on, every RTL change needs a reason from a report, a review or a failing test,
+and is made as an ECO with its own sign-off configuration.

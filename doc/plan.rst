@@ -14,7 +14,9 @@ The block runs on one core clock ``clk`` of 1.125 GHz (889 ps) and a register
 clock ``reg_clk`` of 100 MHz that is asynchronous to it. It is implemented flat,
 as one level, on ASAP7. A partition boundary would only cut the 256-bit buses
 between the banks and the lanes, which is where the timing is hardest, so there
-is none.
+is none. Its timing is therefore flat: sign-off times the whole routed block
+in one session for each mode and corner, and no budget is shared out between
+levels, the static drop limit included.
 
 Ports, registers and the outcome of every collision between requests are given
 in the interface description (doc/interface.rst). This document gives the

@@ -35,7 +35,11 @@ build/synth/parameters: FORCE
 	mkdir -p $(@D)
 	echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
-build/synth/$(TOP).v: build/synth/parameters $(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT)
+# Synthesis is redone when the content of its inputs changes, as the layout stages are.
+build/synth/inputs: build/synth/parameters $(RTL_FILES) $(SDC_FILES) design.json $(SYNTH_SCRIPT) FORCE
+	$(call record_content,$@,$(filter-out FORCE,$^))
+
+build/synth/$(TOP).v: build/synth/inputs
 	$(call synthesize,build/synth,$(LANES))
 
 # Both lane counts side by side, for sizing

@@ -28,23 +28,33 @@ place: $(LAYOUT_DIR)/6_place.checked $(LAYOUT_DIR)/place.png
 flow/pin_order.txt: flow/pin_order.py rtl/tx_ifft.sv
 	python3 flow/pin_order.py
 
-$(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl flow/pin_order.txt $(LAYOUT_SETUP) $(LAYOUT_NETLIST)
-	$(call layout_stage,floorplan,1_floorplan)
+# Each stage depends on a record of its inputs' content, which is rewritten only when that
+# content changes: a new date alone, as after a checkout, redoes nothing, and a stage whose
+# output is unchanged leaves the stages behind it alone. A stage's database counts by its DEF,
+# which the stage writes beside it.
+# $(call layout_stage_rule,STAGE,SCRIPT,INPUTS)
+define layout_stage_rule
+$(LAYOUT_DIR)/$(1).inputs: flow/$(2).tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS) $(3) FORCE
+	$$(call record_content,$$@,$$(filter-out FORCE,$$^))
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_floorplan.odb
-	$(call layout_stage,pdn,2_pdn)
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).inputs
+	$$(call layout_stage,$(2),$(1))
+endef
 
-$(LAYOUT_DIR)/3_scan.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/2_pdn.odb
-	$(call layout_stage,scan_swap,3_scan)
+# $(call record_content,RECORD,FILES)
+define record_content
+	@mkdir -p $(dir $(1))
+	@sha256sum $(patsubst %.odb,%.def,$(2)) | cmp -s - $(1) || sha256sum $(patsubst %.odb,%.def,$(2)) > $(1)
+endef
 
-$(LAYOUT_DIR)/4_global_place.odb: flow/global_place.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_SDC)
-	$(call layout_stage,global_place,4_global_place)
+LAYOUT_CONSTRAINTS = $(LAYOUT_SDC) $(dir $(LAYOUT_SDC))tx_ifft_common.sdc
 
-$(LAYOUT_DIR)/5_stitch.odb: flow/scan_stitch.tcl flow/scan_rules.tcl $(LAYOUT_DIR)/4_global_place.odb
-	$(call layout_stage,scan_stitch,5_stitch)
-
-$(LAYOUT_DIR)/6_place.odb: flow/place.tcl $(LAYOUT_DIR)/5_stitch.odb $(LAYOUT_SDC)
-	$(call layout_stage,place,6_place)
+$(eval $(call layout_stage_rule,1_floorplan,floorplan,flow/pin_order.txt $(LAYOUT_NETLIST)))
+$(eval $(call layout_stage_rule,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage_rule,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage_rule,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
+$(eval $(call layout_stage_rule,5_stitch,scan_stitch,flow/scan_rules.tcl $(LAYOUT_DIR)/4_global_place.odb))
+$(eval $(call layout_stage_rule,6_place,place,$(LAYOUT_DIR)/5_stitch.odb))
 
 # Placement checks
 # Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected
@@ -122,17 +132,10 @@ route: $(LAYOUT_DIR)/9_route.odb
 finish: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/10_final.gds
 
-$(LAYOUT_DIR)/7_cts.odb: flow/cts.tcl $(LAYOUT_DIR)/6_place.odb $(LAYOUT_SDC)
-	$(call layout_stage,cts,7_cts)
-
-$(LAYOUT_DIR)/8_global_route.odb: flow/global_route.tcl $(LAYOUT_DIR)/7_cts.odb
-	$(call layout_stage,global_route,8_global_route)
-
-$(LAYOUT_DIR)/9_route.odb: flow/route.tcl $(LAYOUT_DIR)/8_global_route.odb
-	$(call layout_stage,route,9_route)
-
-$(LAYOUT_DIR)/10_final.odb: flow/finish.tcl $(LAYOUT_DIR)/9_route.odb
-	$(call layout_stage,finish,10_final)
+$(eval $(call layout_stage_rule,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage_rule,8_global_route,global_route,$(LAYOUT_DIR)/7_cts.odb))
+$(eval $(call layout_stage_rule,9_route,route,$(LAYOUT_DIR)/8_global_route.odb))
+$(eval $(call layout_stage_rule,10_final,finish,$(LAYOUT_DIR)/9_route.odb))
 
 $(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/10_final.odb
 	IMAGE_DEF=$(LAYOUT_DIR)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -148,7 +151,10 @@ GDS_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 GDS_CELLS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_DIR)/10_final.gds: flow/gds.py $(LAYOUT_DIR)/10_final.odb
+$(LAYOUT_DIR)/10_final.gds.inputs: flow/gds.py $(LAYOUT_DIR)/10_final.odb FORCE
+	$(call record_content,$@,$(filter-out FORCE,$^))
+
+$(LAYOUT_DIR)/10_final.gds: $(LAYOUT_DIR)/10_final.gds.inputs
 	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEF) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@
 

@@ -73,7 +73,11 @@ set clock_max_skew 25
 set clock_max_slew 45
 set clock_ndr half
 set setup_margin 10
-set hold_margin 2
+# Repair aims hold 15 ps above the limit at SS and FF. Detailed routing and sign-off's own
+# extraction take 3 to 7 ps of it back: with 2 ps the routed block passed hold at FF by
+# 4.3 ps, with 10 by 6.7 ps and with 15 by 9.7 ps (runs/route_hold.rst). A level above that
+# times the block flat sees its hold a few ps worse than the block does alone.
+set hold_margin 15
 
 # Routing layers
 set signal_layers M2-M7

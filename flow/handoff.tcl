@@ -16,6 +16,10 @@ read_spef $layout_dir/10_final.spef
 set suffix [dict get $corner_libraries $::env(HANDOFF_CORNER)]
 write_timing_model -library_name tx_ifft_[string tolower $suffix] -cell_name tx_ifft \
   $handoff_dir/tx_ifft_[string tolower $suffix].lib
+# The slack printed here counts every input with an ideal transition, since the copy has no
+# driving cell, so hold from a port reads shorter than sign-off's, which drives the ports
+# with the specification's cell: on the routed block of commit 1fd6cf9, -6.3 ps at SS from
+# scan_in[12]. The level above times those ports with its own drivers.
 report_corners
 
 if {$::env(HANDOFF_CORNER) eq "slow"} {

@@ -68,3 +68,12 @@ check holds every later whole run to it.
      - 0
      - 0
      - 20,591
+   * - `route_hold <route_hold.rst>`_
+     - a9ec2a8
+     - GDS, SIGNOFF PASS
+     - +38.7
+     - 0
+     - +17.3 (FF +9.7)
+     - 0
+     - 0
+     - 20,806

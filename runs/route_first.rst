@@ -100,7 +100,8 @@ not apply.
 What is open
 ============
 
-Hold at FF is met by 4.3 ps, the thinnest margin of the run. The typical
+Hold at FF is met by 4.3 ps, the thinnest margin of the run. The repair's hold aim was
+raised afterwards, which took it to 9.7 ps (`route_hold <route_hold.rst>`_). The typical
 corner was not repaired, only judged by sign-off. The hand-off views in
 build/handoff were written but not yet read by a level above. Their sessions,
 whose inputs have no driving cell, read -6.3 ps of hold at SS from scan_in[12]

@@ -10,7 +10,7 @@ sample with NR's phase compensation and each cyclic prefix in place, and sends
 2,192- or 2,208-sample bursts to the DFE. It runs at 1.125 GHz on ASAP7 and is
 implemented flat, as one level.
 
-![Routed layout](runs/route_first.png)
+![Routed layout](runs/route_hold.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review findings with their
@@ -18,9 +18,12 @@ fixes and covering tests are in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-`make signoff` from a clean checkout of commit 21e406e rebuilt the block to GDS
-and gave **SIGNOFF PASS**, and the project's own checks pass on that routed
-design. The figures below come from that run unless the row names another.
+The whole sign-off, `signoff run signoff/tx_ifft.toml --record`, of the
+layout that commit a9ec2a8 builds gave **SIGNOFF PASS**, and the figures below
+come from that run ([route_hold](runs/route_hold.rst)) unless the row names
+another. `make signoff` from a clean checkout of commit 1fd6cf9, the commit
+before the hold aim was raised, rebuilt the first routed layout with the same
+DEF checksum and also gave SIGNOFF PASS, with the project's own checks passing.
 [signoff/pending](signoff/pending) is empty.
 
 The RTL is frozen at commit 0a6c938, with the outline that 46% starting
@@ -30,30 +33,31 @@ review or a failing test.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack at least 0 | +38.8 ps (TT +223.6, FF +273.5) | [route_first](runs/route_first.rst) |
-| Hold at SS, TT and FF | at least 0 | +8.8 / +10.5 / +4.3 ps | [route_first](runs/route_first.rst) |
-| Scan shift mode, 100 MHz | setup and hold at least 0 | setup +4.41 ns, hold +4.3 ps | [route_first](runs/route_first.rst) |
-| Uncertainty, OCV | 27 ps setup, 8 ps hold, 5% (10% on the SRAMs) | in the SDC, sign-off sdc check passes | [route_first](runs/route_first.rst) |
-| Port budgets | 355 ps, 400 ps, 5 ns | sign-off slack and clocks pass; port registers within 8.1 ps of the mean (limit 44.5 ps) | [route_first](runs/route_first.rst) |
+| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack at least 0 | +38.7 ps (TT +246.6, FF +302.9) | [route_hold](runs/route_hold.rst) |
+| Hold at SS, TT and FF | at least 0 | +17.3 / +17.4 / +9.7 ps | [route_hold](runs/route_hold.rst) |
+| Scan shift mode, 100 MHz | setup and hold at least 0 | setup +4.41 ns, hold +9.7 ps | [route_hold](runs/route_hold.rst) |
+| Uncertainty, OCV | 27 ps setup, 8 ps hold, 5% (10% on the SRAMs) | in the SDC, sign-off sdc check passes | [route_hold](runs/route_hold.rst) |
+| Port budgets | 355 ps, 400 ps, 5 ns | sign-off slack and clocks pass; port registers within 7.3 ps of the mean (limit 44.5 ps) | [route_hold](runs/route_hold.rst) |
 | Sustained transforms, 12 back to back | 14,000 / LANES = 3,500 cycles | 3,341 cycles | bench workload run, [bench_mutants](runs/bench_mutants.rst) |
 | Longest window of eight streams | 80,357 cycles | 56,131 cycles (30 kHz window) | bench workload run |
 | Bank read to bank write | 10 cycles | 8 (LANES 4), 9 (LANES 3) | `make check-throughput` |
-| Outline | 2:1, 46% at start | 291.276 x 145.800 um core, 45.9% at the floorplan, 48.5% routed | [place_first](runs/place_first.rst), [route_first](runs/route_first.rst) |
-| Placed cells | about 50,000 | 57,979 synthesized, 67,696 routed (with hold and port buffers) | [synth_sizing](runs/synth_sizing.rst), [route_first](runs/route_first.rst) |
+| Outline | 2:1, 46% at start | 291.276 x 145.800 um core, 45.9% at the floorplan, 49.0% routed | [place_first](runs/place_first.rst), [route_hold](runs/route_hold.rst) |
+| Placed cells | about 50,000 | 57,979 synthesized, 70,192 routed (with hold and port buffers) | [synth_sizing](runs/synth_sizing.rst), [route_hold](runs/route_hold.rst) |
 | SLVT share | at most 35% of cells | 6.3% routed | `make check-cell-mix` |
-| Static IR drop | 3% per rail | 1.46% | [route_first](runs/route_first.rst) |
-| Signal layers | M1 to M7 | nothing above M7; M8 and M9 carry the supply mesh | [route_first](runs/route_first.rst) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | [route_first](runs/route_first.rst) |
+| Static IR drop | 3% per rail | 1.48% | [route_hold](runs/route_hold.rst) |
+| Signal layers | M1 to M7 | nothing above M7; M8 and M9 carry the supply mesh | [route_hold](runs/route_hold.rst) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | [route_hold](runs/route_hold.rst) |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 99.6% lines, 98.7% branches; 29 of 30 and 19 of 20 | [bench_mutants](runs/bench_mutants.rst) |
 | Clock skew and insertion | skew within the flow's 25 ps bound | clk 16.9 ps at SS, insertion 280 ps at SS, 170 ps at FF | `make check-clock-tree` |
-| Power at the workload | none set | 63.0 mW, 39.3 mW of it in the SRAMs (typical-only view: an estimate) | [route_first](runs/route_first.rst) |
+| Power at the workload | none set | 63.1 mW, 39.3 mW of it in the SRAMs (typical-only view: an estimate) | [route_hold](runs/route_hold.rst) |
 
 Timing and power that involve the SRAMs rest on their typical-only Liberty
 view, derated by 10% at every corner, and are estimates for those paths.
 
 Open and weak points, none of which fails a check today:
 
-* Hold at FF passes by 4.3 ps.
+* Hold at FF passes by 9.7 ps, on a port path from `reg_wdata`; it is the
+  thinnest margin of the block.
 * The flow repairs timing at the slow and fast corners only; the typical corner
   is judged by sign-off and not repaired.
 * Global routing has no overflow, but one earlier setting went from zero to
@@ -88,7 +92,9 @@ the project's own checks that need no clock tree, each also on a bad input.
 | `make eqcheck-synth`, `make eqcheck-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 
-`build/` holds every generated file and is never committed.
+`build/` holds every generated file and is never committed. Synthesis and
+each layout stage are redone only when the content of their inputs changes;
+a stage whose DEF comes out the same leaves the stages behind it alone.
 
 ## Tools
 

@@ -148,3 +148,42 @@ selftest-throughput:
 	sed 's/LATENCY = (LANES == 3) ? 9 : 8;/LATENCY = (LANES == 3) ? 9 : 11;/' rtl/ifft_engine.sv > $(SELFTEST_DIR)/rtl_late/ifft_engine.sv
 	$(call expect_check_failure,check-throughput,slow_passes,THROUGHPUT FAIL transform_cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/read_issue.sv,$(SELFTEST_DIR)/rtl_slow/read_issue.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/slow_passes)
 	$(call expect_check_failure,check-throughput,late_writes,THROUGHPUT FAIL bank read to bank write takes 11 cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/ifft_engine.sv,$(SELFTEST_DIR)/rtl_late/ifft_engine.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/late_writes)
+
+# Hand-off timing model against the routed netlist, port by port, at each corner of the views
+# The netlist's timing is kept per corner; the model's is redone on each call, in seconds.
+STA_EXE             ?= sta
+HANDOFF_CHECK_DIR   ?= $(CHECKS_DIR)/handoff
+HANDOFF_CHECK_OUT   ?= $(HANDOFF_CHECK_DIR)
+HANDOFF_CHECK_MODEL ?=
+
+.PHONY: check-handoff selftest-handoff
+checks: check-handoff
+checks-selftest: selftest-handoff
+
+check-handoff: check-handoff-slow check-handoff-fast
+
+$(HANDOFF_CHECK_DIR)/wrapper.v: checks/handoff_wrapper.py $(HANDOFF_DIR)/tx_ifft.v
+	@mkdir -p $(@D)
+	python3 $^ $@
+
+$(HANDOFF_CHECK_DIR)/netlist_%.txt: checks/handoff_timing.tcl flow/settings.tcl $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef
+	@mkdir -p $(@D)
+	HANDOFF_VIEW=netlist HANDOFF_CORNER=$* HANDOFF_NETLIST=$(HANDOFF_DIR)/tx_ifft.v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/tx_ifft.spef HANDOFF_OUT=$@.part \
+	  $(STA_EXE) -no_init -no_splash -exit checks/handoff_timing.tcl > $(@D)/netlist_$*.log 2>&1 \
+	  || { tail -5 $(@D)/netlist_$*.log; exit 1; }
+	mv $@.part $@
+
+check-handoff-%: $(HANDOFF_CHECK_DIR)/netlist_%.txt $(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft_ff.lib
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	model=$(or $(HANDOFF_CHECK_MODEL),$(HANDOFF_DIR)/tx_ifft_$(if $(filter slow,$*),ss,ff).lib); \
+	HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_MODEL=$$model HANDOFF_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v \
+	  HANDOFF_OUT=$(HANDOFF_CHECK_OUT)/model_$*.txt \
+	  $(STA_EXE) -no_init -no_splash -exit checks/handoff_timing.tcl > $(HANDOFF_CHECK_OUT)/model_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_OUT)/model_$*.log; echo "HANDOFF MODEL FAIL $*: the model's timing did not run"; exit 1; }
+	python3 checks/handoff_compare.py $* $(HANDOFF_CHECK_DIR)/netlist_$*.txt $(HANDOFF_CHECK_OUT)/model_$*.txt
+
+# The slow corner's model timed as the fast corner's
+selftest-handoff: $(HANDOFF_CHECK_DIR)/netlist_fast.txt $(HANDOFF_DIR)/tx_ifft_ss.lib
+	@mkdir -p $(SELFTEST_DIR)/handoff
+	$(call expect_check_failure,check-handoff-fast,handoff_corner,HANDOFF MODEL FAIL fast: .* ps optimistic,HANDOFF_CHECK_MODEL=$(HANDOFF_DIR)/tx_ifft_ss.lib HANDOFF_CHECK_OUT=$(SELFTEST_DIR)/handoff)

@@ -7,7 +7,8 @@ load_stage 10_final
 set handoff_dir $::env(HANDOFF_DIR)
 
 # The constraints come from a copy without set_driving_cell, since a driver on the clock port
-# would be counted into every arc of the model.
+# would be counted into every arc of the model, and without on-chip variation and clock
+# uncertainty, which the level above applies itself (flow/flow.mk).
 set ::env(LAYOUT_SDC) $::env(HANDOFF_SDC)
 set ::clock_tree_built 1
 read_constraints

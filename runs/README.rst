@@ -77,3 +77,12 @@ check holds every later whole run to it.
      - 0
      - 0
      - 20,806
+   * - `handoff_model <handoff_model.rst>`_
+     - a9ec2a8
+     - hand-off views, model against netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

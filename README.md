@@ -13,8 +13,10 @@ implemented flat, as one level.
 ![Routed layout](runs/route_hold.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings with their
-fixes and covering tests are in [doc/design_review.rst](doc/design_review.rst).
+in [doc/interface.rst](doc/interface.rst), the hand-off views and what the
+level above provides are in [doc/integration.rst](doc/integration.rst), and the
+review findings with their fixes and covering tests are in
+[doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
@@ -63,7 +65,8 @@ Open and weak points, none of which fails a check today:
 * Global routing has no overflow, but one earlier setting went from zero to
   three overflowing edges when port buffers were added.
 * The layout depends on the router's thread count, which stays at 8.
-* The hand-off timing views have not yet been read by a level above.
+* The hand-off timing models match the routed netlist at every port
+  (`make check-handoff`), but no level above has read the views yet.
 * Two mutants survive because no input reaches them (see
   [bench_mutants](runs/bench_mutants.rst)).
 * Group tracking loses more than one window after two losses in a row, as the
@@ -85,6 +88,7 @@ the project's own checks that need no clock tree, each also on a bad input.
 |---|---|
 | `make signoff` | rebuilds the block to GDS, runs the whole sign-off and the own checks on the routed design |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, scan-inserted netlist, SPEF, SDC and pin-order file in build/handoff |
+| `make check-handoff` | the hand-off timing models against the routed netlist, port by port, at SS and FF |
 | `make synth`, `make synth-sizing` | synthesis, and synthesis at LANES 3 and 4 with cell counts per unit |
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages, each restarting from the last one saved |
 | `make bench`, `make bench-lanes3`, `make bench-sim` | the testbench at LANES 4 and 3, and in the four-state simulator |

@@ -104,6 +104,13 @@ Cells                          57,961 counted by sign-off (buffers and ties
 Wire                           568,902 um
 =============================  ================================================
 
+``make signoff`` from a clean checkout of commit 3beafaa then rebuilt the
+block to GDS in 44.9 minutes, with a final DEF of the same checksum. It ended
+in SIGNOFF PASS with 29 checks passed, the record check among them, and the
+project's own checks, the hand-off model check among them, passed on the
+routed design: SLVT on 6.15% of the 70,192 placed cells, 48.57% utilization
+without taps, clock skew 16.9 ps at SS and 14.2 ps at FF.
+
 The picture is the routed layout of this run.
 
 .. image:: route_hold.png

@@ -20,12 +20,12 @@ review findings with their fixes and covering tests are in
 
 ## Status
 
-The whole sign-off, `signoff run signoff/tx_ifft.toml --record`, of the
-layout that commit a9ec2a8 builds gave **SIGNOFF PASS**, and the figures below
-come from that run ([route_hold](runs/route_hold.rst)) unless the row names
-another. `make signoff` from a clean checkout of commit 1fd6cf9, the commit
-before the hold aim was raised, rebuilt the first routed layout with the same
-DEF checksum and also gave SIGNOFF PASS, with the project's own checks passing.
+`make signoff` from a clean checkout of commit 3beafaa rebuilt the block to
+GDS and gave **SIGNOFF PASS** (29 checks passed, the record check among them),
+and the project's own checks, the hand-off model check among them, pass on that
+routed design. Its final DEF has the same checksum as the layout of the hold
+record ([route_hold](runs/route_hold.rst)), whose whole sign-off with `--record`
+gave the figures below unless the row names another.
 [signoff/pending](signoff/pending) is empty.
 
 The RTL is frozen at commit 0a6c938, with the outline that 46% starting
@@ -43,9 +43,9 @@ review or a failing test.
 | Sustained transforms, 12 back to back | 14,000 / LANES = 3,500 cycles | 3,341 cycles | bench workload run, [bench_mutants](runs/bench_mutants.rst) |
 | Longest window of eight streams | 80,357 cycles | 56,131 cycles (30 kHz window) | bench workload run |
 | Bank read to bank write | 10 cycles | 8 (LANES 4), 9 (LANES 3) | `make check-throughput` |
-| Outline | 2:1, 46% at start | 291.276 x 145.800 um core, 45.9% at the floorplan, 49.0% routed | [place_first](runs/place_first.rst), [route_hold](runs/route_hold.rst) |
+| Outline | 2:1, 46% at start | 291.276 x 145.800 um core, 45.9% at the floorplan, 48.6% routed | [place_first](runs/place_first.rst), [route_hold](runs/route_hold.rst) |
 | Placed cells | about 50,000 | 57,979 synthesized, 70,192 routed (with hold and port buffers) | [synth_sizing](runs/synth_sizing.rst), [route_hold](runs/route_hold.rst) |
-| SLVT share | at most 35% of cells | 6.3% routed | `make check-cell-mix` |
+| SLVT share | at most 35% of cells | 6.2% routed | `make check-cell-mix` |
 | Static IR drop | 3% per rail | 1.48% | [route_hold](runs/route_hold.rst) |
 | Signal layers | M1 to M7 | nothing above M7; M8 and M9 carry the supply mesh | [route_hold](runs/route_hold.rst) |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | [route_hold](runs/route_hold.rst) |

@@ -65,3 +65,9 @@ max = 14000
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 80357
+
+# Outline fixed at RTL freeze: the 2:1 core that 46% starting utilization gave,
+# 291.276 x 145.800 um, in a die of 295.596 x 150.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 44375

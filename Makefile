@@ -25,7 +25,7 @@ include checks/checks.mk
 PLACED_DEF     := $(LAYOUT_DIR)/6_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/6_place.v
 
-.PHONY: synth synth-sizing eqcheck-synth eqcheck-place signoff-design signoff-early-synth \
+.PHONY: synth synth-sizing equiv-synth equiv-place signoff-design signoff-early-synth \
         signoff-early ci FORCE
 
 # Synthesis
@@ -48,11 +48,11 @@ synth-sizing:
 	$(call synthesize,build/synth/lanes4,4)
 
 # Equivalence with the RTL
-eqcheck-synth: build/synth/$(TOP).v
-	$(call prove_equal,build/eqcheck/synth,build/synth/$(TOP).v,build/synth/stages,no)
+equiv-synth: build/synth/$(TOP).v
+	$(call prove_equal,build/equiv/synth,build/synth/$(TOP).v,build/synth/stages,no)
 
-eqcheck-place: $(LAYOUT_DIR)/6_place.odb
-	$(call prove_equal,build/eqcheck/place,$(PLACED_NETLIST),build/synth/stages,yes)
+equiv-place: $(LAYOUT_DIR)/6_place.odb
+	$(call prove_equal,build/equiv/place,$(PLACED_NETLIST),build/synth/stages,yes)
 
 # Sign-off
 signoff-design:
@@ -74,7 +74,7 @@ ci:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) eqcheck-place
+	$(MAKE) equiv-place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan check-floorplan-test check-place-test
 	$(MAKE) $(CI_CHECKS)

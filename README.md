@@ -93,7 +93,7 @@ the project's own checks that need no clock tree, each also on a bad input.
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages, each restarting from the last one saved |
 | `make bench`, `make bench-lanes3`, `make bench-sim` | the testbench at LANES 4 and 3, and in the four-state simulator |
 | `make checks`, `make checks-selftest` | the project's own checks, and each on a bad input |
-| `make eqcheck-synth`, `make eqcheck-place` | equivalence of the synthesized and placed netlists with the RTL |
+| `make equiv-synth`, `make equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 
 `build/` holds every generated file and is never committed. Synthesis and

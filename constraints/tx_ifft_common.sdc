@@ -40,13 +40,16 @@ set_output_delay {*}$port_outside -max 5000 $register_outputs
 set_output_delay {*}$port_outside -min 0 $register_outputs
 
 # Scan ports
-# A chain holds the flops of one clock, so each scan port is timed on the clock of the flop at
-# its end, found through buffers and inverters. Before stitching a port reaches no flop and is
-# timed on clk. The tester and package take 40% of the port's clock period each way.
-proc scan_port_clock {port} {
+# Chain 0 runs on reg_clk and chains 1 to 15 on clk, as the layout stitches them, and each scan
+# port is timed on its chain's clock. Once the chains are stitched, a port that reaches a flop
+# of the other clock, or no flop while other scan ports do, stops these constraints. The tester
+# and package take 40% of the port's clock period each way.
+# The walk from the port passes buffers and inverters only, which repair may chain up.
+proc scan_register_clock {port} {
   set direction [get_property $port direction]
-  set pins [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]] -filter "direction==$direction"]
-  for {set level 0} {$level < 4 && [llength $pins]} {incr level} {
+  set across [expr {$direction eq "input" ? "output" : "input"}]
+  set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==$direction"]
+  for {set level 0} {$level < 12 && [llength $pins]} {incr level} {
     set next {}
     foreach pin $pins {
       set cell [get_cells -of_objects $pin]
@@ -54,19 +57,27 @@ proc scan_port_clock {port} {
       if {[llength $clock_pins]} {
         return [get_name [lindex [get_property [lindex $clock_pins 0] clocks] 0]]
       }
-      set across [expr {$direction eq "input" ? "output" : "input"}]
-      foreach cell_pin [get_pins -quiet -of_objects $cell -filter "direction==$across"] {
-        lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $cell_pin] -filter "direction==$direction"]
+      set cell_pins [get_pins -quiet -of_objects $cell -filter "direction==$across"]
+      if {[llength $cell_pins] == 1} {
+        lappend next {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $cell_pins] -filter "direction==$direction"]
       }
     }
     set pins $next
   }
-  return clk
+  return ""
 }
 
+set scan_reached {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  set clock clk
-  catch {set clock [scan_port_clock $port]}
+  set name [get_full_name $port]
+  regexp {\[([0-9]+)\]} $name -> chain
+  set clock [expr {$chain == 0 ? "reg_clk" : "clk"}]
+  set reached [scan_register_clock $port]
+  if {$reached ne "" && $reached ne $clock} {
+    error "scan port $name reaches a flop on $reached, and chain $chain runs on $clock"
+  }
+  dict set scan_reached $name $reached
+
   set outside [expr {$clock eq "clk" ? $core_outside : $port_outside}]
   set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
   if {[get_property $port direction] eq "input"} {
@@ -76,6 +87,10 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set_output_delay {*}$outside -max $budget $port
     set_output_delay {*}$outside -min 0 $port
   }
+}
+set scan_unreached [dict keys [dict filter $scan_reached value {}]]
+if {[llength $scan_unreached] && [llength $scan_unreached] < [dict size $scan_reached]} {
+  error "scan ports reach no flop while the other chains are stitched: $scan_unreached"
 }
 
 # Resets

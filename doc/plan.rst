@@ -428,7 +428,18 @@ A reset of the register domain alone (``reg_rst_n``):
 Every flop is on a scan chain and every clock gate has its test enable on
 ``scan_en``. Clock gates and synchronizers are instantiated through wrappers.
 Chains do not mix clocks and do not end on a synchronizer's first stage. Scan
-shift runs at 100 MHz on both clocks.
+shift runs at 100 MHz on both clocks. There are 16 chains: chain 0 holds the
+reg_clk flops and chains 1 to 15 the clk flops, each with its own ``scan_in``
+and ``scan_out`` bit. In shift mode ``scan_en`` is timed as an input of both
+clocks with 40% of the 10 ns period outside the block.
+
+For late metal-only changes the layout holds 675 spare cells in 50 groups on a
+grid below the memory row. Each group has two INVx2, two BUFx2, one BUFx4, two
+NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one XOR2x1, with every input
+tied low by its own TIELOx1, and every second group adds a DFFHQNx1 whose clock
+pin is on ``clk``, so the clock tree reaches it like any other sink. The spare
+flops are the only flops that are on no scan chain, since they hold no state
+until an ECO connects them.
 
 Units
 =====

@@ -319,6 +319,8 @@ if {$stage eq "placed"} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       dict set flops [$inst getName] 0
+    } elseif {[regexp {^spare_\d+_flop$} [$inst getName]] && [string match DFFHQN* $master]} {
+      continue
     } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master]} {
       fail "scan: [$inst getName] is a $master, not a scan flop"
     }

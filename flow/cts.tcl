@@ -11,6 +11,9 @@ set_dont_use $dont_use_cells
 # symbol buffer and clocked it 200 ps late.
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
 
+# Scan chains by leaf, before any repair sees the old links
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # Port budgets after the tree
 # The constraints count port delays from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1

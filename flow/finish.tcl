@@ -1,7 +1,7 @@
 # Fill, supplies and the final views of tx_ifft: database, DEF, netlist, parasitics and constraints
 set stage_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 9_route
+load_stage 9_eco
 set ::clock_tree_built 1
 read_constraints
 

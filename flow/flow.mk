@@ -54,7 +54,7 @@ $(eval $(call layout_stage_rule,2_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage_rule,3_scan,scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage_rule,4_global_place,global_place,$(LAYOUT_DIR)/3_scan.odb))
 $(eval $(call layout_stage_rule,5_stitch,scan_stitch,flow/scan_rules.tcl $(LAYOUT_DIR)/4_global_place.odb))
-$(eval $(call layout_stage_rule,6_place,place,$(LAYOUT_DIR)/5_stitch.odb))
+$(eval $(call layout_stage_rule,6_place,place,flow/spare_cells.tcl $(LAYOUT_DIR)/5_stitch.odb))
 
 # Placement checks
 # Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected
@@ -118,24 +118,36 @@ check-place-test: $(LAYOUT_DIR)/6_place.odb
 	echo 'set_false_path -to [get_ports m_axis_tlast]' >> $(LAYOUT_DIR)/broken/unconstrained/$(notdir $(LAYOUT_SDC))
 	sed -E 's/^(    - u_bank1\.u_macro \S+ \+ FIXED \( )[0-9]+/\10/' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/macro.def
 	sed -E 's/ \( \* VSS \)//' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/supply.def
+	perl -pe 's/scan_in\[([01])\]( \)| \+ NET)/"scan_in[" . (1 - $$1) . "]$$2"/e' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/scan_clock.def
 	$(call expect_failure,check_place.tcl,unmatched,constraints:,$(LAYOUT_ENV) LAYOUT_SDC=$(LAYOUT_DIR)/broken/unmatched/$(notdir $(LAYOUT_SDC)) CHECK_DEF=$(LAYOUT_DIR)/6_place.def)
 	$(call expect_failure,check_place.tcl,unconstrained,unconstrained endpoint: m_axis_tlast,$(LAYOUT_ENV) LAYOUT_SDC=$(LAYOUT_DIR)/broken/unconstrained/$(notdir $(LAYOUT_SDC)) CHECK_DEF=$(LAYOUT_DIR)/6_place.def)
 	$(call expect_failure,check_place.tcl,macro,macro u_bank1,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/macro.def)
 	$(call expect_failure,check_place.tcl,supply,supply:,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/supply.def)
+	$(call expect_failure,check_place.tcl,scan_clock,constraints: Error: .* scan port scan_in\[1\] reaches a flop on reg_clk,$(LAYOUT_ENV) CHECK_DEF=$(LAYOUT_DIR)/broken/scan_clock.def)
 
 # Layout stages behind placement: clock trees, global and detailed route, fill and the GDS
-.PHONY: cts global-route route finish gds
+.PHONY: cts global-route route eco finish gds
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 global-route: $(LAYOUT_DIR)/8_global_route.odb
 route: $(LAYOUT_DIR)/9_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
 finish: $(LAYOUT_DIR)/10_final.odb $(LAYOUT_DIR)/final.png
 gds: $(LAYOUT_DIR)/10_final.gds
 
-$(eval $(call layout_stage_rule,7_cts,cts,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage_rule,7_cts,cts,flow/scan_rules.tcl flow/scan_reorder.tcl $(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage_rule,8_global_route,global_route,$(LAYOUT_DIR)/7_cts.odb))
 $(eval $(call layout_stage_rule,9_route,route,$(LAYOUT_DIR)/8_global_route.odb))
-$(eval $(call layout_stage_rule,10_final,finish,$(LAYOUT_DIR)/9_route.odb))
+$(eval $(call layout_stage_rule,9_eco,eco,$(LAYOUT_DIR)/9_route.odb))
+$(eval $(call layout_stage_rule,10_final,finish,$(LAYOUT_DIR)/9_eco.odb))
+
+# Hold buffers by the class of their endpoint, behind the clock tree and the global route
+.PHONY: report-hold-buffers
+report-hold-buffers: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/8_global_route.odb
+	for stage in 7_cts 8_global_route; do \
+	  $(LAYOUT_ENV) REPORT_STAGE=$$stage REPORT_FILE=$(LAYOUT_DIR)/$${stage}_hold_buffers.txt \
+	    $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$${stage}_hold_buffers.log flow/report_hold_buffers.tcl || exit 1; \
+	done
 
 $(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/10_final.odb
 	IMAGE_DEF=$(LAYOUT_DIR)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \

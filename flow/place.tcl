@@ -5,6 +5,7 @@ read_constraints
 set_dont_use $dont_use_cells
 
 global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Every port that switches gets a buffer of its own, as sign-off asks.
 estimate_parasitics -placement

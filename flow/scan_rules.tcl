@@ -37,3 +37,40 @@ proc synchronizer_stage {name} {
 proc is_buffer {master} {
   regexp {^(BUF|HB|INV|CKINV)} $master
 }
+
+# Scan units
+# A synchronizer's two stages stay together as one unit, first stage then second, so that no
+# chain ends on a first stage and the first stage drives nothing but its own second stage.
+proc scan_units {block} {
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set flops [$inst getName] $inst
+    }
+  }
+
+  set second_stages {}
+  dict for {name inst} $flops {
+    lassign [synchronizer_stage $name] prefix stage
+    if {$stage eq "2"} {
+      dict lappend second_stages $prefix $inst
+    }
+  }
+
+  set units {}
+  dict for {name inst} $flops {
+    lassign [synchronizer_stage $name] prefix stage
+    if {$stage eq ""} {
+      lappend units [list $inst]
+    } elseif {$stage eq "1"} {
+      if {![dict exists $second_stages $prefix] || [llength [dict get $second_stages $prefix]] != 1} {
+        error "scan: synchronizer first stage $name has no single second stage"
+      }
+      lappend units [list $inst [dict get $second_stages $prefix]]
+    }
+  }
+  if {[tcl::mathop::+ {*}[lmap unit $units {llength $unit}]] != [dict size $flops]} {
+    error "scan: a synchronizer second stage has no first stage"
+  }
+  return $units
+}

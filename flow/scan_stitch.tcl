@@ -6,38 +6,7 @@ load_stage 4_global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Scan units
-# A synchronizer's two stages stay together as one unit, first stage then second, so that no
-# chain ends on a first stage and the first stage drives nothing but its own second stage.
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict set flops [$inst getName] $inst
-  }
-}
-
-set units {}
-set second_stages {}
-dict for {name inst} $flops {
-  lassign [synchronizer_stage $name] prefix stage
-  if {$stage eq "2"} {
-    dict lappend second_stages $prefix $inst
-  }
-}
-dict for {name inst} $flops {
-  lassign [synchronizer_stage $name] prefix stage
-  if {$stage eq ""} {
-    lappend units [list $inst]
-  } elseif {$stage eq "1"} {
-    if {![dict exists $second_stages $prefix] || [llength [dict get $second_stages $prefix]] != 1} {
-      error "scan stitch: synchronizer first stage $name has no single second stage"
-    }
-    lappend units [list $inst [dict get $second_stages $prefix]]
-  }
-}
-if {[tcl::mathop::+ {*}[lmap unit $units {llength $unit}]] != [dict size $flops]} {
-  error "scan stitch: a synchronizer second stage has no first stage"
-}
+set units [scan_units $block]
 
 set domains {}
 foreach unit $units {
@@ -52,23 +21,21 @@ foreach unit $units {
   dict lappend domains $domain [list [lindex $location 0] [lindex $location 1] $unit]
 }
 
-# Chains per domain
-# Each domain gets chains in proportion to its flops, at least one, by the largest remainder.
-set total [llength $units]
-set exact {}
+# Chains per domain, as the settings fix them
 set counts {}
-dict for {domain members} $domains {
-  dict set exact $domain [expr {double($scan_chains) * [llength $members] / $total}]
-  dict set counts $domain [expr {max(1, int([dict get $exact $domain]))}]
+foreach {domain count} $scan_chain_clocks {
+  if {![dict exists $domains $domain]} {
+    error "scan stitch: no scan flop runs on $domain"
+  }
+  dict set counts $domain $count
 }
-while {[tcl::mathop::+ {*}[dict values $counts]] < $scan_chains} {
-  set domain [lindex [lsort -real -decreasing -index 1 [lmap {d e} $exact {list $d [expr {$e - [dict get $counts $d]}]}]] 0 0]
-  dict incr counts $domain
+foreach domain [dict keys $domains] {
+  if {![dict exists $counts $domain]} {
+    error "scan stitch: the settings give $domain no chain"
+  }
 }
-while {[tcl::mathop::+ {*}[dict values $counts]] > $scan_chains} {
-  set candidates [lmap {d e} $exact {expr {[dict get $counts $d] > 1 ? [list $d [expr {$e - [dict get $counts $d]}]] : [continue]}}]
-  set domain [lindex [lsort -real -increasing -index 1 $candidates] 0 0]
-  dict incr counts $domain -1
+if {[tcl::mathop::+ {*}[dict values $counts]] != $scan_chains} {
+  error "scan stitch: scan_chain_clocks gives [tcl::mathop::+ {*}[dict values $counts]] chains, not $scan_chains"
 }
 
 # Chain order
@@ -76,8 +43,8 @@ while {[tcl::mathop::+ {*}[dict values $counts]] > $scan_chains} {
 # east along the lower half of its band and back west along the upper half, so that both of its
 # ends lie near the scan pins on the west edge.
 set chains {}
-dict for {domain members} $domains {
-  set count [dict get $counts $domain]
+dict for {domain count} $counts {
+  set members [dict get $domains $domain]
   set members [lsort -integer -index 1 $members]
   set size [llength $members]
   for {set c 0} {$c < $count} {incr c} {
@@ -94,12 +61,12 @@ dict for {domain members} $domains {
     lappend chains [list [expr {$height / [llength $band]}] $domain $order]
   }
 }
-set chains [lsort -integer -index 0 $chains]
 
 # Connections
-# Chains are numbered from south to north like the scan pins. Each flop's scan input takes the
-# previous flop's QN, so a chain inverts at every stage. The scan output is driven through a
-# buffer of its own, which replaces the constant that the netlist ties it to.
+# Chains are numbered by clock as the settings list them, and from south to north within a
+# clock. Each flop's scan input takes the previous flop's QN, so a chain inverts at every stage.
+# The scan output is driven through a buffer of its own, which replaces the constant that the
+# netlist ties it to.
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {

@@ -58,6 +58,9 @@ set ir_activity 0.2
 
 # Scan
 set scan_chains 16
+# Chains of each clock, numbered in this order from scan_in[0]. The constraints name the same
+# clock for each scan port and stop on a chain that reaches another.
+set scan_chain_clocks {reg_clk 1 clk 15}
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_max_fanout 100
 
@@ -66,6 +69,15 @@ set place_density 0.60
 # Global placement spreads cells where routes would fill more than 80% of a gcell. At the
 # default of 100% the bank multiplexer's routes overflowed beside the middle bank pair.
 set place_route_target 0.80
+
+# Spare cells for metal-only changes, one group at each point of a grid over the core below the
+# memories, with every input tied low. Every second group also holds a spare flop on clk, which
+# the clock tree takes in like any other sink.
+set spare_group {INVx2 2 BUFx2 2 BUFx4 1 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1}
+set spare_flop DFFHQNx1
+set spare_columns 10
+set spare_rows 5
+set spare_tie TIELOx1
 
 # Clock tree
 set clock_wire_layer M5
@@ -78,6 +90,12 @@ set setup_margin 10
 # 4.3 ps, with 10 by 6.7 ps and with 15 by 9.7 ps (runs/route_hold.rst). A level above that
 # times the block flat sees its hold a few ps worse than the block does alone.
 set hold_margin 15
+
+# ECO on the routed block
+# Register inputs under this hold slack at FF on the flow's extraction get a spare buffer.
+# Sign-off's extraction read 1 to 2 ps more hold than the flow's on the port paths that end thinnest.
+set eco_hold_target 11
+set eco_max_changes 40
 
 # Routing layers
 set signal_layers M2-M7

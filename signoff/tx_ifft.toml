@@ -104,3 +104,9 @@ name = ["scan_in", "scan_out"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan enable, timed in shift mode only: 40% of the shift period outside the block
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]

@@ -172,3 +172,5 @@ signoff: $(LAYOUT_DIR)/10_final.gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
 	$(MAKE) checks checks-selftest $(ROUTED_CHECKS) || status=1; \
 	exit $$status
+
+include flow/reports.mk

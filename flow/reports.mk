@@ -1,0 +1,32 @@
+# Reports on the routed layout, included by flow/flow.mk
+# They read the layout as it stands in LAYOUT_DIR and never rebuild it, so run them after
+# make finish. A missing view stops them.
+
+REPORTS_DIR    ?= build/reports
+
+.PHONY: report-clock-gating report-clock-gating-test
+
+# Flops behind a clock gate, per unit
+report-clock-gating:
+	@mkdir -p $(REPORTS_DIR)
+	python3 flow/report_clock_gating.py $(LAYOUT_DIR)/10_final.v --groups $(REPORTS_DIR)/clock_gating_registers.txt \
+	  > $(REPORTS_DIR)/clock_gating.txt; status=$$?; cat $(REPORTS_DIR)/clock_gating.txt; exit $$status
+
+# Each report is fed an input broken in one way and must fail on it with the message given.
+# $(call expect_report_failure,TARGET,CASE,MESSAGE,VARIABLES)
+define expect_report_failure
+	@if $(MAKE) --no-print-directory $(1) $(4) > $(REPORTS_DIR)/broken/$(2).log 2>&1; then \
+	  echo "$(1) passed $(2), which is broken"; exit 1; fi
+	@grep -q "$(3)" $(REPORTS_DIR)/broken/$(2).log || { echo "$(1) failed $(2) for another reason"; \
+	  tail -5 $(REPORTS_DIR)/broken/$(2).log; exit 1; }
+	@echo "$(1) fails on $(2), as it must: $$(grep -m 1 "$(3)" $(REPORTS_DIR)/broken/$(2).log)"
+endef
+
+# A missing netlist, a line of it that is no netlist, and a netlist without flops
+report-clock-gating-test:
+	@mkdir -p $(REPORTS_DIR)/broken/unparsed $(REPORTS_DIR)/broken/empty
+	sed '0,/^ wire /s/^ wire / wires /' $(LAYOUT_DIR)/10_final.v > $(REPORTS_DIR)/broken/unparsed/10_final.v
+	printf 'module tx_ifft (clk);\n input clk;\nendmodule\n' > $(REPORTS_DIR)/broken/empty/10_final.v
+	$(call expect_report_failure,report-clock-gating,missing_netlist,CLOCK GATING FAIL no file,REPORTS_DIR=$(REPORTS_DIR)/broken/missing_netlist LAYOUT_DIR=$(REPORTS_DIR)/broken/none)
+	$(call expect_report_failure,report-clock-gating,unparsed_netlist,CLOCK GATING FAIL .* unparsed line,REPORTS_DIR=$(REPORTS_DIR)/broken/unparsed_netlist LAYOUT_DIR=$(REPORTS_DIR)/broken/unparsed)
+	$(call expect_report_failure,report-clock-gating,empty_netlist,CLOCK GATING FAIL .*: no flops,REPORTS_DIR=$(REPORTS_DIR)/broken/empty_netlist LAYOUT_DIR=$(REPORTS_DIR)/broken/empty)

@@ -3,8 +3,19 @@
 # make finish. A missing view stops them.
 
 REPORTS_DIR    ?= build/reports
+REPORT_THREADS ?= 2
+REPORT_ENV      = $(LAYOUT_ENV) LAYOUT_THREADS=$(REPORT_THREADS) REPORT_DIR=$(REPORTS_DIR) \
+  $(if $(REPORT_SPEF),REPORT_SPEF=$(REPORT_SPEF))
 
-.PHONY: report-clock-gating report-clock-gating-test
+.PHONY: report-memory-paths report-memory-paths-test report-clock-gating report-clock-gating-test
+
+# Memory paths at SS and FF, and the macros' delay margins
+report-memory-paths:
+	@mkdir -p $(REPORTS_DIR)
+	$(REPORT_ENV) $(PNR_EXE) -no_init -exit -log $(REPORTS_DIR)/memory_paths.log flow/report_memory_paths.tcl \
+	  > /dev/null 2>&1; status=$$?; \
+	  grep -h '^MEMORY PATHS\|^FIGURE' $(REPORTS_DIR)/memory_paths.log || tail -5 $(REPORTS_DIR)/memory_paths.log; \
+	  [ $$status = 0 ] && grep -q '^MEMORY PATHS PASS' $(REPORTS_DIR)/memory_paths.log
 
 # Flops behind a clock gate, per unit
 report-clock-gating:
@@ -21,6 +32,19 @@ define expect_report_failure
 	  tail -5 $(REPORTS_DIR)/broken/$(2).log; exit 1; }
 	@echo "$(1) fails on $(2), as it must: $$(grep -m 1 "$(3)" $(REPORTS_DIR)/broken/$(2).log)"
 endef
+
+# A missing parasitics file, a line of it that is no SPEF, a file without its first net, and
+# a false path that empties the twiddle memory's read group
+report-memory-paths-test:
+	@mkdir -p $(REPORTS_DIR)/broken/constraints
+	sed '0,/^\*D_NET/s/^\*D_NET/this line is no SPEF\n&/' $(LAYOUT_DIR)/10_final.spef > $(REPORTS_DIR)/broken/unparsed.spef
+	sed '0,/^\*END$$/{/^\*D_NET/,/^\*END$$/d}' $(LAYOUT_DIR)/10_final.spef > $(REPORTS_DIR)/broken/unannotated.spef
+	cp $(LAYOUT_CONSTRAINTS) $(REPORTS_DIR)/broken/constraints
+	echo 'set_false_path -from [get_cells u_twiddle.u_macro]' >> $(REPORTS_DIR)/broken/constraints/$(notdir $(LAYOUT_SDC))
+	$(call expect_report_failure,report-memory-paths,missing_spef,MEMORY PATHS FAIL no file,REPORTS_DIR=$(REPORTS_DIR)/broken/missing_spef REPORT_SPEF=$(REPORTS_DIR)/broken/none.spef)
+	$(call expect_report_failure,report-memory-paths,unparsed_spef,MEMORY PATHS FAIL parasitics,REPORTS_DIR=$(REPORTS_DIR)/broken/unparsed_spef REPORT_SPEF=$(REPORTS_DIR)/broken/unparsed.spef)
+	$(call expect_report_failure,report-memory-paths,unannotated_net,MEMORY PATHS FAIL parasitics: 1 loaded drivers have no wire,REPORTS_DIR=$(REPORTS_DIR)/broken/unannotated_net REPORT_SPEF=$(REPORTS_DIR)/broken/unannotated.spef)
+	$(call expect_report_failure,report-memory-paths,empty_group,MEMORY PATHS FAIL group u_twiddle_read has no endpoint,REPORTS_DIR=$(REPORTS_DIR)/broken/empty_group LAYOUT_SDC=$(REPORTS_DIR)/broken/constraints/$(notdir $(LAYOUT_SDC)))
 
 # A missing netlist, a line of it that is no netlist, and a netlist without flops
 report-clock-gating-test:

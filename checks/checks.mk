@@ -21,31 +21,40 @@ define expect_check_failure
 endef
 
 # Scan shift through every chain of the stitched netlist
+# The chains are held to the scan description of the same stage, the hand-off's for the final
+# netlist, so that the test views and the check cannot drift apart.
 CHECK_SCAN_NETLIST  ?= $(LAYOUT_DIR)/6_place.v
 CHECK_SCAN_DIR      ?= $(CHECKS_DIR)/scan
+CHECK_SCAN_STAGE    := $(basename $(notdir $(CHECK_SCAN_NETLIST)))
+CHECK_SCAN_DESCRIPTION ?= $(if $(filter 10_final,$(CHECK_SCAN_STAGE)),$(HANDOFF_DIR)/tx_ifft_scan.txt,$(SCAN_DESCRIPTION_DIR)/$(CHECK_SCAN_STAGE)_scan.txt)
 
 .PHONY: check-scan selftest-scan
 checks: check-scan
 checks-selftest: selftest-scan
 
-check-scan: $(CHECK_SCAN_NETLIST)
+check-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DESCRIPTION)
 	@mkdir -p $(CHECK_SCAN_DIR)
-	python3 checks/scan_chains.py bench $< $(CHECK_SCAN_DIR)
+	python3 checks/scan_chains.py bench $< $(CHECK_SCAN_DIR) $(CHECK_SCAN_DESCRIPTION)
 	python3 checks/cell_models.py $(CHECK_SCAN_DIR)/cells.v $< $(CHECK_MACROS)
 	printf '%s\n' $(CHECK_SCAN_DIR)/cells.v $(CHECK_MACRO_MODELS) $< $(CHECK_SCAN_DIR)/scan_tb.sv > $(CHECK_SCAN_DIR)/files.f
 	$(call check_simulate,$(CHECK_SCAN_DIR)/files.f,scan_tb,$(CHECK_SIM_NETLIST),$(CHECK_SCAN_DIR)/sim.log) \
 	  || { tail -20 $(CHECK_SCAN_DIR)/sim.log; exit 1; }
 	python3 checks/scan_chains.py judge $(CHECK_SCAN_DIR) $(CHECK_SCAN_DIR)/sim.log
 
-selftest-scan: $(CHECK_SCAN_NETLIST)
+# Faults in a copy of the netlist, and a description with two neighbours of chain 3 exchanged
+selftest-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DESCRIPTION)
 	@mkdir -p $(SELFTEST_DIR)/scan
-	python3 checks/scan_chains.py bench $< $(SELFTEST_DIR)/scan > /dev/null
+	python3 checks/scan_chains.py bench $< $(SELFTEST_DIR)/scan $(CHECK_SCAN_DESCRIPTION) > /dev/null
 	for fault in cut swap enable; do \
 	  python3 checks/break_netlist.py $$fault $< $(SELFTEST_DIR)/scan/chains.json 3 100 $(SELFTEST_DIR)/scan_$$fault.v || exit 1; \
 	done
-	$(call expect_check_failure,check-scan,scan_cut,SCAN FAIL chain 3: after 100 flops,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_cut.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_cut)
-	$(call expect_check_failure,check-scan,scan_swap,SCAN FAIL 5 scan flops are on no chain,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_swap.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_swap)
-	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
+	awk 'NR == FNR { if ($$1 == "flop" && $$2 == 3 && $$3 == 100) first = $$4; if ($$1 == "flop" && $$2 == 3 && $$3 == 101) second = $$4; next } \
+	  $$1 == "flop" && $$2 == 3 && $$3 == 100 { $$4 = second } $$1 == "flop" && $$2 == 3 && $$3 == 101 { $$4 = first } { print }' \
+	  $(CHECK_SCAN_DESCRIPTION) $(CHECK_SCAN_DESCRIPTION) > $(SELFTEST_DIR)/scan_order.txt
+	$(call expect_check_failure,check-scan,scan_cut,SCAN FAIL chain 3: after 100 flops,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_cut.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_cut)
+	$(call expect_check_failure,check-scan,scan_swap,SCAN FAIL 5 scan flops are on no chain,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_swap.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_swap)
+	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
+	$(call expect_check_failure,check-scan,scan_order,SCAN FAIL chain 3: position 100 is,CHECK_SCAN_DESCRIPTION=$(SELFTEST_DIR)/scan_order.txt CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_order)
 
 # No unknown control output after reset, in four states
 CHECK_SYNTH_NETLIST ?= build/synth/$(TOP).v
@@ -149,41 +158,53 @@ selftest-throughput:
 	$(call expect_check_failure,check-throughput,slow_passes,THROUGHPUT FAIL transform_cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/read_issue.sv,$(SELFTEST_DIR)/rtl_slow/read_issue.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/slow_passes)
 	$(call expect_check_failure,check-throughput,late_writes,THROUGHPUT FAIL bank read to bank write takes 11 cycles,CHECK_LANES=4 CHECK_RTL_FILES="$(subst rtl/ifft_engine.sv,$(SELFTEST_DIR)/rtl_late/ifft_engine.sv,$(RTL_FILES))" CHECK_BENCH_DIR=$(SELFTEST_DIR)/late_writes)
 
-# Hand-off timing model against the routed netlist, port by port, at each corner of the views
-# The netlist's timing is kept per corner; the model's is redone on each call, in seconds.
-STA_EXE             ?= sta
+# Hand-off timing models against the routed netlist, port by port, in each mode at each corner
+# Both views read the mode's boundary SDC and are timed by the router's timer, which clocks the
+# registers behind a clock gate whose test enable is held at 1. The netlist's timing is kept
+# per mode and corner; the model's is redone on each call, in seconds.
 HANDOFF_CHECK_DIR   ?= $(CHECKS_DIR)/handoff
 HANDOFF_CHECK_OUT   ?= $(HANDOFF_CHECK_DIR)
 HANDOFF_CHECK_MODEL ?=
+HANDOFF_CHECKS      := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+
+# $(call handoff_library,MODE,CORNER)
+handoff_library = $(HANDOFF_DIR)/tx_ifft$(if $(filter shift,$(1)),_shift)_$(if $(filter slow,$(2)),ss,ff).lib
 
 .PHONY: check-handoff selftest-handoff
 checks: check-handoff
 checks-selftest: selftest-handoff
 
-check-handoff: check-handoff-slow check-handoff-fast
+check-handoff: $(addprefix check-handoff-,$(HANDOFF_CHECKS))
 
 $(HANDOFF_CHECK_DIR)/wrapper.v: checks/handoff_wrapper.py $(HANDOFF_DIR)/tx_ifft.v
 	@mkdir -p $(@D)
 	python3 $^ $@
 
-$(HANDOFF_CHECK_DIR)/netlist_%.txt: checks/handoff_timing.tcl flow/settings.tcl $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef
-	@mkdir -p $(@D)
-	HANDOFF_VIEW=netlist HANDOFF_CORNER=$* HANDOFF_NETLIST=$(HANDOFF_DIR)/tx_ifft.v \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/tx_ifft.spef HANDOFF_OUT=$@.part \
-	  $(STA_EXE) -no_init -no_splash -exit checks/handoff_timing.tcl > $(@D)/netlist_$*.log 2>&1 \
-	  || { tail -5 $(@D)/netlist_$*.log; exit 1; }
-	mv $@.part $@
+# $(call handoff_check_rule,MODE,CORNER)
+define handoff_check_rule
+$(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl flow/settings.tcl $(HANDOFF_DIR)/tx_ifft_$(1).sdc \
+    $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef
+	@mkdir -p $$(@D)
+	HANDOFF_VIEW=netlist HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/tx_ifft_$(1).sdc \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/tx_ifft.v HANDOFF_SPEF=$(HANDOFF_DIR)/tx_ifft.spef HANDOFF_OUT=$$@.part \
+	  HANDOFF_THREADS=1 $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $$(@D)/netlist_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $$(@D)/netlist_$(1)_$(2).log; echo "HANDOFF MODEL FAIL $(1)_$(2): the netlist's timing did not run"; exit 1; }
+	mv $$@.part $$@
 
-check-handoff-%: $(HANDOFF_CHECK_DIR)/netlist_%.txt $(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft_ff.lib
+.PHONY: check-handoff-$(1)_$(2)
+check-handoff-$(1)_$(2): $(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt $(HANDOFF_CHECK_DIR)/wrapper.v $(HANDOFF_DIR)/tx_ifft_$(1).sdc \
+    $(call handoff_library,$(1),$(2))
 	@mkdir -p $(HANDOFF_CHECK_OUT)
-	model=$(or $(HANDOFF_CHECK_MODEL),$(HANDOFF_DIR)/tx_ifft_$(if $(filter slow,$*),ss,ff).lib); \
-	HANDOFF_VIEW=model HANDOFF_CORNER=$* HANDOFF_MODEL=$$model HANDOFF_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v \
-	  HANDOFF_OUT=$(HANDOFF_CHECK_OUT)/model_$*.txt \
-	  $(STA_EXE) -no_init -no_splash -exit checks/handoff_timing.tcl > $(HANDOFF_CHECK_OUT)/model_$*.log 2>&1 \
-	  || { tail -5 $(HANDOFF_CHECK_OUT)/model_$*.log; echo "HANDOFF MODEL FAIL $*: the model's timing did not run"; exit 1; }
-	python3 checks/handoff_compare.py $* $(HANDOFF_CHECK_DIR)/netlist_$*.txt $(HANDOFF_CHECK_OUT)/model_$*.txt
+	HANDOFF_VIEW=model HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/tx_ifft_$(1).sdc \
+	  HANDOFF_MODEL=$(or $(HANDOFF_CHECK_MODEL),$(call handoff_library,$(1),$(2))) \
+	  HANDOFF_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v HANDOFF_OUT=$(HANDOFF_CHECK_OUT)/model_$(1)_$(2).txt \
+	  HANDOFF_THREADS=1 $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).log; echo "HANDOFF MODEL FAIL $(1)_$(2): the model's timing did not run"; exit 1; }
+	python3 checks/handoff_compare.py $(1)_$(2) $(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).txt
+endef
+$(foreach check,$(HANDOFF_CHECKS),$(eval $(call handoff_check_rule,$(word 1,$(subst _, ,$(check))),$(word 2,$(subst _, ,$(check))))))
 
-# The slow corner's model timed as the fast corner's
-selftest-handoff: $(HANDOFF_CHECK_DIR)/netlist_fast.txt $(HANDOFF_DIR)/tx_ifft_ss.lib
+# The slow corner's functional model timed as the fast corner's
+selftest-handoff: $(HANDOFF_CHECK_DIR)/netlist_func_fast.txt $(HANDOFF_DIR)/tx_ifft_ss.lib
 	@mkdir -p $(SELFTEST_DIR)/handoff
-	$(call expect_check_failure,check-handoff-fast,handoff_corner,HANDOFF MODEL FAIL fast: .* ps optimistic,HANDOFF_CHECK_MODEL=$(HANDOFF_DIR)/tx_ifft_ss.lib HANDOFF_CHECK_OUT=$(SELFTEST_DIR)/handoff)
+	$(call expect_check_failure,check-handoff-func_fast,handoff_corner,HANDOFF MODEL FAIL func_fast: .* ps optimistic,HANDOFF_CHECK_MODEL=$(HANDOFF_DIR)/tx_ifft_ss.lib HANDOFF_CHECK_OUT=$(SELFTEST_DIR)/handoff)

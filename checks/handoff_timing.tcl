@@ -1,10 +1,12 @@
-# Port timing of tx_ifft at one corner, from the routed netlist with its parasitics or from
-# the hand-off timing model in a top that holds the block as one instance, under the same
-# port constraints. Writes one line a port and check: PORT CHECK SLACK_PS, or "none" where no
-# path reaches the port.
-# Environment: HANDOFF_VIEW (netlist or model), HANDOFF_CORNER (slow or fast),
+# Port timing of tx_ifft at one corner and mode, from the routed netlist with its parasitics or
+# from the hand-off timing model in a top that holds the block as one instance, under the
+# mode's boundary SDC. Writes one line a port and check: PORT CHECK SLACK_PS KIND, with "none"
+# where no path reaches the port and KIND "bound" where a set_max_delay or set_min_delay sets
+# the worst path's required time, else "check".
+# Environment: HANDOFF_VIEW (netlist or model), HANDOFF_CORNER (slow or fast), HANDOFF_SDC,
 # HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_MODEL, HANDOFF_WRAPPER, HANDOFF_OUT
 source [file join [file dirname [info script]] .. flow settings.tcl]
+set_thread_count $::env(HANDOFF_THREADS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set view $::env(HANDOFF_VIEW)
 set suffix [dict get $corner_libraries $::env(HANDOFF_CORNER)]
@@ -23,7 +25,6 @@ if {$view eq "netlist"} {
   }
   read_verilog $::env(HANDOFF_NETLIST)
   link_design tx_ifft
-  read_spef $::env(HANDOFF_SPEF)
 } elseif {$view eq "model"} {
   read_liberty $::env(HANDOFF_MODEL)
   read_verilog $::env(HANDOFF_WRAPPER)
@@ -33,33 +34,23 @@ if {$view eq "netlist"} {
 }
 
 # Port constraints
-# Every data port is timed against both clocks from the clock port's edge, with no delay
-# outside, no driver and the specification's load, so that the two views see the same paths.
-# The clocks are unrelated, as in the block's constraints. Both views propagate the clocks:
-# the netlist through its tree, the model through its clock tree path arcs.
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name reg_clk -period 10000 [get_ports reg_clk]
-set_clock_groups -asynchronous -group clk -group reg_clk
-set_case_analysis 0 [get_ports scan_en]
+# Both views read the mode's boundary SDC, the one the models are written from. Both propagate
+# the clocks: the netlist through its tree, the model through its clock tree path arcs.
+set ::tx_ifft_corner $::env(HANDOFF_CORNER)
+read_sdc $::env(HANDOFF_SDC)
+
+# The parasitics come after the constraints, since a load set later is timed wrongly until
+# they are read again.
+if {$view eq "netlist"} {
+  read_spef $::env(HANDOFF_SPEF)
+}
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk reg_clk scan_en}} {
+  if {[get_full_name $port] ni $clock_ports} {
     lappend data_inputs $port
   }
 }
-foreach clock {clk reg_clk} {
-  set_input_delay 0 -clock $clock -add_delay $data_inputs
-  set_output_delay 0 -clock $clock -add_delay [all_outputs]
-}
-set_load 5 [all_outputs]
-set_propagated_clock [all_clocks]
-
-# The resets are asynchronous at the pins, and hold has no meaning for them, as in the
-# block's constraints.
-set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
-
-# Neither view has on-chip variation or clock uncertainty: the model is written without them,
-# and the level above applies its own to the block's arcs.
 
 # Worst slack from each input and to each output
 set out [open $::env(HANDOFF_OUT) w]
@@ -70,15 +61,17 @@ foreach port [concat $data_inputs [all_outputs]] {
   foreach {check delay} {setup max hold min} {
     set ends [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -unique_paths_to_endpoint]
     set slack none
+    set kind check
     foreach end $ends {
       set value [get_property $end slack]
       if {$slack eq "none" || $value < $slack} {
         set slack $value
+        set kind [expr {[$end is_path_delay] ? "bound" : "check"}]
       }
     }
-    puts $out "$name $check $slack"
+    puts $out "$name $check $slack $kind"
   }
   incr ports
 }
 close $out
-puts "Hand-off timing: $ports ports of the $view view at $::env(HANDOFF_CORNER) written to $::env(HANDOFF_OUT)"
+puts "Hand-off timing: $ports ports of the $view view at $::env(HANDOFF_CORNER) under $::env(HANDOFF_SDC) written to $::env(HANDOFF_OUT)"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched netlist: trace them, write a shift testbench, judge its log"""
+"""Scan chains of a stitched netlist: trace them, hold them to the scan description, write a shift testbench, judge its log"""
 import json
 import os
 import re
@@ -125,6 +125,77 @@ def trace(instances):
     if off_chain:
         raise Failure("%d scan flops are on no chain, the first %s" % (len(off_chain), off_chain[0]))
     return chains, len(flops)
+
+
+# Scan description
+# The chains as the hand-off describes them, traced in the stage's database. Each flop holds
+# the bit shifted in at scan_in, inverted where its polarity is 1, and the chain line gives the
+# polarity of scan_out.
+def read_description(path):
+    chains = {}
+    flops = {}
+    header = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            try:
+                if fields[0] == "chain" and len(fields) == 7:
+                    index = int(fields[1])
+                    chains[index] = {"in": fields[2], "out": fields[3], "clock": fields[4],
+                                     "length": int(fields[5]), "polarity": int(fields[6])}
+                elif fields[0] == "flop" and len(fields) == 5:
+                    flops.setdefault(int(fields[1]), []).append((int(fields[2]), fields[3], int(fields[4])))
+                elif fields[0] in ("design", "stage", "chains", "enable", "case"):
+                    header.setdefault(fields[0], []).append(fields[1:])
+                else:
+                    raise ValueError
+            except ValueError:
+                raise Failure("description %s:%d: unparsed line: %s" % (path, number, line.rstrip()))
+    if sorted(chains) != list(range(CHAINS)):
+        raise Failure("description %s: chains %s, not 0 to %d" % (path, sorted(chains), CHAINS - 1))
+    for index, chain in chains.items():
+        members = sorted(flops.get(index, []))
+        if [position for position, _, _ in members] != list(range(chain["length"])):
+            raise Failure("description %s: chain %d lists %d flops for a length of %d"
+                          % (path, index, len(members), chain["length"]))
+        chain["flops"] = [name for _, name, _ in members]
+        chain["polarities"] = [polarity for _, _, polarity in members]
+    enable = header.get("enable", [[]])[0]
+    if enable[:3] != ["scan_en", "active", "high"]:
+        raise Failure("description %s: scan_en is not active high: %s" % (path, " ".join(enable)))
+    return [chains[index] for index in range(CHAINS)]
+
+
+# A flop's polarity follows from the inversions on its way from scan_in: each QN inverts once
+# and each path between flops as many times as it has inverters.
+def polarities(chain):
+    result = []
+    polarity = 0
+    for position, inverted in enumerate(chain["inversions"][:-1]):
+        polarity = (polarity + inverted + (1 if position else 0)) % 2
+        result.append(polarity)
+    output = (polarity + (1 if result else 0) + chain["inversions"][-1]) % 2
+    return result, output
+
+
+def compare(traced, described):
+    for index, (netlist, description) in enumerate(zip(traced, described)):
+        names = [name.lstrip("\\") for name in netlist["flops"]]
+        if len(names) != len(description["flops"]):
+            raise Failure("chain %d: %d flops in the netlist, %d in the description"
+                          % (index, len(names), len(description["flops"])))
+        for position, (found, wanted) in enumerate(zip(names, description["flops"])):
+            if found != wanted:
+                raise Failure("chain %d: position %d is %s in the netlist and %s in the description"
+                              % (index, position, found, wanted))
+        if netlist["clock"] != description["clock"]:
+            raise Failure("chain %d: clock %s in the netlist, %s in the description"
+                          % (index, netlist["clock"], description["clock"]))
+        flop_polarities, output = polarities(netlist)
+        if flop_polarities != description["polarities"] or output != description["polarity"]:
+            raise Failure("chain %d: polarities differ from the description" % index)
 
 
 # Testbench
@@ -262,17 +333,20 @@ def judge(folder, log_path):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[1] not in ("bench", "judge"):
-        sys.exit("usage: scan_chains.py bench NETLIST FOLDER | judge FOLDER LOG")
+    if not (sys.argv[1:2] == ["bench"] and len(sys.argv) == 5 or sys.argv[1:2] == ["judge"] and len(sys.argv) == 4):
+        sys.exit("usage: scan_chains.py bench NETLIST FOLDER DESCRIPTION | judge FOLDER LOG")
     try:
         if sys.argv[1] == "bench":
-            netlist, folder = sys.argv[2], sys.argv[3]
+            netlist, folder, description = sys.argv[2:5]
             os.makedirs(folder, exist_ok=True)
             chains, count = trace(read_instances(netlist))
+            compare(chains, read_description(description))
             cycles = write_bench(chains, folder)
             with open(os.path.join(folder, "chains.json"), "w") as record:
-                json.dump({"netlist": netlist, "flops": count, "cycles": cycles, "chains": chains}, record)
-            print("scan: %d chains traced in %s, %d shift cycles" % (len(chains), netlist, cycles))
+                json.dump({"netlist": netlist, "description": description, "flops": count, "cycles": cycles,
+                       "chains": chains}, record)
+            print("scan: %d chains traced in %s as %s describes them, %d shift cycles"
+                  % (len(chains), netlist, description, cycles))
             return
         failures = judge(sys.argv[2], sys.argv[3])
     except Failure as failure:

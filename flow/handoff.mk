@@ -1,39 +1,90 @@
 # Hand-off views of the routed tx_ifft, included by flow/flow.mk
 
-# Hand-off views for the level above
-# The timing models come from one session a corner, with constraints whose inputs have no
-# driving cell, since a driver on the clock port would be counted into every arc. The copy
-# also has no on-chip variation and no clock uncertainty: with them, the model took part of
-# each into some arcs and not others, and came out up to 27 ps optimistic against the routed
-# netlist at SS. The level above applies its own to the block's arcs.
 HANDOFF_DIR ?= build/handoff
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,tx_ifft.gds tx_ifft.lef tx_ifft.v tx_ifft.spef tx_ifft.sdc \
-  tx_ifft_ss.lib tx_ifft_ff.lib pin_order.txt)
-HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
+HANDOFF_MODES := func shift
+HANDOFF_THREADS ?= 1
+BOUNDARY_DIR = $(HANDOFF_DIR)/boundary
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,tx_ifft.gds tx_ifft.lef tx_ifft.v tx_ifft.spef \
+  tx_ifft_func.sdc tx_ifft_shift.sdc tx_ifft_ss.lib tx_ifft_ff.lib tx_ifft_shift_ss.lib tx_ifft_shift_ff.lib \
+  tx_ifft_scan.txt pin_order.txt)
+HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC)): $(LAYOUT_SDC) constraints/tx_ifft_common.sdc
+# Boundary constraints, one file a mode
+# The timer writes the mode's constraints as it holds them on the routed block, and the mean
+# clock arrival at the registers is taken at each corner without the mode's drivers. The
+# boundary SDC counts every budget from that mean, written out as a number a corner.
+$(BOUNDARY_DIR)/%_raw.sdc $(BOUNDARY_DIR)/%_ports.txt: flow/boundary_constraints.tcl $(LAYOUT_SETUP) \
+    constraints/tx_ifft_%.sdc constraints/tx_ifft_common.sdc $(LAYOUT_DIR)/10_final.odb
 	mkdir -p $(@D)
-	sed '/^set_clock_uncertainty/d' $(LAYOUT_SDC) > $@
-	sed '/^set_driving_cell/d; /^set_timing_derate/d' constraints/tx_ifft_common.sdc > $(@D)/tx_ifft_common.sdc
+	$(HANDOFF_ENV) LAYOUT_SDC=constraints/tx_ifft_$*.sdc BOUNDARY_RAW=$(BOUNDARY_DIR)/$*_raw.sdc \
+	  BOUNDARY_PORTS=$(BOUNDARY_DIR)/$*_ports.txt \
+	  $(PNR_EXE) -no_init -exit -log $(BOUNDARY_DIR)/$*_raw.log flow/boundary_constraints.tcl > /dev/null
+
+# $(call boundary_arrival_rule,MODE,CORNER)
+define boundary_arrival_rule
+$(BOUNDARY_DIR)/$(1)_arrival_$(2).txt: flow/boundary_arrival.tcl $(LAYOUT_SETUP) $(BOUNDARY_DIR)/$(1)_raw.sdc
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(2) BOUNDARY_RAW=$(BOUNDARY_DIR)/$(1)_raw.sdc BOUNDARY_ARRIVAL=$$@.part \
+	  $(PNR_EXE) -no_init -exit -log $(BOUNDARY_DIR)/$(1)_arrival_$(2).log flow/boundary_arrival.tcl > /dev/null
+	mv $$@.part $$@
+endef
+.PRECIOUS: $(BOUNDARY_DIR)/%_raw.sdc $(BOUNDARY_DIR)/%_ports.txt $(BOUNDARY_DIR)/%.txt
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow typical fast,$(eval $(call boundary_arrival_rule,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/tx_ifft_%.sdc: flow/boundary_sdc.py $(BOUNDARY_DIR)/%_raw.sdc $(BOUNDARY_DIR)/%_ports.txt \
+    $(foreach corner,slow typical fast,$(BOUNDARY_DIR)/%_arrival_$(corner).txt)
+	python3 flow/boundary_sdc.py --mode $* --source constraints/tx_ifft_$*.sdc --raw $(BOUNDARY_DIR)/$*_raw.sdc \
+	  --ports $(BOUNDARY_DIR)/$*_ports.txt --arrival $(foreach corner,slow typical fast,$(BOUNDARY_DIR)/$*_arrival_$(corner).txt) \
+	  --out $@
+
+# Timing models, one session a mode and corner, from the boundary SDC
+# With several corners in one session, the fast model took the slow corner's clock to output.
+# $(call handoff_model,MODE,CORNER,LIBRARY)
+define handoff_model
+	$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_DIR)/tx_ifft_$(1).sdc \
+	  HANDOFF_LIBRARY=$(3) $(PNR_EXE) -no_init -exit -log $(basename $(3)).log flow/handoff.tcl > /dev/null
+endef
 
 $(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft.lef $(HANDOFF_DIR)/tx_ifft.v &: flow/handoff.tcl \
-    $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
-	$(HANDOFF_ENV) HANDOFF_CORNER=slow $(PNR_EXE) -no_init -exit -log $(HANDOFF_DIR)/handoff_ss.log flow/handoff.tcl
+    $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/tx_ifft_func.sdc
+	$(call handoff_model,func,slow,$(HANDOFF_DIR)/tx_ifft_ss.lib)
 
-$(HANDOFF_DIR)/tx_ifft_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/sdc/$(notdir $(LAYOUT_SDC))
-	$(HANDOFF_ENV) HANDOFF_CORNER=fast $(PNR_EXE) -no_init -exit -log $(HANDOFF_DIR)/handoff_ff.log flow/handoff.tcl
+$(HANDOFF_DIR)/tx_ifft_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/tx_ifft_func.sdc
+	$(call handoff_model,func,fast,$@)
 
+$(HANDOFF_DIR)/tx_ifft_shift_ss.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/tx_ifft_shift.sdc
+	$(call handoff_model,shift,slow,$@)
+
+$(HANDOFF_DIR)/tx_ifft_shift_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(HANDOFF_DIR)/tx_ifft_shift.sdc
+	$(call handoff_model,shift,fast,$@)
+
+# Scan chains of a stitched stage, traced in its database
+SCAN_DESCRIPTION_DIR ?= build/scan
+
+$(SCAN_DESCRIPTION_DIR)/%_scan.txt: flow/scan_description.tcl flow/scan_rules.tcl $(LAYOUT_SETUP) $(LAYOUT_DIR)/%.odb
+	mkdir -p $(@D)
+	$(LAYOUT_ENV) LAYOUT_THREADS=1 SCAN_STAGE=$* SCAN_DESCRIPTION=$@.part $(PNR_EXE) -no_init -exit \
+	  -log $(SCAN_DESCRIPTION_DIR)/$*_scan.log flow/scan_description.tcl > /dev/null
+	mv $@.part $@
+
+$(HANDOFF_DIR)/tx_ifft_scan.txt: flow/scan_description.tcl flow/scan_rules.tcl $(LAYOUT_SETUP) $(LAYOUT_DIR)/10_final.odb
+	mkdir -p $(@D)
+	$(HANDOFF_ENV) SCAN_STAGE=10_final SCAN_DESCRIPTION=$@.part $(PNR_EXE) -no_init -exit \
+	  -log $(HANDOFF_DIR)/tx_ifft_scan.log flow/scan_description.tcl > /dev/null
+	mv $@.part $@
+
+# Layout, parasitics and pins as built
 $(HANDOFF_DIR)/tx_ifft.gds: $(LAYOUT_DIR)/10_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tx_ifft.spef $(HANDOFF_DIR)/tx_ifft.sdc: $(HANDOFF_DIR)/tx_ifft.%: $(LAYOUT_DIR)/10_final.odb
+$(HANDOFF_DIR)/tx_ifft.spef: $(LAYOUT_DIR)/10_final.odb
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/10_final.$* $@
+	cp $(LAYOUT_DIR)/10_final.spef $@
 
-$(HANDOFF_DIR)/pin_order.txt: flow/pin_order.txt
+$(HANDOFF_DIR)/pin_order.txt: flow/handoff_pin_order.py flow/pin_order.txt $(LAYOUT_DIR)/10_final.odb
 	mkdir -p $(@D)
-	cp $< $@
+	python3 flow/handoff_pin_order.py flow/pin_order.txt $(LAYOUT_DIR)/10_final.def $@

@@ -208,3 +208,25 @@ $(foreach check,$(HANDOFF_CHECKS),$(eval $(call handoff_check_rule,$(word 1,$(su
 selftest-handoff: $(HANDOFF_CHECK_DIR)/netlist_func_fast.txt $(HANDOFF_DIR)/tx_ifft_ss.lib
 	@mkdir -p $(SELFTEST_DIR)/handoff
 	$(call expect_check_failure,check-handoff-func_fast,handoff_corner,HANDOFF MODEL FAIL func_fast: .* ps optimistic,HANDOFF_CHECK_MODEL=$(HANDOFF_DIR)/tx_ifft_ss.lib HANDOFF_CHECK_OUT=$(SELFTEST_DIR)/handoff)
+
+# Abstract LEF against the routed DEF, the GDS and the pin order as built
+CHECK_LEF           ?= $(HANDOFF_DIR)/tx_ifft.lef
+CHECK_LEF_INPUTS    := $(HANDOFF_DIR)/tx_ifft.gds $(HANDOFF_DIR)/pin_order.txt $(LAYOUT_DIR)/10_final.odb
+
+.PHONY: check-lef selftest-lef
+checks: check-lef
+checks-selftest: selftest-lef
+
+check-lef: checks/lef_check.py flow/settings.tcl $(CHECK_LEF) $(CHECK_LEF_INPUTS)
+	$(PYTHON_EXE) checks/lef_check.py --lef $(CHECK_LEF) --def $(LAYOUT_DIR)/10_final.def --gds $(HANDOFF_DIR)/tx_ifft.gds \
+	  --pin-order $(HANDOFF_DIR)/pin_order.txt --settings flow/settings.tcl --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The shapes of two neighbouring DFE pins exchanged
+selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
+	@mkdir -p $(SELFTEST_DIR)
+	awk 'NR == FNR { if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && pin == "m_axis_tdata[10]") first = $$0; \
+	  if ($$1 == "RECT" && pin == "m_axis_tdata[11]") second = $$0; next } \
+	  $$1 == "PIN" { pin = $$2 } $$1 == "RECT" && pin == "m_axis_tdata[10]" { $$0 = second } \
+	  $$1 == "RECT" && pin == "m_axis_tdata[11]" { $$0 = first } { print }' $< $< > $(SELFTEST_DIR)/pins_exchanged.lef
+	@cmp -s $< $(SELFTEST_DIR)/pins_exchanged.lef && { echo "selftest-lef: the pins were not exchanged"; exit 1; } || true
+	$(call expect_check_failure,check-lef,pins_exchanged,LEF FAIL pins: m_axis_tdata.10. is on M5 at,CHECK_LEF=$(SELFTEST_DIR)/pins_exchanged.lef)

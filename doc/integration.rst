@@ -179,11 +179,16 @@ shift    as the shift constraints set them;    scan shift, both clocks at 10 ns
          today ``scan_en`` 1
 =======  ====================================  =========================================
 
-The shift constraints are being changed to time ``scan_en`` as a data input on
-``clk`` (4 ns max, 0 min against the mean arrival) with no case analysis. The
-boundary SDC and the shift models follow once they are rebuilt, since both are
-written from the mode's constraints. Until then the shift models carry no arc
-on ``scan_en``.
+The shift constraints are being changed to time ``scan_en`` as a data input
+(4 ns max, 0 min against the mean arrival) with no case analysis. The boundary
+SDC and the shift models follow once they are rebuilt, since both are written
+from the mode's constraints. Until then the shift models carry no arc on
+``scan_en``. We tried the scripts on this layout with the changed constraints
+of commit a580ad4, its scan clocks set to this layout's chains. The boundary
+SDC then times ``scan_en`` on both clocks, the shift models carry its arcs,
+and ``check-handoff`` passed within the same 0.71 ps. Hold from ``scan_en``
+missed by 16.9 ps at SS and 5.7 ps at FF on this layout, which was never
+repaired for that path.
 
 Timing models and margins
 =========================

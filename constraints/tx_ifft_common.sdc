@@ -5,9 +5,13 @@
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAMs have a typical view only, so their own delays get twice the derate of the cells.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+# The SRAMs have a typical view only, so their own delays get twice the derate of the cells, and
+# their setup and hold checks grow by the same 10%.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x256}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -48,7 +52,8 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 proc scan_register_clock {port} {
   set direction [get_property $port direction]
   set across [expr {$direction eq "input" ? "output" : "input"}]
-  set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction==$direction"]
+  set net [[[sta::find_pin [get_full_name $port]] term] net]
+  set pins [get_pins -quiet -of_objects $net -filter "direction==$direction"]
   for {set level 0} {$level < 12 && [llength $pins]} {incr level} {
     set next {}
     foreach pin $pins {

@@ -24,6 +24,7 @@ report_clock_skew -digits 1
 report_clock_latency -digits 1
 
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_scan_enable_hold
 detailed_placement
 check_placement -verbose
 

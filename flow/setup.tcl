@@ -115,3 +115,18 @@ proc pin_arrival {pin corner} {
   }
   return {}
 }
+
+# Hold of scan_en
+# The functional constraints hold scan_en at 0, so no repair under them sees its paths. These
+# are repaired under the shift constraints, which time scan_en as an input of both clocks, and
+# the functional constraints are read again after.
+proc repair_scan_enable_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  read_sdc [file join [file dirname $::env(LAYOUT_SDC)] tx_ifft_shift.sdc]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  puts "Hold of scan_en in shift mode"
+  repair_timing -hold -hold_margin $::hold_margin
+  read_constraints
+}

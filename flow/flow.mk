@@ -7,9 +7,10 @@ LAYOUT_SDC ?= constraints/tx_ifft_func.sdc
 LAYOUT_THREADS ?= $(or $(THREADS),8)
 OPENROAD_EXE ?= openroad
 
-LAYOUT_SETUP = flow/setup.tcl flow/settings.tcl
+LAYOUT_SETTINGS ?=
+LAYOUT_SETUP = flow/setup.tcl flow/settings.tcl $(LAYOUT_SETTINGS)
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS)
+  LAYOUT_THREADS=$(LAYOUT_THREADS) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 # $(call layout_stage,SCRIPT,STAGE)
 define layout_stage

@@ -1,6 +1,11 @@
 # Views, settings and stage files common to the layout stages
 source [file join [file dirname [info script]] settings.tcl]
 
+# A trial layout may override settings from a file of its own
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count $::env(LAYOUT_THREADS)

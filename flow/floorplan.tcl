@@ -162,6 +162,31 @@ for {set i 0} {$i < [llength $row] - 1} {incr i} {
     [expr {$x1 + $channel_mouth_overhang}] $y1]
 }
 
+# Unit regions
+# A unit named in unit_regions is placed inside its boxes. Global placement keeps all other
+# logic out of them, so the boxes should be sized to the unit alone. The scan swap makes every
+# flop anew, outside the group, and repair buffers belong to none, so the unit's flops leave
+# the region unless they are put back into its group after the swap.
+dict for {unit boxes} $unit_regions {
+  set region [odb::dbRegion_create $block $unit]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $unit. [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cell of $unit for its region"
+  }
+  puts [format "Region: %s, %d cells in %d boxes" $unit $members [llength $boxes]]
+}
+
 # Pins
 # Each group is spread evenly over its span of the edge, in the order of the pin-order file.
 set pin_groups {}

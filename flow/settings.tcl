@@ -36,6 +36,9 @@ set channel_mouth_overhang 4.0
 set gap_max_width 40.0
 set tap_distance 25
 
+# Units held to a region of their own: unit, then its boxes {x0 y0 x1 y1}. None today.
+set unit_regions {}
+
 # Pins, as fractions of the edge from its south or west end
 set pin_order_file flow/pin_order.txt
 set pin_spans {

@@ -1,0 +1,26 @@
+# Symbol buffer beside bank 3, channels widened, summation east of the second bank pair
+
+# Macro row
+# The symbol buffer faces west across a channel of its own behind bank 3, and the east end of
+# the north edge is left to the summation.
+set macros_from_west {
+  {u_twiddle MY 10.0}
+  {u_bank0 MY 10.0}
+  {u_bank1 R0 16.0}
+  {u_bank2 MY 30.0}
+  {u_bank3 R0 16.0}
+  {u_symbol_buffer R0 14.0}
+}
+set macros_from_east {}
+
+# Summation between the second channel, the symbol buffer and the DFE pins
+# Global placement keeps everything else out of the region, so the boxes give the
+# summation's 3,965 um2 of cells about 8,000 um2. A band 12 um deep along the south edge stays
+# free for the egress and the DFE port buffers.
+set unit_regions {
+  u_summation {
+    {158.0 14.0 262.0 62.4}
+    {218.0 62.4 262.0 130.0}
+  }
+}
+source [file join [file dirname [info script]] unit_regions.tcl]

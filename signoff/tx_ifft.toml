@@ -1,5 +1,5 @@
 # Sign-off configuration of tx_ifft
-include = "signoff/tx_ifft.limits.toml"
+include = ["signoff/tx_ifft.limits.toml", "signoff/tx_ifft.faults.toml"]
 design = "design.json"
 
 [files]

@@ -246,6 +246,7 @@ task automatic run_resets();
   logic [31:0] data;
   logic [31:0] ending_address;
   string ending;
+  int ready_cycles;
 
   watchdog_cycles = 500000;
   start("streams_mixed");
@@ -368,6 +369,42 @@ task automatic run_resets();
   base = dfe.bursts_done;
   queue("window15", packet, entry, bursts);
   dfe.expect_from(entry);
+  release_all();
+  wait_bursts(base + bursts, QUIET);
+  check_all_taken();
+  expect_counters(0, 0);
+
+  // Both domains in reset, the core released first, with a beat offered. No
+  // snapshot can cross while the register port is held, so s_axis_tready must
+  // stay low until its reset ends.
+  send("flush", packet);
+  @(negedge reg_clk);
+  reg_rst_n = 0;
+  @(negedge clk);
+  rst_n = 0;
+  wait_reg_cycles(4);
+  @(negedge clk);
+  rst_n = 1;
+  release_all();
+  ready_cycles = 0;
+  repeat (200) begin
+    @(posedge clk);
+    if (s_axis_tready !== 1'b0) begin
+      ready_cycles++;
+    end
+  end
+  check(ready_cycles == 0,
+        $sformatf("s_axis_tready high in %0d of 200 cycles after a core reset, with no snapshot", ready_cycles));
+  @(negedge reg_clk);
+  reg_rst_n = 1;
+  wait_status(CORE_READY | IDLE, CORE_READY | IDLE, "CORE_READY and IDLE after both resets");
+
+  // The engine starts from the register reset values: a window after the enable
+  set_streams("streams_mixed");
+  enable_engine();
+  send("flush", packet);
+  base = dfe.bursts_done;
+  queue("absent_all", packet, entry, bursts);
   release_all();
   wait_bursts(base + bursts, QUIET);
   check_all_taken();

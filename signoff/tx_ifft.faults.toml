@@ -49,6 +49,11 @@ name = "config_sent_on_write"
 patch = "tests/faults/config_sent_on_write.patch"
 fails = "bench:run/test=resets,seed=1"
 
+[[fault]]
+name = "ready_before_snapshot"
+patch = "tests/faults/ready_before_snapshot.patch"
+fails = "bench:run/test=resets,seed=1"
+
 # R6 commit while running
 [[fault]]
 name = "commit_while_running"

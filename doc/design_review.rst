@@ -7,20 +7,24 @@ by working concrete cases through it, and a second reading of the plan added
 cases C1 to C5. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. The status column says
 whether that test or run passes, as run at commit 0a6c938 (sign-off bench,
-coverage and mutants, the model self-test and the own checks).
+coverage and mutants, the model self-test and the own checks), and for the
+last step of the resets run at commit 1ac6dfd. The fault column names the
+faults that undo the row's fix for sign-off's faults check, described under
+Planted faults.
 
 Findings
 ========
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 27 20 10
+   :widths: 5 7 27 24 19 12 6
 
    * - No.
      - Severity
      - Failing case
      - Fix
      - Covered by
+     - Fault
      - Status
    * - R1
      - high
@@ -32,6 +36,7 @@ Findings
      - The model's bank check over every access of both sizes; the bench's
        30 kHz windows (workload, frames, crs runs), bit-exact; an RTL
        assertion that no bank takes two accesses in a cycle.
+     - ``old_bank_rule``, ``model_old_bank_rule``
      - passes
    * - R2
      - high
@@ -41,6 +46,7 @@ Findings
      - Those two passes run at two cycles per group; the schedule counts it.
      - Bench 30 kHz windows, bit-exact; ``symbol_cycles`` on a 30 kHz window
        (56,131 cycles at four lanes).
+     - ``full_rate_1024_passes``, ``model_full_rate_1024_passes``
      - passes
    * - R3
      - high
@@ -51,6 +57,7 @@ Findings
        data held past a cycle without a read.
      - Unit test writing a 0 over a 1 through each wrapper (it fails with the
        kit's models); gate-level runs of the bench on the synthesized netlist.
+     - ``macro_model_or_write``, ``macro_model_or_write_unit``
      - passes
    * - R4
      - high
@@ -60,6 +67,7 @@ Findings
        against the expected position (see the specification's Group tracking).
      - Bench errors run (dropped, cut and malformed packets) and resets run
        (core reset inside an LTE packet), each followed by a bit-exact window.
+     - ``parts_by_arrival_order``
      - passes
    * - R5
      - high
@@ -70,7 +78,10 @@ Findings
        snapshot in the core, taken at group boundaries; ``s_axis_tready`` stays
        low after a core reset until the first snapshot.
      - Bench resets run: each domain alone in mid-traffic, with a register
-       access and a stream beat in the first cycle after each reset.
+       access and a stream beat in the first cycle after each reset, then both
+       domains with the core released first, where ``s_axis_tready`` must stay
+       low until the register port's reset ends.
+     - ``config_sent_on_write``, ``ready_before_snapshot``
      - passes
    * - R6
      - medium
@@ -80,6 +91,7 @@ Findings
        error bit.
      - Bench twiddle run: a commit while the engine runs (refused, table
        unchanged) and after idle (accepted).
+     - ``commit_while_running``
      - passes
    * - R7
      - medium
@@ -90,6 +102,7 @@ Findings
      - RTL assertion of read-to-write at most 10 cycles, run at both lane
        counts (8 and 9 measured by the throughput check); routed timing of the
        channel-to-lane paths.
+     - ``two_wire_stages``
      - passes
    * - R8
      - medium
@@ -100,6 +113,7 @@ Findings
        reloaded at each band edge.
      - Bench crs run with elements at both band edges and around DC, for each
        port count and several shifts; the model's CRS tests.
+     - ``crs_over_all_bins``, ``model_crs_over_all_bins``
      - passes
    * - C1
      - high
@@ -111,6 +125,7 @@ Findings
        window's rule.
      - Bench crs run with the 30 kHz MBSFN control window of the example; the
        model's CRS tests.
+     - ``crs_30khz_at_15khz_bins``, ``model_crs_30khz_at_15khz_bins``
      - passes
    * - C2
      - high
@@ -121,6 +136,7 @@ Findings
        group with a zero burst, an earlier group is dropped.
      - Bench errors run: a lost LTE packet (one burst, LTE as zero) and two
        lost groups (two zero bursts); the model's tracking tests.
+     - ``skipped_groups_not_closed``, ``model_skipped_groups_not_closed``
      - passes
    * - C3
      - medium
@@ -132,6 +148,7 @@ Findings
        error.
      - Bench twiddle run, in which five of the eight streams are disabled and
        their packets still arrive; the model's tracking tests.
+     - ``disabled_stream_errors``, ``model_disabled_stream_errors``
      - passes
    * - C4
      - medium
@@ -141,6 +158,8 @@ Findings
        block starts a fresh burst at the next window.
      - Bench resets run: the DFE monitor drops the open burst at the reset, and
        the next window's bursts are whole and bit-exact.
+     - None, since the fix is a rule for the level above (see Planted
+       faults).
      - passes
    * - C5
      - medium
@@ -150,4 +169,150 @@ Findings
        the open group closes with its missing parts as zero, and the engine
        drains and reports idle.
      - Bench disable run with the deframer stopped inside a group.
+     - ``disable_waits_for_group_end``
      - passes
+
+Planted faults
+==============
+
+Each fault is a patch under tests/faults that undoes the fix of its row and
+still builds and runs. Sign-off's faults check applies it to a copy of the
+project and passes only when the named bench run or test, which passes on the
+copy without it, fails with it. Where the model carries the fix as well, the
+model gets a fault of its own, caught by its self-test
+(``python3 model/run_model.py selftest``). The table gives what each run or
+test printed when the check was run at commit 735b244.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 5 35 38
+
+   * - Fault
+     - Row
+     - What the patch does
+     - Caught by
+   * - ``old_bank_rule``
+     - R1
+     - Bank = w[0] ^ w[8] in the read issue, the loads, the summation reads
+       and both write paths.
+     - Bench workload run: the first 30 kHz burst (burst 16) differs from
+       its first sample.
+   * - ``model_old_bank_rule``
+     - R1
+     - The model's bank rule is w[0] ^ w[8].
+     - Model self-test: the pairs test and the bank check fail.
+   * - ``full_rate_1024_passes``
+     - R2
+     - 1,024-point passes 0 and 1 run at one cycle a group and read one twiddle
+       word.
+     - Bench workload run: burst 16 differs in its second sample.
+   * - ``model_full_rate_1024_passes``
+     - R2
+     - The model's schedule runs those passes at one cycle a group.
+     - Model self-test: the bank check finds 1,524 conflicts at four lanes.
+   * - ``macro_model_or_write``
+     - R3
+     - Both own macro models OR each write into the old word.
+     - Bench workload run, and every other run: the first burst differs.
+   * - ``macro_model_or_write_unit``
+     - R3
+     - The same patch.
+     - Macro model check (``make bench-unit``): zero over one reads all ones.
+   * - ``parts_by_arrival_order``
+     - R4
+     - Every descriptor is taken at the expected position, whatever stream and
+       part it names.
+     - Bench errors run: three bursts of six, then 40,000 quiet cycles.
+   * - ``config_sent_on_write``
+     - R5
+     - The register port sends the configuration only after a register write
+       or its own reset.
+     - Bench resets run: the window after the first core reset stops after
+       one burst of nine.
+   * - ``ready_before_snapshot``
+     - R5
+     - The ingress raises ``s_axis_tready`` after a core reset whether or not
+       a snapshot has arrived.
+     - Bench resets run: ``s_axis_tready`` is high in 197 of the 200 cycles
+       after a core reset while the register port is still held in reset.
+   * - ``commit_while_running``
+     - R6
+     - A commit is accepted and written whether or not the engine is idle.
+     - Bench twiddle run: the RTL assertion that a table write never meets an
+       engine twiddle read fails.
+   * - ``two_wire_stages``
+     - R7
+     - Two register stages on the pass write channel, so read to write takes
+       10 cycles at four lanes and 11 at three.
+     - Throughput check (``make check-throughput``): bank read to bank write
+       takes 11 cycles at three lanes.
+   * - ``crs_over_all_bins``
+     - R8
+     - The CRS counter runs modulo 6 over every bin, with no band edges.
+     - Bench crs run: the first burst differs.
+   * - ``model_crs_over_all_bins``
+     - R8
+     - The model maps every 15 kHz bin to an LTE subcarrier.
+     - Model self-test: the bin 603 test, the band edge test and the per-port
+       reference fail.
+   * - ``crs_30khz_at_15khz_bins``
+     - C1
+     - 30 kHz packets are masked at 15 kHz bin positions.
+     - Bench crs run: the first 30 kHz burst (burst 24) differs.
+   * - ``model_crs_30khz_at_15khz_bins``
+     - C1
+     - The model masks 30 kHz bins at 15 kHz positions.
+     - Model self-test: the specification's 30 kHz MBSFN example fails.
+   * - ``skipped_groups_not_closed``
+     - C2
+     - A later group closes only the open group, and the wholly missing groups
+       between get no burst.
+     - Bench errors run: burst 40 has stream 5, where 4 is expected.
+   * - ``model_skipped_groups_not_closed``
+     - C2
+     - The model gives a wholly missing group no zero burst.
+     - Model self-test: the test of groups 3 and 4 lost fails.
+   * - ``disabled_stream_errors``
+     - C3
+     - Each packet of a disabled stream counts a descriptor error.
+     - Bench errors run: DESCRIPTOR_COUNT reads 5 where 1 is expected.
+   * - ``model_disabled_stream_errors``
+     - C3
+     - The model counts the same errors.
+     - Model self-test: the test of a disabled stream consumed silently fails.
+   * - ``disable_waits_for_group_end``
+     - C5
+     - The engine enable is taken only at a group boundary, so a disable waits
+       for the rest of the open group.
+     - Bench disable run: two bursts of three, then 40,000 quiet cycles.
+
+The check plants all 20 faults in 466 s of wall-clock time with
+``signoff run signoff/tx_ifft.toml --only faults -j 6`` (commit 735b244), several
+side by side on a loaded machine. Each of the 12 bench faults takes 99 to 172 s,
+most of it the bench build of its patched RTL, and the longest are the C5, R6,
+C3 and C2 faults at 162 to 172 s. The eight faults caught by a command take 12
+to 23 s each.
+
+Each half of the R8 fix was also undone alone, once, outside the faults
+check. Either half alone fails the crs run and seven other runs of the bench.
+
+At first no run caught ``ready_before_snapshot``. Every core reset in the
+bench ended with the register port running, so a snapshot followed within a few
+cycles, and the beats taken before it belonged to a packet that is dropped
+either way. The resets run now ends with both domains in reset and the core
+released first. No snapshot can cross while the register port is held, and
+``s_axis_tready`` must stay low for the 200 cycles checked.
+
+The R6 fault stops first at the RTL assertion. With assertions switched off,
+the same run fails on its own checks as well: ERRORS lacks COMMIT_REFUSED, and
+TWIDDLE_ADDRESS has advanced past the refused word.
+
+The R7 fault keeps four lanes within the limit of 10 cycles, so only the
+three-lane run of the throughput check sees it, and the sign-off bench, which
+runs at the RTL's four lanes, passes. The R7 fix also keeps every bank channel
+within about 100 um of the lanes. That is a floorplan rule judged by the routed
+timing, and it has no fault.
+
+C4 has no fault, because its fix is a rule for the level above. The block's
+fresh burst at the next window is its ordinary core reset, which no change
+brought in, and the bench resets run covers it.

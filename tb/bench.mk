@@ -35,6 +35,7 @@ endef
 
 # The bench as sign-off builds it, at the RTL's default lane count
 $(BENCH_DIR)/default/Vtx_ifft_tb: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDE) tb/tx_ifft_tb.sv $(BENCH_MODELS)
+	mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module tx_ifft_tb -Mdir $(@D) \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_ifft_tb.sv
 
@@ -43,6 +44,7 @@ bench: $(BENCH_DIR)/default/Vtx_ifft_tb
 
 # The other lane count, through its own top
 $(BENCH_DIR)/lanes3/Vtx_ifft_tb_lanes3: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_INCLUDE) tb/tx_ifft_tb_lanes3.sv $(BENCH_MODELS)
+	mkdir -p $(@D)
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module tx_ifft_tb_lanes3 -Mdir $(@D) \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/tx_ifft_tb_lanes3.sv
 
@@ -78,6 +80,7 @@ bench-negative: $(BENCH_DIR)/default/Vtx_ifft_tb
 
 # Macro models: a write replaces the word through each wrapper
 bench-unit:
+	mkdir -p $(BENCH_DIR)/unit
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module ram_tb -Mdir $(BENCH_DIR)/unit \
 	  tb/unit/ram_tb.sv rtl/ram_256x128.sv rtl/ram_256x256.sv \
 	  sim/models/fakeram_256x128.v sim/models/fakeram7_256x256.v
@@ -86,6 +89,7 @@ bench-unit:
 
 # The same check on the kit's models, which OR each write into the old word; it must fail
 bench-unit-kit:
+	mkdir -p $(BENCH_DIR)/unit-kit
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module ram_tb -Mdir $(BENCH_DIR)/unit-kit \
 	  tb/unit/ram_tb.sv rtl/ram_256x128.sv rtl/ram_256x256.sv \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \

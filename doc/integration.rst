@@ -9,11 +9,13 @@ places the block everything it needs in one place: the views and how they are
 made, the pins, clocks, resets and modes, the boundary constraints, the supply,
 the margins and the scan chains.
 
-Unless a row names another run, layout and sign-off figures come from the
-hold record (runs/route_hold.rst), whose whole sign-off wrote
-runs/signoff.csv. Figures of the hand-off views and their checks come from
-``make handoff``, ``make checks`` and ``make checks-selftest`` at commit
-6ddffce on that same layout.
+The views describe the closure layout, built by ``make gds`` at commit 85ea7d8
+and signed off there. Every figure names its run, whose record is in runs/
+under that name. Unless a row names another run, sign-off figures come from
+route_closure. Figures of the hand-off views and of their checks come from
+``make handoff`` and ``make checks`` on the closure layout, commit 85ea7d8.
+Memory-path figures come from memory_margin (section "On the final layout"),
+flop counts from clock_gating and hold buffers from hold_classes.
 
 Hand-off views
 ==============
@@ -85,26 +87,32 @@ pin_order.txt: outline and site, every signal pin's edge, layer, shape and
 place, the order along both edges and the stream bit order, supply pins on M8
 and M9 only and equal to the routed ones, obstructions that leave nothing of
 M1 to M7 open away from the pins, and each pin's shape and label in the GDS.
-It passes on the hand-off LEF. The first abstract, whose obstructions were
-grown from the shapes, left between 3,300 and 26,400 um\ :sup:`2` of each of
-M1 to M7 open, so the views now block every layer in use over the whole die.
+It passes on the hand-off LEF of the closure layout (637 signal pins, supply
+pins on M9). An earlier abstract, whose obstructions were grown from the
+shapes, left parts of M1 to M7 open, so the views now block every layer in use
+over the whole die.
 
 Clocks and resets
 =================
 
-=========  ==============  ===============  ========================================
+=========  ==============  ===============  ============================================
 Clock      Period (func)   Period (shift)   Mean arrival at the registers (SS / TT / FF)
-=========  ==============  ===============  ========================================
-clk        889 ps          10 ns            237.4 / 179.5 / 147.1 ps
-reg_clk    10 ns           10 ns            121.7 / 91.6 / 74.3 ps
-=========  ==============  ===============  ========================================
+=========  ==============  ===============  ============================================
+clk        889 ps          10 ns            256.6 / 194.2 / 159.0 ps
+reg_clk    10 ns           10 ns            130.8 / 98.4 / 79.7 ps
+=========  ==============  ===============  ============================================
 
 The two clocks are asynchronous. The mean arrival is the block's insertion
 delay from the clock pin, midway between early and late, over the rising-edge
 registers (memories and clock gates left out), with no driver on the clock
-pin. Every register of ``clk`` lies within 10.3 ps of that mean at SS. The
-models carry the insertion as clock tree path arcs, so the level above sees it
-once it propagates its clocks, and it should balance its own clock to it.
+pin. At SS every register of ``clk`` lies within 12.2 ps of that mean and
+every register of ``reg_clk`` within 3.1 ps (``make handoff`` on the closure
+layout). Sign-off finds the registers on port paths within 10.6 ps of the mean
+on ``clk`` at SS and 2.9 ps on ``reg_clk``, against a limit of 5% of the clock
+period, at least 30 ps: 44.45 ps on ``clk``, 500 ps on ``reg_clk``
+(route_closure). The models carry the insertion as clock tree path arcs, so
+the level above sees it once it propagates its clocks, and it should balance
+its own clock to it.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous at the pins and synchronized
 inside. Each must be held for at least four cycles of its clock, with the
@@ -122,8 +130,8 @@ that mean, a pin the level above cannot see. The boundary SDC instead times
 every port against the clock pin. It adds the mean arrival to each input
 budget, since the register outside launches at that time, and takes it off
 each output budget, since the register outside captures then. The mean differs
-by corner (237.4 ps at SS and 147.1 ps at FF on ``clk``), and no single number
-serves both: with SS figures the FF hold checks would be about 90 ps
+by corner (256.6 ps at SS and 159.0 ps at FF on ``clk``), and no single number
+serves both: with SS figures the FF hold checks would be about 98 ps
 optimistic. The file therefore writes the mean of each clock at each corner as
 a number and picks it by the Tcl variable ``tx_ifft_corner`` (``slow``,
 ``typical`` or ``fast``), which must be set before the file is read. For
@@ -131,7 +139,7 @@ example, at SS the deframer data get::
 
   set_input_delay -clock clk -max [expr {355 + $clk_arrival}] [get_ports {s_axis_tlast s_axis_tvalid s_axis_tdata[*]}]
 
-with ``clk_arrival`` 237.4, so the data may arrive 592.4 ps after the clock
+with ``clk_arrival`` 256.6, so the data may arrive 611.6 ps after the clock
 edge at the ``clk`` pin.
 
 The file is written by a script from the routed database and the mode's own
@@ -145,50 +153,54 @@ names an object inside the block. The file has no ``source`` and no proc.
 Three things are left out on purpose: the driving cells, the on-chip variation
 and the clock uncertainty. A driver on the clock pin is counted into every arc
 of a model, and a model written with the block's derates and uncertainty took
-part of them into some arcs and not into others, up to 27 ps optimistic
-(runs/handoff_model.rst). The level above applies its own drivers, derates
-(5%, 10% on the memories) and uncertainty (27 ps setup, 8 ps hold) to the
-block's arcs. The driver matters: the specification's BUFx4 on ``clk`` moves
-every register's arrival 19 ps later at SS, which is why the mean is taken
-without it.
+part of them into some arcs and not into others, up to 27.4 ps optimistic on
+the hold record's layout (handoff_model). The level above applies its own
+drivers, derates (5%, 10% on the memories' delays and checks) and uncertainty
+(27 ps setup, 8 ps hold) to the block's arcs. The driver matters, because it
+moves every register's arrival later, which is why the mean is taken without
+it. How far the specification's BUFx4 on ``clk`` moves it on the
+closure layout was not measured.
 
-================  =======  ==========================  ==========================
-Ports             Clock    Input delay (max / min)     Output delay (max / min)
-================  =======  ==========================  ==========================
-deframer stream   clk      355 / 0 ps + mean           355 / 0 ps - mean
-DFE stream        clk      400 / 0 ps + mean           400 / 0 ps - mean
-register port     reg_clk  5,000 / 0 ps + mean         5,000 / 0 ps - mean
-scan in func      as the   40% of the period / 0       40% of the period / 0
-mode and shift    chain    + mean                      - mean
-``rst_n``         clk      0                           none
-``reg_rst_n``     reg_clk  0                           none
-================  =======  ==========================  ==========================
+=====================  ==============  ==========================  ==========================
+Ports                  Clock           Input delay (max / min)     Output delay (max / min)
+=====================  ==============  ==========================  ==========================
+deframer stream        clk             355 / 0 ps + mean           355 / 0 ps - mean
+DFE stream             clk             400 / 0 ps + mean           400 / 0 ps - mean
+register port          reg_clk         5,000 / 0 ps + mean         5,000 / 0 ps - mean
+scan pairs 1 to 15     clk             40% of the period / 0       40% of the period / 0
+                                       + mean                      - mean
+scan pair 0            reg_clk         4,000 / 0 ps + mean         4,000 / 0 ps - mean
+``scan_en``, shift     clk and         4,000 / 0 ps + mean         none
+                       reg_clk
+``rst_n``              clk             0                           none
+``reg_rst_n``          reg_clk         0                           none
+=====================  ==============  ==========================  ==========================
 
-Every output has a load of 5 fF. The resets and the crossings between the two
-clocks keep the mode's ``set_max_delay -ignore_clock_latency`` of one core
-clock period and have no hold check.
+Forty percent of the period is 355.6 ps on ``clk`` in the functional mode and
+4 ns in shift. Every output has a load of 5 fF. The resets and the crossings
+between the two clocks keep the mode's ``set_max_delay -ignore_clock_latency``
+of one core clock period (889 ps in func, 10 ns in shift) and have no hold
+check.
 
 Modes and case values
 =====================
 
-=======  ====================================  =========================================
-Mode     Case values                           Use
-=======  ====================================  =========================================
-func     ``scan_en`` 0                         normal operation, ``clk`` at 889 ps
-shift    as the shift constraints set them;    scan shift, both clocks at 10 ns
-         today ``scan_en`` 1
-=======  ====================================  =========================================
+=======  =====================================  =========================================
+Mode     Case values                            Use
+=======  =====================================  =========================================
+func     ``scan_en`` 0                          normal operation, ``clk`` at 889 ps
+shift    none, ``scan_en`` is timed as an       scan shift, both clocks at 10 ns
+         input of both clocks
+=======  =====================================  =========================================
 
-The shift constraints are being changed to time ``scan_en`` as a data input
-(4 ns max, 0 min against the mean arrival) with no case analysis. The boundary
-SDC and the shift models follow once they are rebuilt, since both are written
-from the mode's constraints. Until then the shift models carry no arc on
-``scan_en``. We tried the scripts on this layout with the changed constraints
-of commit a580ad4, its scan clocks set to this layout's chains. The boundary
-SDC then times ``scan_en`` on both clocks, the shift models carry its arcs,
-and ``check-handoff`` passed within the same 0.71 ps. Hold from ``scan_en``
-missed by 16.9 ps at SS and 5.7 ps at FF on this layout, which was never
-repaired for that path.
+The shift constraints time ``scan_en`` as an input of both ``clk`` and
+``reg_clk``, 4 ns max and 0 min against the mean arrival, with no case
+analysis. The functional constraints keep it at 0. tx_ifft_shift.sdc carries
+both input delays of ``scan_en`` and no case analysis. The shift models carry
+a setup and a hold arc of ``scan_en`` against each clock, while the functional
+models list it as a pin without arcs. The closure layout's flow repairs the
+hold of ``scan_en`` under the shift constraints after each functional repair
+(route_closure).
 
 Timing models and margins
 =========================
@@ -197,42 +209,55 @@ Timing models and margins
 block as one instance, and of the routed netlist with its parasitics, under the
 mode's boundary SDC at the model's corner. It fails where the model is more
 than 1 ps optimistic or 10 ps pessimistic on any port, or where a port has a
-path in one view only. Both views are timed by the router's timer. OpenSTA
-itself leaves the registers behind a clock gate whose test enable is held at 1
-unclocked, so in shift mode at FF it found no path at 76 port checks
-(``reg_wdata`` and seven scan pairs) that the model and the router's timer both
-time.
+path in one view only. Both views are timed by the router's timer. It passes
+in both modes at both corners (``make checks`` on the closure layout, commit
+85ea7d8):
 
-========  ======  ========  ==========================  ===================================
-Mode      Corner  Compared  Worst optimism              Worst pessimism
-========  ======  ========  ==========================  ===================================
-func      SS      1,258     0.01 ps (``reg_rdata[7]``)  0.71 ps (``m_axis_tdata[40]`` setup)
-func      FF      1,258     0.01 ps (``reg_addr[8]``)   0.53 ps (``m_axis_tdest[2]`` setup)
-shift     SS      1,258     0.01 ps                     0.71 ps (``m_axis_tdata[40]`` setup)
-shift     FF      1,258     0.01 ps                     0.53 ps (``m_axis_tdest[2]`` setup)
-========  ======  ========  ==========================  ===================================
+========  ======  ========  =====================================  ===================================
+Mode      Corner  Compared  Worst optimism                         Worst pessimism
+========  ======  ========  =====================================  ===================================
+func      SS      1,260     0.01 ps (``s_axis_tdata[66]`` setup)   0.71 ps (``m_axis_tdata[6]`` setup)
+func      FF      1,260     0.01 ps (``s_axis_tdata[229]`` hold)   0.57 ps (``m_axis_tdest[1]`` setup)
+shift     SS      1,261     0.01 ps (``s_axis_tdata[243]`` setup)  0.71 ps (``m_axis_tdata[6]`` setup)
+shift     FF      1,261     0.01 ps (``s_axis_tdata[89]`` setup)   0.57 ps (``m_axis_tdest[1]`` setup)
+========  ======  ========  =====================================  ===================================
 
-Three checks a mode and corner are listed and not compared: the setup of
-``rst_n``, ``reg_rst_n`` and ``scan_in[10]``, whose worst paths end at a
-``set_max_delay -ignore_clock_latency`` bound. A model folds the clock
-insertion into its arcs and cannot ignore it, so it reads these bounds
-optimistic by about the capture clock's insertion (228.8 ps on ``rst_n`` at
-SS). The block's sign-off holds them, and the level above must not judge them
-from the model. Timed in OpenSTA under the same constraints, the functional
-models were at most 7.4 ps (SS) and 4.3 ps (FF) pessimistic, both on
-``reg_wdata[2]`` setup.
+Some checks are listed and not compared: the setup of ``rst_n`` and
+``reg_rst_n`` in both modes, and in shift also that of ``scan_en``, whose worst
+paths end at a ``set_max_delay -ignore_clock_latency`` bound. A model folds
+the clock insertion into its arcs and cannot ignore it, so it reads these
+bounds optimistic by about the capture clock's insertion:
+
+===============  =========  =========  =========  =========
+Check            func SS    func FF    shift SS   shift FF
+===============  =========  =========  =========  =========
+``rst_n``        245.7 ps   149.4 ps   245.8 ps   149.4 ps
+``reg_rst_n``    124.4 ps   76.1 ps    124.4 ps   76.1 ps
+``scan_en``      no path    no path    55.3 ps    45.4 ps
+===============  =========  =========  =========  =========
+
+The block's sign-off holds these bounds, and the level above must not judge
+them from the model. The hold of the resets has no check, ``scan_en`` has no
+path in the functional mode, and ``reg_addr[0]`` and ``reg_addr[1]``, which the
+block ignores, reach no register. Each has no path in either view. The models
+were not timed in OpenSTA on the closure layout.
 
 Worst port slack of the routed netlist under the boundary SDC, without drivers,
-derates and uncertainty (``make check-handoff``, commit 6ddffce):
+derates and uncertainty (``make check-handoff`` on the closure layout, commit
+85ea7d8):
 
 =================  =====================  =====================  =====================  =====================
 Ports              func SS setup / hold   func FF setup / hold   shift SS setup / hold  shift FF setup / hold
 =================  =====================  =====================  =====================  =====================
-deframer stream    233.2 / 89.1 ps        368.6 / 46.0 ps        9,344 / 89.1 ps        9,480 / 46.0 ps
-DFE stream         163.7 / 96.1 ps        303.1 / 47.5 ps        9,275 / 96.1 ps        9,414 / 47.5 ps
-register port      4,484 / 46.7 ps        4,716 / 25.4 ps        4,484 / 46.7 ps        4,716 / 25.4 ps
-scan in and out    341.1 / 44.9 ps        436.3 / 37.0 ps        5,808 / 44.9 ps        5,903 / 37.0 ps
+deframer stream    266.0 / 115.2 ps       388.4 / 58.8 ps        9,377 / 115.2 ps       9,499 / 58.8 ps
+DFE stream         182.7 / 102.4 ps       303.1 / 56.1 ps        9,294 / 102.4 ps       9,414 / 56.1 ps
+register port      4,436 / 52.5 ps        4,699 / 30.3 ps        4,436 / 52.5 ps        4,699 / 30.3 ps
+scan in and out    282.9 / 64.0 ps        399.0 / 43.9 ps        5,750 / 64.0 ps        5,866 / 43.9 ps
+``scan_en``        no path                no path                4,596 / 65.7 ps        5,118 / 36.2 ps
 =================  =====================  =====================  =====================  =====================
+
+The setup figures of ``scan_en`` are those of its crossing bound. The resets
+are left out, as above.
 
 The block's own sign-off, with the specification's drivers, derates and
 uncertainty, inside paths included:
@@ -240,17 +265,48 @@ uncertainty, inside paths included:
 =========================  ==========================================  ==============================
 Figure                     Value                                       Run
 =========================  ==========================================  ==============================
-setup, func                +38.7 ps at SS, +246.6 at TT, +302.9 at FF  runs/route_hold.rst, README
-hold, func                 +17.3 / +17.4 / +9.7 ps at SS / TT / FF     runs/route_hold.rst
-setup, shift               +4.41 ns at SS                              runs/route_hold.rst
-port registers             within 7.3 ps of the mean arrival at SS     runs/route_hold.rst
-                           (limit 44.5 ps)
+setup, func                +36.1 ps at SS, +226.0 at TT, +270.8 at FF  route_closure
+hold, func                 +22.7 / +20.8 / +10.2 ps at SS / TT / FF    route_closure
+setup, shift               +4.371 ns at SS                             route_closure
+hold, shift                +22.7 / +20.8 / +10.2 ps at SS / TT / FF    route_closure
+port registers             within 10.6 ps of the mean arrival on       route_closure
+                           ``clk`` at SS (limit 44.45 ps)
+static IR drop             1.18%                                       route_closure
+power at the workload      63.2 mW, 39.3 mW of it in the SRAMs (an     route_closure
+                           estimate, from their typical-only view)
 =========================  ==========================================  ==============================
+
+The worst hold at FF runs from the transpose's ``write_data[172]`` into the
+symbol buffer's ``wd_in[172]``, and at SS and TT from ``scan_in[11]`` to a scan
+input of the bank multiplexer (route_closure). The flow left 2,936 hold
+buffers after global route, and the ECO stage added five spare buffers
+(hold_classes).
 
 Memory-path margin
 ==================
 
-The memory-path margin is given in runs/memory_margin.rst.
+The six SRAMs have a typical Liberty view only, so every figure of a path
+through them is an estimate. The constraints derate the macros by 10% at every
+corner, on their delays and, on the closure layout, on their setup and hold
+checks too. ``make report-memory-paths`` on the closure layout scales the
+macros' typical delays and checks until a memory path fails (memory_margin,
+section "On the final layout"):
+
+==================================================  ===================================================
+Sweep                                               Result
+==================================================  ===================================================
+setup at SS, clock to output and checks scaled up   meet up to 2.80 times the typical view, against
+                                                    1.52 that the cells imply (1.447 x 1.05)
+hold at FF, clock to output and checks scaled down  reads meet down to 0.138 times, against
+                                                    0.70 that the cells imply (0.738 x 0.95)
+hold at FF, hold checks alone scaled up             writes meet while the macros ask up to 1.34 times
+                                                    their typical 50 ps of hold (67 ps)
+==================================================  ===================================================
+
+The thinnest memory path is the symbol buffer write at FF, with +12.0 ps in
+the flow's extraction and +10.2 ps in sign-off's. It is also the block's worst
+hold. A real FF view of the symbol buffer that asks more than 67 ps of hold
+would fail it.
 
 Supply
 ======
@@ -263,20 +319,23 @@ level above connects its grid on M9 over those straps and routes nothing
 across the block.
 
 The specification gives the block the whole static drop limit of 3% on each
-rail. With its supply taken at the M9 straps, the block uses 1.48% on VDD and
-1.36% on VSS at the workload's activity (runs/route_hold.rst). Whatever the
-level above drops on the way to the straps comes on top.
+rail. With its supply taken at the M9 straps, the block uses 1.18% at the
+workload's activity (route_closure). The split between VDD and VSS was not
+recorded for this layout. Whatever the level above drops on the way to the
+straps comes on top.
 
 Scan
 ====
 
 ``scan_en`` is active high at every scan flop and at the test enable of all 33
-clock gates, through buffers only. Every one of the 11,089 flops is on one of
-16 chains, ``scan_in[i]`` to ``scan_out[i]``, each of one clock. In the final
-layout chain 10 runs on ``reg_clk`` (359 flops) and the others on ``clk``
-(715 to 718 flops). The scan flops have only an inverting output, so the
-polarity of every flop and of each chain's output is given. Shift runs at
-100 MHz on both clocks.
+clock gates, through buffers only. Every one of the 11,089 scan flops is on one
+of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, each of one clock. Chain 0
+runs on ``reg_clk`` (359 flops) and chains 1 to 15 on ``clk`` (677 to 755
+flops). The settings fix these clocks, and the constraints stop on a scan port
+that reaches a flop of the other clock (route_closure). The 25 spare flops on
+``clk`` (clock_gating) are on no chain. The scan flops have only an inverting
+output, so the polarity of every flop and of each chain's output is given.
+Shift runs at 100 MHz on both clocks.
 
 tx_ifft_scan.txt is written by flow/scan_description.tcl, which traces the
 chains through the final database's connections from each ``scan_in`` through
@@ -290,13 +349,13 @@ Line                                                        Meaning
 ``chains 16 flops 11089``                                   number of chains and of scan flops
 ``enable scan_en active high flops 11089 clock_gates 33``   polarity of the scan enable, and the scan
                                                             flops and clock gates it reaches
-``case shift scan_en 1``                                    a case value of the shift mode, from its
-                                                            constraints (``case shift none`` without
-                                                            one)
-``chain 10 scan_in[10] scan_out[10] reg_clk 359 1``         chain, input and output port, clock,
+``case shift none``                                         the case values of the shift mode, from
+                                                            its constraints (none today, otherwise
+                                                            ``case shift PORT VALUE``)
+``chain 0 scan_in[0] scan_out[0] reg_clk 359 1``            chain, input and output port, clock,
                                                             length, and 1 where ``scan_out`` gives the
                                                             complement of the bit shifted in
-``flop 10 0 NAME 0``                                        chain, position from ``scan_in`` (0
+``flop 0 0 NAME 0``                                         chain, position from ``scan_in`` (0
                                                             first), instance, and 1 where the flop
                                                             holds the complement of the bit shifted in
 ==========================================================  ==========================================
@@ -305,27 +364,41 @@ Line                                                        Meaning
 simulates (6_place in CI, the hand-off file for the final netlist in
 ``make signoff``). It traces the netlist, fails where the order, clock or
 polarity differs from the description, and then shifts a pattern through every
-chain. On the final netlist all 16 chains shifted with their lengths and
-contents as described.
+chain. On the closure layout's final netlist all 16 chains shifted with their
+lengths and contents as described.
 
 Weak points
 ===========
 
-* The boundary SDC needs ``tx_ifft_corner`` set, and a reader that runs no
-  Tcl (``if``, ``dict``, ``expr``) cannot take it.
-* The models read the reset bounds and the ``scan_in[10]`` crossing bound
-  optimistic by the clock insertion, as above.
-* In the present constraints ``scan_in[10]``, the input of the ``reg_clk``
-  chain, is budgeted on ``clk``: their trace from the port gives up after four
-  buffers. Its path is bounded by the crossing's one-period ``set_max_delay``.
-* The shift models have no ``scan_en`` arc until the shift constraints time
-  ``scan_en`` as data.
-* There is no typical-corner model. The boundary SDC carries the typical mean
-  arrival for a level above that times TT with its own views.
+The block:
+
+* Hold at FF passes sign-off by 10.2 ps, on the transpose's write into the
+  symbol buffer. That path's 50 ps check comes from the typical-only view, and
+  the writes fail once a real FF view asks more than 1.34 times it (67 ps).
+* Timing and power that involve the memories rest on their typical-only view,
+  derated by 10% at every corner on delays and checks, and are estimates.
+* The flow repairs timing at the slow and fast corners only. The typical
+  corner is judged by sign-off and not repaired.
+* The clock skew grew from 16.9 to 23.0 ps with the closure layout, close to
+  the tree builder's 25 ps bound. The cause was not analysed.
+* The global route has little margin. A hold aim of 12 ps on the scan links
+  overflowed one gcell edge (hold_classes), and three of four macro row trials
+  that used the strip beside the symbol buffer overflowed too
+  (floorplan_strip), which found no better row.
+* The ECO stage judges hold on the flow's extraction, which gave 11.0 ps at FF
+  where sign-off's gives 10.2 ps. The register port's nearest free spare
+  buffers lie 80 to 100 um away.
+* Group tracking loses more than one window after two losses in a row, as the
+  specification states.
+
+The views:
+
+* The models cannot follow the ``set_max_delay -ignore_clock_latency`` bounds
+  that end the worst setup paths of the resets and, in shift, of ``scan_en``.
+  They read them optimistic by about the capture clock's insertion, as above.
 * The abstract blocks M1 to M9 over the whole die, pins included. No level
   above has routed to the pins or joined the supply straps yet.
-* Hold at FF passes sign-off by 9.7 ps on a ``reg_wdata`` path, the block's
-  thinnest margin. A level above that times the block flat sees hold inside a
-  block a few ps worse than the block does alone.
-* Timing that involves the memories rests on their typical-only view, derated
-  by 10% at every corner.
+* The boundary SDC needs Tcl (``if``, ``dict``, ``expr``) and
+  ``tx_ifft_corner`` set. A reader that runs no Tcl cannot take it.
+* There is no typical-corner model. The boundary SDC carries the typical mean
+  arrival for a level above that times TT with its own views.

@@ -121,7 +121,7 @@ foreach clock [all_clocks] {
     }
     puts [format "FIGURE clock_latency_%s_%s_ps %.1f" $name $corner $mean]
     puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $name $corner $spread]
-    puts [format "FIGURE port_register_offset_%s_%s_ps %.1f (the specification's %.1f, judged by sign-off on the routed layout)" \
+    puts [format "FIGURE port_register_offset_%s_%s_ps %.1f (the specification's %.2f, judged by sign-off on the routed layout)" \
       $name $corner $port_off $port_limit]
   }
 }

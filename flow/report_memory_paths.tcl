@@ -141,7 +141,7 @@ proc worst_slack {group corner delay} {
 }
 
 # The macros' derates: clock to output and checks, late and early, as factors on the typical
-# view. The constraints give the clock to output 1.10 and 0.90 and leave the checks at 1.
+# view. The constraints give the clock to output 1.10 and 0.90, and the checks 1.10.
 proc derate_memories {delay_late delay_early check_late check_early} {
   set_timing_derate -cell_delay -late $delay_late $::memory_lib_cells
   set_timing_derate -cell_delay -early $delay_early $::memory_lib_cells
@@ -150,7 +150,7 @@ proc derate_memories {delay_late delay_early check_late check_early} {
 }
 
 proc derate_as_constrained {} {
-  derate_memories 1.10 0.90 1.0 1.0
+  derate_memories 1.10 0.90 1.10 1.10
 }
 
 set report [open $report_dir/memory_paths.rpt w]
@@ -165,7 +165,7 @@ say ""
 
 # Worst slack per group as constrained
 derate_as_constrained
-say "Worst slack in ps as constrained (clock to output derated 1.10 late and 0.90 early, checks not derated)"
+say "Worst slack in ps as constrained (clock to output derated 1.10 late and 0.90 early, checks 1.10)"
 say [format "%-22s %9s %9s %9s %9s %9s %9s %9s" group endpoints "setup SS" "setup TT" "setup FF" "hold SS" "hold TT" "hold FF"]
 foreach group $groups {
   set endpoints [llength [find_timing_paths -path_group $group -corner slow -path_delay max -group_path_count 100000]]

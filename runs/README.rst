@@ -3,7 +3,9 @@ Runs
 ====
 
 Each row is a run that decided something, with the commit it was made from.
-Slacks are at the SS corner in ps, area is standard-cell area in um\ :sup:`2`.
+Slacks are at the SS corner in ps. Area is the design area in um\ :sup:`2`
+as the stage reports it, which counts the six memories (9,816 um\ :sup:`2`)
+and the standard cells with taps, without fill.
 Overflow is the global router's count of overflowing gcell edges, and a dash
 means that the stage was not reached.
 
@@ -80,6 +82,33 @@ check holds every later whole run to it.
    * - `handoff_model <handoff_model.rst>`_
      - a9ec2a8
      - hand-off views, model against netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `floorplan_strip <floorplan_strip.rst>`_
+     - 3e013e1
+     - global route, four macro rows against today's
+     - +27.6 (summation, global routes)
+     - 0
+     - -
+     - 0 (today's row), 4 to 10 (three of four trials)
+     - -
+     - -
+   * - `memory_margin <memory_margin.rst>`_
+     - 3e013e1
+     - routed block, memory paths only
+     - +139.2 (SRAM paths)
+     - 0
+     - +11.7 (FF, into the symbol buffer)
+     - -
+     - -
+     - -
+   * - `clock_gating <clock_gating.rst>`_
+     - 3e013e1
+     - routed netlist, clock gating per unit
      - -
      - -
      - -

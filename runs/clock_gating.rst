@@ -39,6 +39,12 @@ u_summation            3,168   2,978   94.0%   clk
 Total                  11,089  8,266   74.5%
 =====================  ======  ======  ======  ========
 
+On the closure layout of commit 85ea7d8 (`route_closure <route_closure.rst>`_)
+the same report gives 8,266 of 11,114 flops, 74.4%. The 25 more flops are the
+spare flops, which sit at the top level on ``clk`` with no gate, since they
+hold no state until an ECO connects them. The functional flops are gated as
+above.
+
 The engine by part:
 
 ==========================  ======  ======  ======

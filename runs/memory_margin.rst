@@ -153,11 +153,54 @@ would add one cycle to each pass, 11 cycles to a 2,048-point transform, against
 the 3,341 cycles a transform takes now and the specification's 3,500 at four
 lanes.
 
-For hold into the macros, the fix we propose is to derate the macros' checks
-as well (``-cell_check`` beside ``-cell_delay`` in the constraints), so that
-the flow's hold repair pads the write paths by the same 10%. Each bank channel
-keeps room for about one hold buffer per macro input pin for this. That is a
-change to the constraints and to the layout, so it is left open here.
+For hold into the macros, the fix is to derate the macros' checks as well
+(``-cell_check`` beside ``-cell_delay`` in the constraints), so that the flow's
+hold repair pads the write paths by the same 10%. Each bank channel keeps room
+for about one hold buffer per macro input pin for this. The constraints took
+this fix at commit 218d8e2, and the next section times the layout built with
+it.
+
+On the final layout
+===================
+
+``make report-memory-paths`` on the layout of commit 85ea7d8 (the closure
+layout, `route_closure <route_closure.rst>`_), whose constraints derate the
+macros' checks by 1.10, and whose flow repaired the write paths with that
+derate:
+
+======================  ========  ========  ========  =======  =======  =======
+Group                   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+======================  ========  ========  ========  =======  =======  =======
+u_bank0 read            +369.9    +444.1    +478.6    +219.6   +212.6   +207.3
+u_bank0 write           +155.8    +329.8    +431.0    +67.6    +33.5    +13.8
+u_bank1 read            +402.6    +458.1    +485.7    +211.6   +205.9   +201.8
+u_bank1 write           +178.0    +359.3    +457.5    +84.9    +42.8    +18.0
+u_bank2 read            +381.5    +454.1    +490.3    +203.9   +198.2   +193.8
+u_bank2 write           +138.5    +328.6    +436.6    +88.7    +45.2    +19.2
+u_bank3 read            +414.3    +479.8    +512.4    +201.3   +196.8   +193.4
+u_bank3 write           +177.6    +354.8    +455.5    +90.9    +47.3    +21.0
+u_twiddle read          +568.5    +581.1    +587.4    +153.7   +161.3   +166.2
+u_twiddle write         +426.7    +543.6    +608.8    +91.1    +45.4    +18.5
+u_symbol_buffer read    +564.4    +576.8    +582.5    +151.7   +160.0   +166.1
+u_symbol_buffer write   +456.2    +562.0    +621.5    +77.3    +35.7    +12.0
+======================  ========  ========  ========  =======  =======  =======
+
+::
+
+  FIGURE memory_setup_scale_ss 2.797 (u_bank0_read; meets at 2.792, fails by 1.1 ps at 2.802)
+  FIGURE memory_hold_shrink_ff 0.138 (u_symbol_buffer_read; meets at 0.143, fails by 1.1 ps at 0.133)
+  FIGURE memory_hold_check_growth_ff 1.339 (u_symbol_buffer_write; meets at 1.334, fails by 0.2 ps at 1.344)
+  FIGURE cell_delay_ratio_ss_tt 1.447 (67 cell arcs on the worst setup path of each group, 3078.1 ps at SS, 2126.9 ps at TT)
+  FIGURE cell_delay_ratio_ff_tt 0.738 (25 cell arcs on the worst hold path of each group, 385.4 ps at FF, 522.0 ps at TT)
+
+The memory paths meet at SS with the macros' delays and checks up to 2.80
+times the typical view, against the 1.447 times 1.05 (1.52) that the cells'
+own ratio implies, so the typical-only estimate leaves a factor of about 1.8
+for setup. At FF the writes now meet hold with the macros asking up to 1.34
+times their typical 50 ps of hold, where they met 1.24 before the repair
+saw the derate, so a real FF view may ask 67 ps of hold before a write fails.
+The thinnest memory path is the symbol buffer write at FF, +12.0 ps here and
++10.2 ps in sign-off's extraction, which is also the block's worst hold.
 
 Self-test
 =========
@@ -186,6 +229,4 @@ mode was timed. The hold checks of a real FF view and the clock to output of
 a real SS view are unknown, so the margins above are against the cells'
 ratio, not against a memory view. The library cross-check is not part of the
 make target. The report reads the layout as it stands in ``build/layout`` and
-does not rebuild it. The layout will change with the ECO stage that the flow
-has gained since, so these figures hold for commit 3e013e1 until
-``make report-memory-paths`` is run on the new layout.
+does not rebuild it.

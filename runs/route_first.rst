@@ -31,7 +31,7 @@ reg_clk, at the tree stage     359 sinks, 45 buffers, latency 155 to 157 ps,
 clk, routed                    mean 255 ps at SS and 154 ps at FF, registers
                                within 10 ps of the mean, memories within 6 ps
 Sign-off clocks                skew 16.8 ps, port registers within 8.1 ps of
-                               the mean (limit 30), clock slew 35 ps at TT
+                               the mean (limit 44.45), clock slew 35 ps at TT
                                (limit 60), latency 259 / 194 / 157 ps at
                                SS / TT / FF
 =============================  ================================================

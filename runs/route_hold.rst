@@ -90,7 +90,7 @@ Setup, func                    +38.7 ps at SS (rotator of summation lane 5),
                                +246.6 at TT, +4.41 ns in shift mode at SS
 Hold, func                     +17.3 / +17.4 / +9.7 ps at SS / TT / FF
 Clocks                         port registers within 7.3 ps of the mean clock
-                               arrival at SS (limit 44.5), clock slew 35.2 ps
+                               arrival at SS (limit 44.45), clock slew 35.2 ps
                                at TT (limit 60)
 Static drop                    1.48% on VDD, 1.36% on VSS (limit 3%)
 Power                          63.1 mW at TT on the workload run

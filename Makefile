@@ -80,3 +80,4 @@ ci:
 	$(MAKE) $(CI_CHECKS)
 
 FORCE:
+include integration/integration.mk

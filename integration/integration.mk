@@ -128,6 +128,6 @@ selftest-integration: $(INTEGRATION_VIEWS) $(INTEGRATION_DIR)/ports.json $(INTEG
 	    $(abspath $(INTEGRATION_DIR))/broken/moved.lef \
 	  --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds --block $(INTEGRATION_HANDOFF)/tx_ifft.gds \
 	  --out $(INTEGRATION_DIR)/broken/moved.gds)
-	$(call integration_must_fail,corner,INTEGRATION FAIL: .* ps optimistic inside the block,\
+	$(call integration_must_fail,corner,INTEGRATION FAIL .*: optimistic inside the block,\
 	  python3 integration/compare.py $(INTEGRATION_DIR)/ports.json $(INTEGRATION_DIR)/broken/corner \
 	  $(INTEGRATION_DIR)/broken/corner.txt)

@@ -48,12 +48,20 @@ set_output_delay {*}$port_outside -min 0 $register_outputs
 # port is timed on its chain's clock. Once the chains are stitched, a port that reaches a flop
 # of the other clock, or no flop while other scan ports do, stops these constraints. The tester
 # and package take 40% of the port's clock period each way.
-# The walk from the port passes buffers and inverters only, which repair may chain up.
+# The walk from the port passes buffers and inverters only, which repair may chain up. The
+# timers give a port's net through its terminal, since a layout need not name the net after the
+# port; synthesis, which has no terminals, finds it by the port's name.
+proc port_net {port} {
+  if {[llength [info commands ::sta::find_pin]]} {
+    return [[[sta::find_pin [get_full_name $port]] term] net]
+  }
+  return [get_nets -quiet [get_full_name $port]]
+}
+
 proc scan_register_clock {port} {
   set direction [get_property $port direction]
   set across [expr {$direction eq "input" ? "output" : "input"}]
-  set net [[[sta::find_pin [get_full_name $port]] term] net]
-  set pins [get_pins -quiet -of_objects $net -filter "direction==$direction"]
+  set pins [get_pins -quiet -of_objects [port_net $port] -filter "direction==$direction"]
   for {set level 0} {$level < 12 && [llength $pins]} {incr level} {
     set next {}
     foreach pin $pins {

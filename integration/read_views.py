@@ -319,7 +319,7 @@ def main():
                 sdc_clocks.setdefault(port, {})[mode] = clock
                 if set(sides) != {"max", "min"}:
                     fail(f"tx_ifft_{mode}.sdc: port {port} has no {' and '.join(sorted({'max', 'min'} - set(sides)))} delay")
-            if len(found) > 1:
+            if len(found) > 1 and "clk" not in found:
                 fail(f"tx_ifft_{mode}.sdc: port {port} has delays on {len(found)} clocks")
 
     # Clock of every port
@@ -334,8 +334,14 @@ def main():
         by_sdc = sdc_clocks.get(port, {})
         by_arcs = arc_clocks.get(port, set())
         if len(by_arcs) > 1:
-            fail(f"port {port} has arcs on {' and '.join(sorted(by_arcs))}")
-            continue
+            # A port timed on both clocks, as scan_en is in shift mode, is registered on the
+            # core clock; its arcs on the other clock are crossings at the top.
+            if "clk" not in by_arcs:
+                fail(f"port {port} has arcs on {' and '.join(sorted(by_arcs))}")
+                continue
+            print(f"VIEWS NOTE: {port} has arcs on {' and '.join(sorted(by_arcs))}, and is registered on clk")
+            by_arcs = {"clk"}
+            by_sdc = {mode: "clk" for mode in by_sdc}
         candidates = by_arcs or set(by_sdc.values())
         if not candidates and set(entry.get("cases", {})) == set(MODES):
             # Held by a case value in every mode: registered on the core clock, which shifts

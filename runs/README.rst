@@ -115,3 +115,30 @@ check holds every later whole run to it.
      - -
      - -
      - -
+   * - `hold_classes <hold_classes.rst>`_
+     - 85ea7d8
+     - GDS, hold buffers by class
+     - +36.1
+     - 0
+     - +22.7 (FF +10.2)
+     - 0
+     - 0
+     - 20,514
+   * - `route_closure <route_closure.rst>`_
+     - 85ea7d8, signed off at 5ce184c
+     - GDS, SIGNOFF PASS
+     - +36.1
+     - 0
+     - +22.7 (FF +10.2)
+     - 0
+     - 0
+     - 20,514
+   * - `integration_top <integration_top.rst>`_
+     - 653f0b0
+     - integration top from the hand-off views
+     - +480.0 (top)
+     - 0
+     - +48.0 (top, FF +22.4)
+     - -
+     - 0 (router)
+     - -

@@ -167,8 +167,52 @@ Worst of rise and fall, block still at 5 fF         12.18 ps    11.44 ps
 Worst of rise and fall, the top's loads (this run)  0.00 ps     1.23 ps
 ==================================================  ==========  ===========
 
-What the views got wrong
-========================
+Second run, on the closure layout
+=================================
+
+``make integration`` ran again at commit 653f0b0 on the views that
+``make handoff`` wrote from the closure layout (`route_closure
+<route_closure.rst>`_), with one change to the view check: a port timed on
+both clocks, as ``scan_en`` now is in shift mode, is registered on ``clk`` and
+noted. The view check passed (637 ports, 553 registers on ``clk`` and 82 on
+``reg_clk``, no clock mismatch), the top routed with 0 violations, and the
+block's GDS merged with all 637 pin shapes reached. The picture above is from
+this run.
+
+==========  ======  =====================  ====================  ===================
+Mode        Corner  Top, least setup/hold  Model against block   Least budget left
+==========  ======  =====================  ====================  ===================
+func        SS      +480.0 / +48.0 ps      0.22 opt., 9.61 pess.  -30.6 ps (outputs)
+func        FF      +628.6 / +22.4 ps      0.12 opt., 6.82 pess.  -12.2 ps (outputs)
+shift       SS      +8,535.6 / +48.0 ps    0.22 opt., 9.61 pess.  -30.6 ps (outputs)
+shift       FF      +9,101.8 / +22.4 ps    0.12 opt., 6.82 pess.  -12.2 ps (outputs)
+==========  ======  =====================  ====================  ===================
+
+Of the first run's findings:
+
+* ``scan_in[10]`` on the wrong clock is gone. The constraints now fix chain 0
+  on ``reg_clk`` and chains 1 to 15 on ``clk``, and stop on a port that reaches
+  a flop of the other clock; the boundary SDCs, the models and the scan
+  description agree.
+* ``scan_en`` now has setup and hold arcs on both clocks in the shift models,
+  and its shift setup is bound by the crossings' maximum delay in the block,
+  so it is listed apart like the resets and not compared.
+* The shift checks that had no path in the block alone are now timed: with no
+  case value on ``scan_en`` in shift, the block's gated registers are clocked,
+  and the shift rows have the same checks as the functional ones.
+* The output hold budgets still fail: 311 output hold checks at SS and 34 at
+  FF take more than the boundary SDC's minimum output delay of 0, by up to
+  30.6 ps on ``reg_rdata``, while the top's own hold slack through the block is
+  at least +22.4 ps. The budget is the specification's, so it stays, and the
+  integration notes give the block's real output hold margin.
+* The abstract still blocks M1 to M9 over the whole outline, and the models
+  still cannot follow the resets' maximum delays.
+
+``make integration`` therefore still ends in ``INTEGRATION FAIL``, on the
+output hold budgets alone.
+
+What the first run's views got wrong
+====================================
 
 * ``scan_in[10]`` is budgeted on ``clk`` in both boundary SDCs, while the
   models relate its setup and hold arcs to ``reg_clk``, the clock of chain 10
@@ -210,8 +254,8 @@ size, and the clocks of the boundary SDCs match the top's periods. In the
 functional mode every pin and check has a path in both views, but for the hold
 of ``scan_in[10]``.
 
-What failed or went unchecked
-=============================
+What failed or went unchecked in the first run
+==============================================
 
 ``make integration`` ends in ``INTEGRATION FAIL``. In the functional mode it
 fails on the ``scan_in[10]`` clock and hold and on the output hold budgets

@@ -82,9 +82,10 @@ Open and weak points, none of which fails a check today:
   earlier record saw the overflow count change with the thread count, so the
   flow keeps 8.
 * A scratch integration top reads the views ([integration_top](runs/integration_top.rst)).
-  The specification's minimum output budgets of 0 ps leave the receiving
-  register no hold time in the budget, though the block's outputs hold
-  39 ps or more in fact. The abstract LEF blocks M1 to M9 over the whole
+  The models agree with the routed block within 0.22 ps optimistic there,
+  but the specification's minimum output budgets of 0 ps leave the receiving
+  register no hold time in the budget, so the top's budget check fails on the
+  outputs although its own hold slack through the block is +22.4 ps or more. The abstract LEF blocks M1 to M9 over the whole
   block, pins included, so only pins on the edge are reachable. The models
   cannot follow the resets' `set_max_delay -ignore_clock_latency` bounds,
   which the block's sign-off holds. The top has no supply grid, so the merged

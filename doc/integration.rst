@@ -367,6 +367,17 @@ polarity differs from the description, and then shifts a pattern through every
 chain. On the closure layout's final netlist all 16 chains shifted with their
 lengths and contents as described.
 
+Integration top
+===============
+
+A scratch integration top that reads only these views is recorded in
+runs/integration_top.rst (``make integration``, commit 653f0b0, on the closure
+layout's views). It places the block from the abstract, registers every port
+outside it, builds its clock trees against the models' insertion, routes with
+no violation, times both modes at SS and FF, and merges the block's GDS. In
+the top's own context the models agree with the routed block within 0.22 ps
+optimistic and 9.61 ps pessimistic on every compared pin.
+
 Weak points
 ===========
 
@@ -396,8 +407,15 @@ The views:
 * The models cannot follow the ``set_max_delay -ignore_clock_latency`` bounds
   that end the worst setup paths of the resets and, in shift, of ``scan_en``.
   They read them optimistic by about the capture clock's insertion, as above.
-* The abstract blocks M1 to M9 over the whole die, pins included. No level
-  above has routed to the pins or joined the supply straps yet.
+* The abstract blocks M1 to M9 over the whole die, pins included. The
+  scratch integration top reached all 637 pins from outside the edge, but a
+  pin set back from the edge could not be reached, and no level above has
+  joined the supply straps yet.
+* The specification's minimum output budgets of 0 ps leave the receiving
+  register no hold time. The scratch integration top failed that budget on
+  311 output hold checks at SS and 34 at FF, by up to 30.6 ps on
+  ``reg_rdata``, while its own hold slack through the block was +22.4 ps or
+  more.
 * The boundary SDC needs Tcl (``if``, ``dict``, ``expr``) and
   ``tx_ifft_corner`` set. A reader that runs no Tcl cannot take it.
 * There is no typical-corner model. The boundary SDC carries the typical mean

@@ -20,6 +20,13 @@ review findings with their fixes, covering tests and planted faults are in
 
 ## Status
 
+**Version 1.0 is released from commit 653f0b0** ([release notes](doc/release.rst)).
+A clean checkout of that commit ran `make signoff SIGNOFF_FLAGS=--release`:
+the block was rebuilt to the same final DEF as the closure layout, sign-off
+gave **SIGNOFF PASS** with the release bars (30 checks, the record check among
+them), and the project's own checks, the hand-off checks among them, passed;
+`make handoff` there wrote views equal to the working tree's.
+
 The closure layout ([route_closure](runs/route_closure.rst)) was built at
 commit 85ea7d8. Its whole sign-off with `--record` at commit 5ce184c, which
 adds the planted faults and a sharper resets run to the same layout, gave the

@@ -77,22 +77,10 @@ if {[llength $changed_nets]} {
   }
   global_route -start_incremental
   global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -droute_time_limit $route_time_limit -output_drc $layout_dir/9_eco_drc.rpt
-  set violations [detailed_route_num_drvs]
-  puts "ECO: detailed route leaves $violations violations"
-  if {$violations > 0} {
-    save_stage 9_eco_failed
-    error "ECO: $violations violations after the route of the changed nets, see 9_eco_drc.rpt"
-  }
+  route_detailed 9_eco
 }
 save_stage 9_eco
 
 # Timing after the ECO, on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/9_eco.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $layout_dir/9_eco.spef
-}
+read_extracted_parasitics 9_eco
 report_corners

@@ -16,11 +16,7 @@ write_verilog $layout_dir/10_final.v
 write_sdc $layout_dir/10_final.sdc
 
 # Reports at each corner, on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/10_final.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $layout_dir/10_final.spef
-}
+read_extracted_parasitics 10_final
 set report $layout_dir/10_final_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report

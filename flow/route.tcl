@@ -6,16 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_cells
 
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -droute_time_limit $route_time_limit -output_drc $layout_dir/9_route_drc.rpt
-
-set violations [detailed_route_num_drvs]
-puts "Detailed route: $violations violations"
-if {$violations > 0} {
-  save_stage 9_route_failed
-  error "detailed route: $violations violations, see 9_route_drc.rpt"
-}
+route_detailed 9_route
 set antenna_violations [check_antennas -report_file $layout_dir/9_route_antennas.rpt]
 if {$antenna_violations > 0} {
   error "detailed route: $antenna_violations antenna violations"
@@ -24,11 +15,7 @@ if {$antenna_violations > 0} {
 # Reports at each corner, on extracted wires
 # The database is saved first, since extraction drops the router's patches.
 save_stage 9_route
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/9_route.spef
-foreach corner $stage_corners {
-  read_spef -corner $corner $layout_dir/9_route.spef
-}
+read_extracted_parasitics 9_route
 set report $layout_dir/9_route_timing.rpt
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $report
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded >> $report

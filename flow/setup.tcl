@@ -56,8 +56,8 @@ proc save_stage {name} {
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis, so they get the
 # values of the extraction rules.
-proc read_constraints {} {
-  read_sdc $::env(LAYOUT_SDC)
+proc read_constraints {{sdc ""}} {
+  read_sdc [expr {$sdc eq "" ? $::env(LAYOUT_SDC) : $sdc}]
 
   # Behind the clock tree a stage sets clock_tree_built before this, so that the port budgets
   # count from the registers' mean clock arrival.
@@ -122,11 +122,31 @@ proc pin_arrival {pin corner} {
 # the functional constraints are read again after.
 proc repair_scan_enable_hold {} {
   unset_case_analysis [get_ports scan_en]
-  read_sdc [file join [file dirname $::env(LAYOUT_SDC)] tx_ifft_shift.sdc]
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
-  }
+  read_constraints [file join [file dirname $::env(LAYOUT_SDC)] tx_ifft_shift.sdc]
   puts "Hold of scan_en in shift mode"
   repair_timing -hold -hold_margin $::hold_margin
   read_constraints
+}
+
+# Detailed route on the signal layers
+# A layout that the router leaves with violations is saved as STAGE_failed and stops the stage.
+proc route_detailed {stage} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $::route_time_limit -output_drc $::layout_dir/${stage}_drc.rpt
+  set violations [detailed_route_num_drvs]
+  puts "Detailed route: $violations violations"
+  if {$violations > 0} {
+    save_stage ${stage}_failed
+    error "detailed route: $violations violations, see ${stage}_drc.rpt"
+  }
+}
+
+# Extracted parasitics of a routed stage, written to its SPEF and read at each corner
+proc read_extracted_parasitics {stage} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::layout_dir/$stage.spef
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $::layout_dir/$stage.spef
+  }
 }

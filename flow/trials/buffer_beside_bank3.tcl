@@ -1,17 +1,7 @@
 # Symbol buffer beside bank 3, channels widened, summation east of the second bank pair
 
-# Macro row
-# The symbol buffer faces west across a channel of its own behind bank 3, and the east end of
-# the north edge is left to the summation.
-set macros_from_west {
-  {u_twiddle MY 10.0}
-  {u_bank0 MY 10.0}
-  {u_bank1 R0 16.0}
-  {u_bank2 MY 30.0}
-  {u_bank3 R0 16.0}
-  {u_symbol_buffer R0 14.0}
-}
-set macros_from_east {}
+# Macro row, as in buffer_beside_bank3_open.tcl
+source [file join [file dirname [info script]] buffer_beside_bank3_open.tcl]
 
 # Summation between the second channel, the symbol buffer and the DFE pins
 # Global placement keeps everything else out of the region, so the boxes give the

@@ -1,15 +1,7 @@
 # Second bank pair moved east into the strip, channels widened, summation between it and the symbol buffer
 
-# Macro row
-# The gap between bank 1 and bank 2 grows to 70 um, wider than any gap that gets a blockage,
-# so the engine may fill it.
-set macros_from_west {
-  {u_twiddle MY 10.0}
-  {u_bank0 MY 10.0}
-  {u_bank1 R0 16.0}
-  {u_bank2 MY 70.0}
-  {u_bank3 R0 16.0}
-}
+# Macro row, as in pair_east_open.tcl
+source [file join [file dirname [info script]] pair_east_open.tcl]
 
 # Summation between the second channel, the symbol buffer and the DFE pins
 # Global placement keeps everything else out of the region, so the boxes give the

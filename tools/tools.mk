@@ -12,13 +12,13 @@ LAYOUT_ESTIMATES ?= tools/layout_estimates.tcl
 
 # Synthesis
 # LANES empty keeps the RTL's default. The netlist keeps the RTL's register names, flat,
-# with each cell named by the path of its unit.
+# with each cell named by the path of its unit. A third argument names other RTL files.
 SYNTH_SCRIPT := tools/synth.tcl
 
 define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(or $(2),-) $(THREADS) $(SDC_FUNC) $(RTL_FILES) \
+	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(or $(2),-) $(THREADS) $(SDC_FUNC) $(or $(3),$(RTL_FILES)) \
 	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|ERROR" $(1)/synth.log || true
 	cat $(1)/reports/units.txt

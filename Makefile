@@ -81,3 +81,4 @@ ci:
 
 FORCE:
 include integration/integration.mk
+include eco/eco.mk

@@ -25,10 +25,11 @@ define synthesize
 endef
 
 # Equivalence
+# A fifth argument names other RTL files.
 # The checker refuses links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one level down.
 EQCHECK_SCRIPT := tools/eqcheck.sh
 
 define prove_equal
-	$(EQCHECK_SCRIPT) $(1) $(2) $(3) $(4) $(or $(LANES),-) $(THREADS) $(RTL_FILES)
+	$(EQCHECK_SCRIPT) $(1) $(2) $(3) $(4) $(or $(LANES),-) $(THREADS) $(or $(5),$(RTL_FILES))
 endef

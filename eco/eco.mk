@@ -29,3 +29,61 @@ $(ECO_DIR)/synth/inputs: $(ECO_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
 
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs
 	$(call synthesize,$(ECO_DIR)/synth,,$(ECO_RTL_FILES))
+
+# Layout
+# The ECO starts from release 1.1's final DEF, as its release notes give it, rebuilt by the
+# frozen flow; a database that differs stops the ECO before anything is patched.
+ECO_LAYOUT       := $(ECO_DIR)/layout
+ECO_START_SHA256 := 2d52ab85fa0711963973ba34a71da67c3c070dc0670b39c385bfff0b638cc5ae
+ECO_SETUP        := eco/settings.tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS)
+ECO_ENV           = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(LAYOUT_DIR)/10_final.odb \
+  ECO_NETS=$(ECO_LAYOUT)/11_changed_nets.txt ECO_PATCHED=$(ECO_LAYOUT)/11_patch
+
+.PHONY: eco-start eco-patch eco-route eco-layout
+
+eco-start: $(ECO_LAYOUT)/start.checked
+eco-patch: $(ECO_LAYOUT)/11_patch.odb
+
+$(ECO_LAYOUT)/start.checked: $(LAYOUT_DIR)/10_final.odb
+	@mkdir -p $(@D)
+	echo "$(ECO_START_SHA256)  $(LAYOUT_DIR)/10_final.def" | sha256sum --check --strict
+	echo "$(ECO_START_SHA256)" > $@
+
+$(ECO_LAYOUT)/11_patch.inputs: eco/patch.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.checked FORCE
+	$(call record_content,$@,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT)/11_patch.odb: $(ECO_LAYOUT)/11_patch.inputs
+	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/11_patch.log eco/patch.tcl > /dev/null
+
+eco-route: $(ECO_LAYOUT)/11_route.def
+
+$(ECO_LAYOUT)/11_route.inputs: eco/route.tcl $(ECO_SETUP) $(ECO_LAYOUT)/11_patch.odb FORCE
+	$(call record_content,$@,$(filter-out FORCE,$^))
+
+$(ECO_LAYOUT)/11_route.def: $(ECO_LAYOUT)/11_route.inputs
+	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/11_route.log eco/route.tcl > /dev/null
+
+# The ECO's final layout, under the names that the hand-off and the checks read
+eco-layout: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png
+
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+$(ECO_LAYOUT)/10_final.def: eco/splice.py $(ECO_LAYOUT)/11_route.def
+	python3 eco/splice.py --patched $(ECO_LAYOUT)/11_patch.def --routed $(ECO_LAYOUT)/11_route.def \
+	  --nets $(ECO_LAYOUT)/11_changed_nets.txt --out $@
+
+$(ECO_LAYOUT)/10_final.odb: eco/finish.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_final.def
+	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/10_final.log eco/finish.tcl > /dev/null
+
+$(ECO_LAYOUT)/10_final.gds: flow/gds.py $(ECO_LAYOUT)/10_final.odb
+	$(PYTHON_EXE) flow/gds.py --def $(ECO_LAYOUT)/10_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEF) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' --out $@
+
+$(ECO_LAYOUT)/final.png: flow/image.tcl $(ECO_LAYOUT)/10_final.odb
+	IMAGE_DEF=$(ECO_LAYOUT)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
+endif
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco-equiv
+eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO_DIR)/synth/$(TOP).v
+	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,$(ECO_DIR)/synth/stages,yes,$(ECO_RTL_FILES))

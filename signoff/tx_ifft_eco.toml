@@ -5,8 +5,8 @@ design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/synth/tx_ifft.v"
-def = "build/eco/layout/11_eco.def"
-gds = "build/eco/layout/11_eco.gds"
+def = "build/eco/layout/10_final.def"
+gds = "build/eco/layout/10_final.gds"
 
 # The base layers, ports, pins and clock tree of release 1.1 stay, and so does every layer that
 # the changed nets do not use.
@@ -32,3 +32,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets that the patch changes, as its patch stage lists them: 19 spare gates' inputs and
+# outputs, the nets whose loads moved, and the spare groups' tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 45

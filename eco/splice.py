@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+"""Put the routed wires of the ECO's changed nets into the patched DEF, which keeps every other net's wires."""
+import argparse
+import re
+import sys
+
+
+def net_entries(lines):
+    """Start and end line of each net in the NETS section, by name without DEF escapes."""
+    entries = {}
+    start = lines.index(next(line for line in lines if line.startswith("NETS ")))
+    end = lines.index("END NETS\n", start)
+    index = start + 1
+    while index < end:
+        match = re.match(r"\s*- (\S+)", lines[index])
+        if not match:
+            sys.exit(f"eco splice: FAIL unparsed line {index + 1}: {lines[index].strip()}")
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        entries[match.group(1).replace("\\", "")] = (first, index + 1)
+        index += 1
+    return entries
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patched", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--nets", required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    patched = open(args.patched).readlines()
+    routed = open(args.routed).readlines()
+    changed = open(args.nets).read().split()
+    patched_entries = net_entries(patched)
+    routed_entries = net_entries(routed)
+
+    replacements = {}
+    for name in changed:
+        if name not in patched_entries or name not in routed_entries:
+            sys.exit(f"eco splice: FAIL net {name} is missing from a DEF")
+        first, last = routed_entries[name]
+        entry = routed[first:last]
+        pins = len(re.findall(r"\( \S+ \S+ \)", "".join(entry).split("+")[0]))
+        if pins > 1 and not any("ROUTED" in line for line in entry):
+            sys.exit(f"eco splice: FAIL net {name} has {pins} pins and no wires after the route")
+        replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
+
+    out = []
+    index = 0
+    while index < len(patched):
+        if index in replacements:
+            end, entry = replacements[index]
+            out.extend(entry)
+            index = end
+        else:
+            out.append(patched[index])
+            index += 1
+    open(args.out, "w").writelines(out)
+    print(f"eco splice: {len(replacements)} nets with new wires in {args.out}")
+
+
+if __name__ == "__main__":
+    main()

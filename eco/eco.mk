@@ -87,3 +87,69 @@ endif
 .PHONY: eco-equiv
 eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO_DIR)/synth/$(TOP).v
 	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,$(ECO_DIR)/synth/stages,yes,$(ECO_RTL_FILES))
+
+# Hand-off, integration top, own checks and sign-off of release 1.2
+# These read the ECO's layout under the frozen flow's names, so a second make runs them with
+# the ECO's folders and takes the final database and GDS as built. Views written from another
+# layout are removed first.
+ECO_HANDOFF     := $(ECO_DIR)/handoff
+ECO_VARIABLES    = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRATION_DIR=$(ECO_DIR)/integration \
+  CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan \
+  -o $(ECO_LAYOUT)/10_final.odb -o $(ECO_LAYOUT)/10_final.gds
+ECO_OWN_CHECKS   = check-scan check-reset-x check-cell-mix check-clock-tree check-throughput check-handoff \
+  check-boundary-sdc check-lef selftest-scan selftest-reset-x selftest-clock-tree selftest-throughput \
+  selftest-handoff selftest-boundary-sdc selftest-lef $(ECO_CHECKS)
+ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
+  CHECK_SCAN_NETLIST=$(ECO_LAYOUT)/10_final.v CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb \
+  CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(ECO_LAYOUT)/10_final.def"
+
+.PHONY: handoff integration signoff eco-checks
+
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+handoff: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/10_final.odb
+	@mkdir -p $(ECO_HANDOFF)
+	@sha256sum $(ECO_LAYOUT)/10_final.def | cmp -s - $(ECO_HANDOFF)/layout.sha256 \
+	  || { rm -rf $(ECO_HANDOFF) $(ECO_DIR)/integration $(ECO_DIR)/checks/handoff; mkdir -p $(ECO_HANDOFF); \
+	       sha256sum $(ECO_LAYOUT)/10_final.def > $(ECO_HANDOFF)/layout.sha256; }
+	$(MAKE) handoff-base $(ECO_VARIABLES)
+
+integration: handoff
+	$(MAKE) integration-base $(ECO_VARIABLES)
+
+# The check of cell mix fails on a broken copy of release 1.1's placed layout, which the ECO
+# keeps, so its self-test runs on that layout.
+eco-checks: handoff $(ECO_DIR)/synth/$(TOP).v
+	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_VARIABLES) $(ECO_CHECK_VARIABLES)
+	$(MAKE) selftest-cell-mix
+
+# SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
+# and the target fails if either does.
+signoff: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
+	status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+endif
+
+# Wire shapes that the ECO changed, layer by layer
+.PHONY: eco-masks
+eco-masks: $(ECO_LAYOUT)/masks.txt
+
+$(ECO_LAYOUT)/masks.txt: eco/wire_shapes.tcl eco/masks.py $(ECO_LAYOUT)/10_final.odb
+	SHAPES_DB=$(LAYOUT_DIR)/10_final.odb SHAPES_OUT=$(ECO_LAYOUT)/shapes_start.txt $(PNR_EXE) -no_init -exit eco/wire_shapes.tcl > /dev/null
+	SHAPES_DB=$(ECO_LAYOUT)/10_final.odb SHAPES_OUT=$(ECO_LAYOUT)/shapes_eco.txt $(PNR_EXE) -no_init -exit eco/wire_shapes.tcl > /dev/null
+	python3 eco/masks.py $(ECO_LAYOUT)/shapes_start.txt $(ECO_LAYOUT)/shapes_eco.txt | tee $@
+
+# Timing of the changed endpoints and the clock arrivals, before and after the ECO
+.PHONY: eco-report
+eco-report: $(ECO_LAYOUT)/paths_start.txt $(ECO_LAYOUT)/paths_eco.txt
+
+$(ECO_LAYOUT)/paths_start.txt: eco/report_paths.tcl $(ECO_SETUP) $(LAYOUT_DIR)/10_final.odb
+	$(LAYOUT_ENV) REPORT_DB=$(LAYOUT_DIR)/10_final.odb REPORT_SPEF=$(LAYOUT_DIR)/10_final.spef \
+	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_start.log eco/report_paths.tcl > /dev/null
+	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_start.log > $@
+
+$(ECO_LAYOUT)/paths_eco.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_final.odb
+	$(ECO_ENV) REPORT_DB=$(ECO_LAYOUT)/10_final.odb REPORT_SPEF=$(ECO_LAYOUT)/10_final.spef \
+	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_eco.log eco/report_paths.tcl > /dev/null
+	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_eco.log > $@

@@ -43,6 +43,6 @@ set eco_pin_moves {
 }
 
 # Layers of the changed nets' new wires. Their old wires reach M5 on net331, net327 and
-# u_reg_port._0184_, so M5 changes in any case, and V5 to M9 are held.
+# u_reg_port._0184_, so M5 and V4 change in any case, and V5 to M9 are held.
 set eco_bottom_layer M2
 set eco_top_layer M5

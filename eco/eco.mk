@@ -153,3 +153,8 @@ $(ECO_LAYOUT)/paths_eco.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_
 	$(ECO_ENV) REPORT_DB=$(ECO_LAYOUT)/10_final.odb REPORT_SPEF=$(ECO_LAYOUT)/10_final.spef \
 	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_eco.log eco/report_paths.tcl > /dev/null
 	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_eco.log > $@
+
+# Picture of the ECO's corner, with the changed nets and the spare gates highlighted
+$(ECO_LAYOUT)/eco.png: eco/image.tcl $(ECO_LAYOUT)/10_final.odb
+	IMAGE_DEF=$(ECO_LAYOUT)/10_final.def IMAGE_NETS=$(ECO_LAYOUT)/11_changed_nets.txt IMAGE_PNG=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit eco/image.tcl

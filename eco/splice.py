@@ -23,6 +23,28 @@ def net_entries(lines):
     return entries
 
 
+def supply_pins_last(lines, replacements):
+    """Move the PINS entries that USE POWER or GROUND behind the others, keeping line numbers."""
+    start = lines.index(next(line for line in lines if line.startswith("PINS ")))
+    end = lines.index("END PINS\n", start)
+    signal, supply = [], []
+    index = start + 1
+    while index < end:
+        if not lines[index].lstrip().startswith("- "):
+            sys.exit(f"eco splice: FAIL unparsed line {index + 1}: {lines[index].strip()}")
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        entry = lines[first:index + 1]
+        (supply if any("+ USE POWER" in line or "+ USE GROUND" in line for line in entry) else signal).append(entry)
+        index += 1
+    if not supply:
+        sys.exit("eco splice: FAIL no supply pin in PINS")
+    body = [line for entry in signal + supply for line in entry]
+    assert len(body) == end - start - 1 and not any(start < row < end for row in replacements)
+    return lines[:start + 1] + body + lines[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
@@ -47,6 +69,10 @@ def main():
         if pins > 1 and not any("ROUTED" in line for line in entry):
             sys.exit(f"eco splice: FAIL net {name} has {pins} pins and no wires after the route")
         replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
+
+    # The supply pins go to the end of PINS. The database read from this DEF then lists the
+    # block's pins in release 1.1's order, so the abstract is written as 1.1's was.
+    patched = supply_pins_last(patched, replacements)
 
     out = []
     index = 0

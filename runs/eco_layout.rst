@@ -1,0 +1,166 @@
+=======================================
+ECO for 1.2: register map on spare gates
+=======================================
+
+Release 1.2 changes what the register port reports (STATUS.ERROR,
+INFO.REVISION, error counters that stop at 0xFFFF) as a metal-only ECO on
+release 1.1's routed layout. The frozen RTL and flow still rebuild 1.1, and
+``make eco-layout`` checks the rebuilt final DEF against 1.1's sha256
+(2d52ab85fa071196...) before anything is patched. The function change itself
+and its tests are recorded in `eco_function <eco_function.rst>`_.
+
+The changed nets are green and the spare groups yellow in this view of the
+west end of the core, below the first three memories:
+
+.. image:: eco_layout.png
+
+Working out the patch
+=====================
+
+The patched RTL was synthesized with the frozen script (58,189 cells; the
+register names match 1.1's netlist). No tool computes a functional patch, so
+we traced the fan-in cones of the changed registers in 1.1's netlist and
+looked for nets that already carry the terms we need. The checks were run with
+throw-away scripts that are not part of the repository: a bit-parallel
+simulation of the netlist's gates over every value of the cone's inputs. The
+result is proved by equivalence, not by those scripts.
+
+* The counters' incrementers already hold the all-ones test of bits 0 to 14,
+  as an OR chain of the inverted flop outputs (``u_core_sync._0210_`` and
+  ``._0163_``). With the inverted bit 15 this gives "not full" in one gate.
+* Every use of the descriptor error in its counter lies behind one inverter
+  (``net331``), so gating that net with "not full" saturates the counter. An
+  exhaustive simulation of the patched counter (16 state bits, the error and
+  the reset) matched the new next state at every point.
+* The length counter takes the error on two routes: behind an inverter
+  (``net327``) and, as its hold term, straight from the long net of the
+  ingress flop (``net3776``, on M5 to M7). Gating ``net327`` alone left 15
+  bits wrong at the full count. The hold term is therefore rebuilt from the
+  local inverted hold (``._0122_``), "full" and a local reset net (``net5137``,
+  the core reset as the counter's own gates see it), which leaves
+  ``net3776`` alone. A first attempt that gated only the hold terms of both
+  counters left bits 7 and 9 (descriptor) and 11 (length) wrong, since those
+  bits' AO332 gates take the error directly.
+* STATUS bit 2 reuses the read decode (``u_reg_port._0161_``, no read this
+  cycle or in reset), the upper-address test (``._0184_``) and the low-nibble
+  decode of word 2 (``._0188_``); the four ERRORS flops give the OR.
+* INFO bit 4 needs word 0, which no net decodes alone (bit 2's LANES value is
+  folded into larger gates). The one net that decodes the low nibble
+  (``._0181_``) runs on M6, so we built the term from the inverted address
+  bits on M2/M3 instead, which holds M6 at the cost of two more gates.
+
+The first routed version left 6.4 ps of hold at FF on the new path from
+``reg_addr[5]`` to ``reg_rdata[4]`` (flow extraction); the 1.1 layout's port
+paths end at about 14 ps. A spare buffer on that branch took it to 16.5 ps.
+Setup on the register port has over 4 ns to spare.
+
+Spare gates
+===========
+
+Nineteen spare cells in three groups carry the patch. No spare flop is used,
+and no cell is added, removed, moved or resized. Places are the cells'
+origins; the distance is the largest Manhattan distance to a pin that the
+gate drives or reads (from the patch stage's log).
+
+=========================  ==================  ===========  ==========
+Spare cell                 Output net          At (um)      Farthest
+=========================  ==================  ===========  ==========
+spare_40_aoi22x1_0         descriptor step_n   (19.5, 48.6) 68.8 um
+spare_40_invx2_0           descriptor step     (17.0, 48.6) 68.4 um
+spare_40_oai22x1_0         length step_n       (20.1, 48.6) 67.7 um
+spare_40_invx2_1           length step         (17.2, 48.6) 62.0 um
+spare_40_nor2x1_0          length full         (19.4, 48.9) 66.7 um
+spare_40_nand2x1_0         length stop_n       (18.3, 48.9) 12.4 um
+spare_40_nand2x1_1         length hold         (17.4, 48.9) 60.9 um
+spare_30_nand2x1_0         errors 0 or 1       (18.4, 38.3) 49.8 um
+spare_30_nand2x1_1         errors 2 or 3       (19.1, 38.1) 44.9 um
+spare_30_nor2x1_0          word is STATUS      (18.7, 38.1) 47.1 um
+spare_30_oai22x1_0         status error_n      (19.9, 38.1) 1.8 um
+spare_30_invx2_0           read data 2 (old)_n (18.0, 38.1) 31.8 um
+spare_30_aoi22x1_0         read data 2         (19.4, 38.1) 41.4 um
+spare_20_nand2x1_0         address 0 or 2      (18.3, 28.1) 45.3 um
+spare_20_nor2x1_0          upper word, not 1   (18.7, 28.1) 57.1 um
+spare_20_nor2x1_1          read, bits 0, 2 low (19.5, 28.1) 51.5 um
+spare_20_nand2x1_1         not an INFO read    (19.0, 28.1) 0.9 um
+spare_20_bufx2_0           address bit 3       (18.0, 28.6) 44.4 um
+spare_20_oai22x1_0         read data 4         (19.9, 28.1) 46.8 um
+=========================  ==================  ===========  ==========
+
+The counters sit at the west edge (x 2 to 6 um, y 87 to 103 um) and the
+register port beside them (x 6 to 10 um, y 52 to 108 um). The spare grid lies
+below the memory row, so the nearest groups (40, 30 and 20) are 45 to 70 um
+away. The two counters, on ``clk``, got the nearest group.
+
+Route and masks
+===============
+
+The patch stage lists 45 changed nets: the 19 gates' inputs and outputs, the
+nets whose loads moved, and the three groups' tie nets. The route stage reads
+the patched DEF in a scratch session, turns the other 75,975 signal nets into
+special nets whose wire shapes stay as they are, and routes only the 45 on M2
+to M5 (18 s, 0 violations after three passes, no antenna violation). Their
+wiring is then spliced into the patched DEF. M5 and V4 change in any case,
+since the old wires of ``net331``, ``net327`` and ``u_reg_port._0184_`` reach
+M5.
+
+Wire shapes by layer, ``make eco-masks``:
+
+=========  ========  ========  ======
+Layer      Shapes    Removed   Added
+=========  ========  ========  ======
+M2         265,320   200       213
+M3         216,332   132       216
+M4         95,419    28        150
+M5         69,267    3         57
+M6         23,456    0         0
+M7         8,658     0         0
+V1         218,510   127       144
+V2         268,372   143       189
+V3         94,222    41        150
+V4         52,366    6         111
+V5         25,297    0         0
+V6         14,436    0         0
+=========  ========  ========  ======
+
+So M2 to M5 and V1 to V4 change (eight masks). M1, V5 to V8, M6 to M9 and
+every base layer are unchanged, which sign-off's frozen check holds.
+
+Timing before and after
+=======================
+
+Flow extraction, ``make eco-report``, worst slack of each changed endpoint
+group in ps:
+
+=============================  ==========  ==========  ==========  ==========
+Endpoints                      Setup SS    Setup SS    Hold FF     Hold FF
+                               1.1         1.2         1.1         1.2
+=============================  ==========  ==========  ==========  ==========
+DESCRIPTOR_COUNT (16 flops)    +275.5      +77.2       +38.0       +38.1
+LENGTH_COUNT (16 flops)        +266.1      +86.0       +39.4       +39.6
+reg_rdata[2]                   +4,393.2    +4,307.8    +44.1       +45.6
+reg_rdata[4]                   +4,401.1    +4,330.8    +59.2       +16.5
+=============================  ==========  ==========  ==========  ==========
+
+Before routing, on placement estimates, the worst new path at SS had +95.8 ps
+(``descriptor_errors[0]`` to ``[14]`` through the all-ones test and the spare
+AOI22) and the worst at FF +17.3 ps of hold (``reg_addr[5]``). The whole
+block's worst setup at SS (+23.7 ps) and hold at FF (+13.8 ps) are the same
+as 1.1's on the flow's extraction.
+
+Clock tree: cells, places and sinks are unchanged. The new wires load the
+clock nets slightly:
+
+=================  ========================  ========================
+Clock, corner      1.1 mean, spread (ps)     1.2 mean, spread (ps)
+=================  ========================  ========================
+clk, SS            275.8, -4.7 to +10.9      275.8, -4.7 to +10.9
+clk, FF            163.9, -6.4 to +10.5      164.0, -6.3 to +10.5
+reg_clk, SS        166.1, -2.9 to +1.8       166.6, -3.1 to +2.4
+reg_clk, FF        97.5, -4.0 to +2.2        97.8, -4.1 to +2.6
+=================  ========================  ========================
+
+Equivalence
+===========
+
+The equivalence checker proved the ECO's routed netlist equal to the patched
+RTL (``make eco-equiv``: EQUIVALENT, scan_en held at 0).

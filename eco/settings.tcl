@@ -43,6 +43,7 @@ set eco_pin_moves {
 }
 
 # Layers of the changed nets' new wires. Their old wires reach M5 on net331, net327 and
-# u_reg_port._0184_, so M5 and V4 change in any case, and V5 to M9 are held.
+# u_reg_port._0184_, so M5 and V4 change in any case, and V5 to M9 are held. M1 changes with every
+# V1 via that lands on it.
 set eco_bottom_layer M2
 set eco_top_layer M5

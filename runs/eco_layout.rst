@@ -122,8 +122,10 @@ V5         25,297    0         0
 V6         14,436    0         0
 =========  ========  ========  ======
 
-So M2 to M5 and V1 to V4 change (eight masks). M1, V5 to V8, M6 to M9 and
-every base layer are unchanged, which sign-off's frozen check holds.
+So M2 to M5 and V1 to V4 change, and M1 with them: sign-off's frozen check
+counts the M1 landing of each new or removed V1 via as a change of M1 (44 on
+a first run that had listed M1 as held). Nine masks change. V5 to V8, M6 to
+M9 and every base layer are unchanged, which the frozen check holds.
 
 Timing before and after
 =======================

@@ -13,7 +13,7 @@ gds = "build/eco/layout/10_final.gds"
 [frozen]
 start = "build/layout/10_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # No cell is added, removed, moved or resized, and only the nets that the patch changes are
 # routed again.

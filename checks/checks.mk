@@ -276,3 +276,30 @@ selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	  obstruction && $$1 == "LAYER" && $$2 == "M9" { print "     RECT  0 0 " width " " height " ;" }' $< > $(SELFTEST_DIR)/supply_blocked.lef
 	@cmp -s $< $(SELFTEST_DIR)/supply_blocked.lef && { echo "selftest-lef: M9 was not blocked"; exit 1; } || true
 	$(call expect_check_failure,check-lef,supply_blocked,LEF FAIL obstructions: 28 supply pin shapes on M9 lie under an obstruction,CHECK_LEF=$(SELFTEST_DIR)/supply_blocked.lef)
+
+# LENGTH_COUNT at its limit on the ECO's patched RTL, through the ports
+# The bench sends about 65,600 one-beat packets and takes the 21,860 bursts of their windows,
+# some six million cycles, which the testbench's runs have no time for. It is not among the
+# checks above, which hold release 1.1's RTL; the ECO lists it in ECO_CHECKS.
+CHECK_LENGTH_RTL    ?= $(ECO_RTL_FILES)
+CHECK_LENGTH_DIR    ?= $(CHECKS_DIR)/length_saturation
+
+.PHONY: check-length-saturation selftest-length-saturation
+
+check-length-saturation: eco-source
+	@mkdir -p $(CHECK_LENGTH_DIR)
+	$(VERILATOR) $(BENCH_VFLAGS) --top-module length_saturation_tb -Mdir $(CHECK_LENGTH_DIR)/obj \
+	  $(CHECK_LENGTH_RTL) $(CHECK_RTL_MODELS) tb/reg_master.sv checks/length_saturation_tb.sv \
+	  > $(CHECK_LENGTH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(CHECK_LENGTH_DIR)/build.log; echo "LENGTH SATURATION FAIL the bench did not build"; exit 1; }
+	start=$$(date +%s.%N); \
+	  $(CHECK_LENGTH_DIR)/obj/Vlength_saturation_tb > $(CHECK_LENGTH_DIR)/sim.log 2>&1; status=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  grep -h '^length saturation\|^FIGURE\|^LENGTH SATURATION' $(CHECK_LENGTH_DIR)/sim.log; \
+	  printf 'length saturation: the run took %.1f s\n' $$seconds; \
+	  [ $$status = 0 ] && [ "$$(grep -v '^- ' $(CHECK_LENGTH_DIR)/sim.log | tail -n 1)" = "LENGTH SATURATION PASS" ]
+
+# Release 1.1's RTL, whose counter wraps to 0 at the error after 0xFFFF
+selftest-length-saturation:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_check_failure,check-length-saturation,length_wraps,LENGTH SATURATION FAIL LENGTH_COUNT reads 0x0000 after 65536 length errors,CHECK_LENGTH_RTL="$(RTL_FILES)" CHECK_LENGTH_DIR=$(SELFTEST_DIR)/length_wraps)

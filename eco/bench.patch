@@ -78,7 +78,7 @@ existing runs and in a saturation run that takes DESCRIPTOR_COUNT to its limit
 +    logic [31:0] data;
 +    expect_register(ERRORS, 32'hffff_ffff, value, {"ERRORS ", what});
 +    regs.read(STATUS, data);
-+    check(data[2] == (value != 0), $sformatf("STATUS.ERROR is %b %s, with ERRORS 0x%0h", data[2], what, value));
++    check(data[2] == (value != 0), $sformatf("STATUS.ERROR is %b %s, expected %b", data[2], what, value != 0));
 +    check(data[31:3] == 0, $sformatf("STATUS reads 0x%08h %s, with bits above ERROR set", data, what));
    endtask
  
@@ -154,7 +154,7 @@ existing runs and in a saturation run that takes DESCRIPTOR_COUNT to its limit
  
    // Accepted when idle; the changed word shows in every later transform
    disable_engine();
-@@ -545,3 +546,105 @@
+@@ -545,3 +546,110 @@
    check_all_taken();
    expect_counters(0, 0);
  endtask
@@ -180,6 +180,11 @@ existing runs and in a saturation run that takes DESCRIPTOR_COUNT to its limit
 +    deframer.restart();
 +    left -= chunk;
 +  end
++
++  // Each error counts within a few cycles of its packet. The wait lets its status
++  // cross before a read that expects an unchanged count, which would otherwise
++  // pass on the status from before it.
++  wait_reg_cycles(20);
 +endtask
 +
 +// ERRORS and STATUS.ERROR over many status crossings, which come every 3 to 4 reg_clk cycles

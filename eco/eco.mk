@@ -9,6 +9,9 @@ ECO_DESIGN         := $(ECO_DIR)/design.json
 ECO_SIGNOFF_CONFIG := signoff/tx_ifft_eco.toml
 ECO_RTL_FILES       = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
 
+# Own checks of the ECO beside its sign-off, in checks/checks.mk
+ECO_CHECKS         := check-length-saturation selftest-length-saturation
+
 .PHONY: eco-source eco-synth
 
 # Patched copy of the RTL, bench and model

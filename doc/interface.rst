@@ -100,14 +100,18 @@ others.
 =======  =================  ======  =========================================================
 Offset   Name               Access  Fields
 =======  =================  ======  =========================================================
-0x000    INFO               RO      3:0 LANES, the number of butterfly lanes
+0x000    INFO               RO      3:0 LANES, the number of butterfly lanes,
+                                    7:4 REVISION of the register map (1)
 0x004    CONTROL            RW      0 ENGINE_ENABLE, reset 0
 0x008    STATUS             RO      0 IDLE (engine disabled and drained), 1 CORE_READY
-                                    (core out of reset with a snapshot)
+                                    (core out of reset with a snapshot), 2 ERROR (a bit
+                                    of ERRORS is set)
 0x00C    ERRORS             W1C     0 DESCRIPTOR, 1 LENGTH, 2 COMMIT_REFUSED,
                                     3 CORE_IN_RESET; sticky, a write of 1 clears a bit
-0x010    DESCRIPTOR_COUNT   RO      15:0 descriptor errors, wrapping; zero after a core reset
-0x014    LENGTH_COUNT       RO      15:0 length errors, wrapping; zero after a core reset
+0x010    DESCRIPTOR_COUNT   RO      15:0 descriptor errors, stopping at 0xFFFF; zero after
+                                    a core reset
+0x014    LENGTH_COUNT       RO      15:0 length errors, stopping at 0xFFFF; zero after a
+                                    core reset
 0x020    STREAM0            RW      0 ENABLE (reset 1), 3:1 CELL_SHIFT (reset 0),
                                     5:4 PORTS (reset 0)
 0x024    STREAM1 to         RW      as STREAM0, for streams 1 to 7 at 0x024 to 0x03C
@@ -124,8 +128,15 @@ PORTS codes 0, 1 and 2 stand for one, two and four CRS ports, and code 3 turns
 CRS zeroing off for the stream. CELL_SHIFT values 6 and 7 act as 0 and 1 (the
 shift is taken modulo 6). Bits of a register that are not listed read 0.
 
+REVISION, ERROR and the counters' stop at 0xFFFF are new in release 1.2. In
+releases 1.0 and 1.1 INFO bits 7:4 and STATUS bit 2 read 0, and the counters
+wrapped from 0xFFFF to 0.
+
 The ERRORS bits DESCRIPTOR and LENGTH are set when the matching counter that
-the core reports changes. A commit that is accepted writes the staged word into
+the core reports changes. A counter at 0xFFFF counts 65,535 errors or more and
+no longer changes, so the error that takes it there sets its bit once and later
+errors set it no more (see the specification's Error counters and status). A
+commit that is accepted writes the staged word into
 the twiddle table at TWIDDLE_ADDRESS and then adds one to TWIDDLE_ADDRESS, so a
 table loads with 256 commits from address 0.
 
@@ -148,6 +159,18 @@ during the commit                      core. If the reset comes after the word w
                                        the commit is harmless.
 Read of STATUS or a counter while the  Answered from the last status that crossed over.
 core is in reset                       CORE_READY reads 0.
+Error that takes a counter from        The counter reads 0xFFFF, and its ERRORS bit and
+0xFFFE to 0xFFFF                       STATUS.ERROR are set.
+Error while a counter reads 0xFFFF     The counter stays at 0xFFFF, and its ERRORS bit is
+                                       not set again.
+Write of 1 to DESCRIPTOR or LENGTH     The bit clears and stays clear. STATUS.ERROR
+after the counter has stopped          reads 0 once no bit of ERRORS is set.
+Core reset while a counter reads       Both counters return to zero. The first status
+0xFFFF                                 after the reset sets no bit, and the next error
+                                       counts 1 and sets the bit again.
+Register reset while a counter reads   ERRORS reads 0. Once the first status has
+0xFFFF                                 crossed the counter reads 0xFFFF again. That
+                                       status sets no bit, and neither do later errors.
 Write to a STREAM register or CONTROL  The register changes at once. The core takes the
 while the engine runs                  new value at its next group boundary, so a
                                        configuration change never takes effect inside

@@ -145,6 +145,42 @@ takes LTE as zero, transforms the NR part and sends one burst for stream 3. If
 groups 3 and 4 are both lost, the descriptor of (5, LTE) closes group 3 and
 group 4 with zero bursts before group 5 starts.
 
+Error counters and status
+-------------------------
+
+The core counts descriptor errors and length errors in two 16-bit counters,
+which software reads as DESCRIPTOR_COUNT and LENGTH_COUNT. Their values cross
+to the register port with the rest of the status, once every three to four
+``reg_clk`` cycles. Whenever a counter's value differs from the one that
+crossed before it, the register port sets that counter's sticky bit in ERRORS
+(DESCRIPTOR or LENGTH), and a write of 1 clears it. STATUS.ERROR reads 1 while
+any bit of ERRORS is set, so one read of STATUS tells software whether ERRORS
+needs reading. A core reset returns both counters to zero.
+
+From release 1.2 on, each counter stops at 0xFFFF, which reads as 65,535
+errors or more, and INFO.REVISION (bits 7:4) reads 1. In releases 1.0 and 1.1
+the counters wrapped from 0xFFFF to 0, and INFO bits 7:4 and STATUS bit 2 read
+0. The rule for the ERRORS bits is the same in every release, which gives
+these cases at the limit:
+
+* The error that takes a counter from 0xFFFE to 0xFFFF changes it, so it sets
+  the counter's bit once more.
+* The errors after it leave the counter at 0xFFFF and set no bit. A bit that
+  software clears after the counter has stopped therefore stays clear, and
+  STATUS.ERROR falls once no bit of ERRORS is set.
+* A core reset while a counter reads 0xFFFF returns it to zero. The first
+  status after the reset is compared with zero and sets no bit, and the next
+  error counts 1 and sets the bit again.
+* A register reset while a counter reads 0xFFFF clears ERRORS and leaves the
+  counter at 0xFFFF. The first status after that reset only gives the register
+  port its starting value, so it sets no bit, and neither do later errors while
+  the counter stays at 0xFFFF.
+
+A bit is never set again just because its counter reads 0xFFFF. With a status
+every three to four ``reg_clk`` cycles, such a rule would undo a write of 1 to
+ERRORS within about one register access, hold STATUS.ERROR at 1 until a core
+reset, and set a bit at the first status after a register reset.
+
 CRS zeroing
 -----------
 

@@ -69,9 +69,15 @@ signoff-early:
 CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput \
              selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput
 
+# The ECO's patched copy is built and its bench run here, so that a patch that no longer
+# applies stops CI. Its mutants (about 13 minutes) and own checks (about 3) would take CI past
+# 20 minutes, so they are left to the ECO's whole sign-off (ECO_CHECKS).
 ci:
 	python3 model/run_model.py selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(MAKE) eco-source
+	cd $(ECO_SOURCE) && python3 model/run_model.py selftest
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(ECO_DIR)/signoff-ci
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv-place

@@ -70,7 +70,7 @@ CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput \
              selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput
 
 # The ECO's patched copy is built and its bench run here, so that a patch that no longer
-# applies stops CI. Its mutants (about 13 minutes) and own checks (about 3) would take CI past
+# applies stops CI. Its mutants (11 to 13 minutes) and own checks (about 3) would take CI past
 # 20 minutes, so they are left to the ECO's whole sign-off (ECO_CHECKS).
 ci:
 	python3 model/run_model.py selftest

@@ -316,3 +316,152 @@ timing, and it has no fault.
 C4 has no fault, because its fix is a rule for the level above. The block's
 fresh burst at the next window is its ordinary core reset, which no change
 brought in, and the bench resets run covers it.
+
+Register map of release 1.2
+===========================
+
+Release 1.2 adds INFO.REVISION and STATUS.ERROR and stops both error counters
+at 0xFFFF, as a metal-only ECO on the routed layout of release 1.1 (see the
+specification's Error counters and status). The review of the request gave
+findings V1 to V5, which follow with the tests of the patched copy that make
+builds, as run at commit fd15ffe (sign-off's bench, coverage and mutants on the
+ECO's configuration, the model's self-test, the register port's unit test and
+the ECO's own checks). V4 and V5 concern the layout, whose own run record
+shows them, and no test of the function covers them. Release 1.1's faults
+check does not run on the ECO's configuration, so the fault column is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 27 24 19 12 6
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Fault
+     - Status
+   * - V1
+     - high
+     - An ERRORS bit set again at every status while its counter reads 0xFFFF.
+       The status crosses every 3 to 4 ``reg_clk`` cycles, so a write of 1
+       would be undone within about one register access, STATUS.ERROR would
+       stay 1 until a core reset, and the first status after a register reset
+       would set a bit.
+     - No such rule. The counter stops at 0xFFFF and the existing rule, a bit
+       set when the counter changes, sets it once on the way there.
+     - Bench saturation run: the bit and STATUS.ERROR stay 0 over eight reads
+       after clearing at 0xFFFF, after later errors and after a register reset;
+       ``make check-length-saturation`` for LENGTH. Seen to fail with the rule
+       put into a copy of the patched RTL, as does the register port's unit
+       test (its fault ``bit set again at the limit``).
+     - None
+     - passes
+   * - V2
+     - high
+     - Every bench run checks that INFO bits above LANES read 0, and the model
+       wraps both counters, so REVISION and the stop at 0xFFFF fail all
+       eleven runs of the patched RTL.
+     - The bench patch amends the INFO check and the model, lists each amended
+       check, and each new check is seen to fail on release 1.1's RTL.
+     - Sign-off's bench on the patched copy, every run; the model's
+       self-test there.
+     - None
+     - passes
+   * - V3
+     - medium
+     - The sign-off bench allows twelve runs under 40 s together, eleven take
+       29.8 s, and LENGTH_COUNT needs about six million cycles to reach 0xFFFF.
+     - Register checks folded into the existing runs and one new run, where
+       one-beat malformed packets take DESCRIPTOR_COUNT to 0xFFFF. LENGTH_COUNT
+       has an own check that the ECO's sign-off calls.
+     - Sign-off's bench: twelve runs in 30.4 s, where release 1.1's eleven
+       took 29.3 s on the same machine; ``make check-length-saturation``.
+     - None
+     - passes
+   * - V4
+     - high
+     - An incremental ECO route moves neighbouring nets and clock trunks.
+     - The nets that stay are held as special wires, the changed nets are
+       spliced in, the goal counts the nets routed again, and skew and hold at
+       FF are compared before and after.
+     - The run record of the ECO's layout.
+     - None
+     - layout, not run with these tests
+   * - V5
+     - high
+     - A fallback to new cells or spare flops breaks the freeze of the base
+       layers and full scan.
+     - All three changes are combinational and use no spare flop. A timing miss
+       follows the specification's route for a missed target.
+     - The run record of the ECO's layout.
+     - None
+     - layout, not run with these tests
+
+The table below gives each new field and each case at the limit with the
+tests that cover it. DESCRIPTOR_COUNT reaches 0xFFFF in the bench's saturation run, through 65,535 one-beat malformed
+packets. LENGTH_COUNT reaches it in ``make check-length-saturation``, through
+65,535 parts sent as their descriptor alone, about six million cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 42 8
+
+   * - No.
+     - Case
+     - Covered by
+     - Status
+   * - L1
+     - INFO.REVISION reads 1, and INFO bits 31:8 read 0.
+     - Every bench run, after the first reset and after each register reset.
+     - passes
+   * - L2
+     - STATUS.ERROR is 1 exactly while a bit of ERRORS is set.
+     - Bench errors run after each piece and after clearing; twiddle run on
+       COMMIT_REFUSED; resets run on CORE_IN_RESET, with the core in reset;
+       every run after the table load; the unit test with both counter bits
+       set.
+     - passes
+   * - L3
+     - The error that takes a counter from 0xFFFE to 0xFFFF sets its bit, and
+       STATUS.ERROR, once more.
+     - Bench saturation run (DESCRIPTOR); the length check (LENGTH); the
+       register port's unit test (both).
+     - passes
+   * - L4
+     - The error after it leaves the counter at 0xFFFF and sets no bit.
+     - Bench saturation run, after one error and after 300 more; the length
+       check, after one and after 48 more; the unit test, after three and two.
+     - passes
+   * - L5
+     - A write of 1 to ERRORS after the counter has stopped clears the bit,
+       which stays clear over later statuses, and STATUS.ERROR falls with it.
+     - Bench saturation run and the length check, eight reads of ERRORS and
+       STATUS each.
+     - passes
+   * - L6
+     - A register reset while a counter reads 0xFFFF: ERRORS reads 0, the
+       counter reads 0xFFFF once the first status has crossed, and that status
+       sets no bit. Later errors set none either.
+     - Bench saturation run, with five errors after a new enable; the length
+       check.
+     - passes
+   * - L7
+     - A core reset while a counter reads 0xFFFF returns both counters to 0,
+       the first status after it sets no bit, and the next error counts 1 and
+       sets the bit.
+     - Bench saturation run; the length check (without the next error).
+     - passes
+   * - L8
+     - The first status after either reset, with the counters at 0, sets no
+       bit.
+     - Bench resets run: ERRORS and STATUS.ERROR after each register reset, and
+       after the first two core resets no bit but CORE_IN_RESET.
+     - passes
+
+Each check was seen to fail on release 1.1's RTL with the bench patch applied.
+The INFO check failed every run, and the STATUS.ERROR check the errors, resets,
+twiddle and saturation runs. With the RTL patch applied but the counters
+wrapping, the saturation run failed with DESCRIPTOR_COUNT reading 0 after the
+error past 0xFFFF, and the length check with LENGTH_COUNT reading 0x0000. The
+messages are in the run record "Release 1.2 ECO: function".

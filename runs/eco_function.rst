@@ -169,6 +169,12 @@ Not covered here
   to 0xFFFF.
 * The patched bench was not run in the four-state simulator, and
   ``make bench-negative`` was not run on the patched copy.
+* Release 1.1's planted faults (tests/faults) were not run on the patched
+  copy, since the ECO's configuration has no faults check. Tried there with
+  ``patch --dry-run``, commit_while_running, config_sent_on_write,
+  model_disabled_stream_errors and model_skipped_groups_not_closed apply only
+  with an offset, and macro_model_or_write patches sim/models, which the copy
+  does not hold.
 * Review findings V4 and V5 concern the layout, which these runs do not
   touch. Gate-level runs, equivalence and timing of the ECO are not part of
   this record.

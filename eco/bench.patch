@@ -480,7 +480,7 @@ existing runs, in a saturation run that takes DESCRIPTOR_COUNT to its limit, and
 +    assert block.read(LENGTH_COUNT) == 24
 +    assert block.read(DESCRIPTOR_COUNT) == 0
 +
-+    # The count starts 21 short of the limit: 2,730 windows of bursts would take a minute here.
++    # The count starts 22 short of the limit: 2,731 windows of bursts would take a minute here.
 +    block.length_count = 0xFFFF - 22
 +    block.write(ERRORS, 2)
 +    block.feed(short[:21])

@@ -121,13 +121,13 @@ integration: handoff
 
 # The check of cell mix fails on a broken copy of release 1.1's placed layout, which the ECO
 # keeps, so its self-test runs on that layout.
-eco-checks: handoff $(ECO_DIR)/synth/$(TOP).v
+eco-checks: handoff $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_VARIABLES) $(ECO_CHECK_VARIABLES)
 	$(MAKE) selftest-cell-mix
 
 # SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
 # and the target fails if either does.
-signoff: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
+signoff: $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \

@@ -80,7 +80,7 @@ foreach {spare inputs output} $eco_gates {
 }
 
 # Moved loads
-foreach {pin target} [concat $net_moves [join $eco_pin_moves]] {
+foreach {pin target} [concat $net_moves $eco_pin_moves] {
   set iterm [find_iterm $pin]
   lappend changed [$iterm getNet]
   $iterm disconnect
@@ -101,7 +101,7 @@ foreach name $changed_names {
   puts $file $name
 }
 close $file
-puts "ECO: [llength $spares] spare gates, [expr {[llength $net_moves] / 2 + [llength $eco_pin_moves]}] loads moved, [llength $changed_names] nets to route"
+puts "ECO: [llength $spares] spare gates, [expr {([llength $net_moves] + [llength $eco_pin_moves]) / 2}] loads moved, [llength $changed_names] nets to route"
 
 # Gates and their distance to the pins they join
 foreach {spare inputs output} $eco_gates {

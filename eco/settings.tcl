@@ -5,8 +5,10 @@
 # by exhaustive simulation of the counters' next state (see the ECO's run record).
 
 # New gates: spare cell, its inputs by pin, and the new net that its output drives
-# The buffer on reg_addr[5] keeps that port's new path to reg_rdata[4] at about the hold margin
-# of the other port paths at FF: without it, 6.4 ps were left on the flow's extraction.
+# Each read-data term enters an AND5 input with 170 to 200 ps more slack than the bit's worst
+# path, so that no port's worst path is lengthened. Added behind the flop's last gate, it had
+# lengthened them, and the timing models then read up to 12.7 ps more than the routed block
+# at the integration top.
 set eco_gates {
   spare_40_aoi22x1_0 {A1 net331 A2 u_core_sync._0210_ B1 net331 B2 u_core_sync._0032_} eco_descriptor_step_n
   spare_40_invx2_0   {A eco_descriptor_step_n}                                            eco_descriptor_step
@@ -20,15 +22,15 @@ set eco_gates {
   spare_30_nand2x1_1 {A u_reg_port._0085_ B u_reg_port._0086_}                           eco_errors_high
   spare_30_nor2x1_0  {A u_reg_port._0184_ B u_reg_port._0188_}                           eco_status_word
   spare_30_oai22x1_0 {A1 eco_errors_low A2 eco_errors_high B1 eco_status_word B2 eco_status_word} eco_status_error_n
-  spare_30_invx2_0   {A u_reg_port._0231_}                                                eco_rdata2_n
-  spare_30_aoi22x1_0 {A1 eco_status_error_n A2 eco_rdata2_n B1 u_reg_port._0161_ B2 eco_rdata2_n} eco_rdata2
+  spare_30_aoi22x1_0 {A1 u_reg_port._0228_ A2 eco_status_error_n B1 u_reg_port._0228_ B2 u_reg_port._0161_} eco_status_gate_n
+  spare_30_invx2_0   {A eco_status_gate_n}                                                eco_status_gate
 
   spare_20_nand2x1_0 {A u_reg_port._0145_ B u_reg_port._0147_}                           eco_info_low_n
   spare_20_nor2x1_0  {A net6674 B u_reg_port._0184_}                                     eco_info_high
   spare_20_nor2x1_1  {A eco_info_low_n B u_reg_port._0161_}                              eco_info_read_low
   spare_20_nand2x1_1 {A eco_info_high B eco_info_read_low}                               eco_info_read_n
-  spare_20_bufx2_0   {A net6676}                                                          eco_info_word3
-  spare_20_oai22x1_0 {A1 eco_info_read_n A2 eco_info_word3 B1 u_reg_port._0246_ B2 u_reg_port._0246_} eco_rdata4
+  spare_20_oai22x1_0 {A1 eco_info_read_n A2 net6676 B1 u_reg_port._0243_ B2 u_reg_port._0243_} eco_info_gate_n
+  spare_20_invx2_0   {A eco_info_gate_n}                                                  eco_info_gate
 }
 
 # Loads that move to a new net: every load of a net but the listed ones, then single pins
@@ -38,8 +40,8 @@ set eco_net_moves {
   u_core_sync._0121_ {u_core_sync._0513_/A}                          eco_length_hold
 }
 set eco_pin_moves {
-  {u_reg_port.reg_rdata[2]$_SDFF_PP0_/D} eco_rdata2
-  {u_reg_port.reg_rdata[4]$_SDFF_PP0_/D} eco_rdata4
+  u_reg_port._0895_/A eco_status_gate
+  u_reg_port._0911_/C eco_info_gate
 }
 
 # Layers of the changed nets' new wires. Their old wires reach M5 on net331, net327 and

@@ -48,11 +48,26 @@ result is proved by equivalence, not by those scripts.
   folded into larger gates). The one net that decodes the low nibble
   (``._0181_``) runs on M6, so we built the term from the inverted address
   bits on M2/M3 instead, which holds M6 at the cost of two more gates.
+* Each read-data bit ends in an AND5 of OR-AND terms and one more gate
+  (a NAND2 for bit 2, an inverter for bit 4). The new term is ANDed into the
+  AND5 input whose paths have the most slack (``._0228_`` with 199 ps more
+  than the bit's worst, ``._0243_`` with 170 ps more), so that it lengthens
+  no port's worst path.
 
-The first routed version left 6.4 ps of hold at FF on the new path from
-``reg_addr[5]`` to ``reg_rdata[4]`` (flow extraction); the 1.1 layout's port
-paths end at about 14 ps. A spare buffer on that branch took it to 16.5 ps.
-Setup on the register port has over 4 ns to spare.
+The first routed version put the two read-data terms behind each flop's last
+gate instead (an inverter and an AOI22 after bit 2's NAND2, an OAI22 in place
+of bit 4's inverter, and a spare buffer on ``reg_addr[5]`` for hold). It
+passed the block's sign-off in every layout and timing group, and the
+hand-off models matched the routed netlist within 1.02 ps. The integration
+top then failed: on five register-port inputs (``reg_req``, ``reg_we``,
+``reg_addr[2]``, ``[3]``, ``[5]``) it read the time inside the block 12.6 ps
+more pessimistic than the routed block, against a bound of 10 ps. The worst
+paths of those inputs had become 47 ps longer, through the new gates, and the
+router's timer, which writes the models, times such paths slower than the
+open timer that the integration top uses: 9.07 ps on ``reg_addr[3]`` in 1.1,
+12.64 ps after the first ECO, measured on the routed netlist alone at zero
+slews. With the terms at the AND5 inputs that difference is 9.06 to 9.11 ps
+again on every register-port input, and no buffer is needed for hold.
 
 Spare gates
 ===========
@@ -62,29 +77,34 @@ and no cell is added, removed, moved or resized. Places are the cells'
 origins; the distance is the largest Manhattan distance to a pin that the
 gate drives or reads (from the patch stage's log).
 
-=========================  ==================  ===========  ==========
-Spare cell                 Output net          At (um)      Farthest
-=========================  ==================  ===========  ==========
-spare_40_aoi22x1_0         descriptor step_n   (19.5, 48.6) 68.8 um
-spare_40_invx2_0           descriptor step     (17.0, 48.6) 68.4 um
-spare_40_oai22x1_0         length step_n       (20.1, 48.6) 67.7 um
-spare_40_invx2_1           length step         (17.2, 48.6) 62.0 um
-spare_40_nor2x1_0          length full         (19.4, 48.9) 66.7 um
-spare_40_nand2x1_0         length stop_n       (18.3, 48.9) 12.4 um
-spare_40_nand2x1_1         length hold         (17.4, 48.9) 60.9 um
-spare_30_nand2x1_0         errors 0 or 1       (18.4, 38.3) 49.8 um
-spare_30_nand2x1_1         errors 2 or 3       (19.1, 38.1) 44.9 um
-spare_30_nor2x1_0          word is STATUS      (18.7, 38.1) 47.1 um
-spare_30_oai22x1_0         status error_n      (19.9, 38.1) 1.8 um
-spare_30_invx2_0           read data 2 (old)_n (18.0, 38.1) 31.8 um
-spare_30_aoi22x1_0         read data 2         (19.4, 38.1) 41.4 um
-spare_20_nand2x1_0         address 0 or 2      (18.3, 28.1) 45.3 um
-spare_20_nor2x1_0          upper word, not 1   (18.7, 28.1) 57.1 um
-spare_20_nor2x1_1          read, bits 0, 2 low (19.5, 28.1) 51.5 um
-spare_20_nand2x1_1         not an INFO read    (19.0, 28.1) 0.9 um
-spare_20_bufx2_0           address bit 3       (18.0, 28.6) 44.4 um
-spare_20_oai22x1_0         read data 4         (19.9, 28.1) 46.8 um
-=========================  ==================  ===========  ==========
+=========================  ==================  ============  ==========
+Spare cell                 Output net          At (um)       Farthest
+=========================  ==================  ============  ==========
+spare_40_aoi22x1_0         descriptor step_n   (19.5, 48.6)  68.8 um
+spare_40_invx2_0           descriptor step     (17.0, 48.6)  68.4 um
+spare_40_oai22x1_0         length step_n       (20.1, 48.6)  67.7 um
+spare_40_invx2_1           length step         (17.2, 48.6)  62.0 um
+spare_40_nor2x1_0          length full         (19.4, 48.9)  66.7 um
+spare_40_nand2x1_0         length stop_n       (18.3, 48.9)  12.4 um
+spare_40_nand2x1_1         length hold         (17.4, 48.9)  60.9 um
+spare_30_nand2x1_0         errors 0 or 1       (18.4, 38.3)  49.8 um
+spare_30_nand2x1_1         errors 2 or 3       (19.1, 38.1)  44.9 um
+spare_30_nor2x1_0          word is STATUS      (18.7, 38.1)  47.1 um
+spare_30_oai22x1_0         status error_n      (19.9, 38.1)  1.8 um
+spare_30_aoi22x1_0         status gate_n       (19.4, 38.1)  41.4 um
+spare_30_invx2_0           status gate         (18.0, 38.1)  30.9 um
+spare_20_nand2x1_0         address 0 or 2      (18.3, 28.1)  45.3 um
+spare_20_nor2x1_0          upper word, not 1   (18.7, 28.1)  57.1 um
+spare_20_nor2x1_1          read, bits 0, 2 low (19.5, 28.1)  51.5 um
+spare_20_nand2x1_1         not an INFO read    (19.0, 28.1)  0.9 um
+spare_20_oai22x1_0         info gate_n         (19.9, 28.1)  46.8 um
+spare_20_invx2_0           info gate           (18.3, 28.4)  42.7 um
+=========================  ==================  ============  ==========
+
+By kind: 5 NAND2, 4 NOR2, 4 inverters, 3 OAI22, 2 AOI22; no buffer, XOR or
+flop. Group 40 has its NOR2 ``nor2x1_1`` and its buffers left, group 30 its
+second NOR2, second inverter and buffers, group 20 its second inverter and
+buffers.
 
 The counters sit at the west edge (x 2 to 6 um, y 87 to 103 um) and the
 register port beside them (x 6 to 10 um, y 52 to 108 um). The spare grid lies
@@ -94,11 +114,12 @@ away. The two counters, on ``clk``, got the nearest group.
 Route and masks
 ===============
 
-The patch stage lists 45 changed nets: the 19 gates' inputs and outputs, the
+The patch stage lists 44 changed nets: the 19 gates' inputs and outputs, the
 nets whose loads moved, and the three groups' tie nets. The route stage reads
-the patched DEF in a scratch session, turns the other 75,975 signal nets into
-special nets whose wire shapes stay as they are, and routes only the 45 on M2
-to M5 (18 s, 0 violations after three passes, no antenna violation). Their
+the patched DEF in a scratch session, turns the other 75,976 signal nets into
+special nets whose wire shapes stay as they are, and routes only the 44 on M2
+to M5 (1,371 um of wire, 3 spacing faults on M2 mended in two passes, 0
+left; the final stage finds no antenna violation). Their
 wiring is then spliced into the patched DEF. M5 and V4 change in any case,
 since the old wires of ``net331``, ``net327`` and ``u_reg_port._0184_`` reach
 M5.
@@ -108,16 +129,16 @@ Wire shapes by layer, ``make eco-masks``:
 =========  ========  ========  ======
 Layer      Shapes    Removed   Added
 =========  ========  ========  ======
-M2         265,320   200       213
-M3         216,332   132       216
-M4         95,419    28        150
-M5         69,267    3         57
+M2         265,320   191       212
+M3         216,332   119       208
+M4         95,419    25        132
+M5         69,267    3         52
 M6         23,456    0         0
 M7         8,658     0         0
-V1         218,510   127       144
-V2         268,372   143       189
-V3         94,222    41        150
-V4         52,366    6         111
+V1         218,510   128       146
+V2         268,372   131       191
+V3         94,222    35        135
+V4         52,366    6         102
 V5         25,297    0         0
 V6         14,436    0         0
 =========  ========  ========  ======
@@ -137,17 +158,17 @@ group in ps:
 Endpoints                      Setup SS    Setup SS    Hold FF     Hold FF
                                1.1         1.2         1.1         1.2
 =============================  ==========  ==========  ==========  ==========
-DESCRIPTOR_COUNT (16 flops)    +275.5      +77.2       +38.0       +38.1
-LENGTH_COUNT (16 flops)        +266.1      +86.0       +39.4       +39.6
-reg_rdata[2]                   +4,393.2    +4,307.8    +44.1       +45.6
-reg_rdata[4]                   +4,401.1    +4,330.8    +59.2       +16.5
+DESCRIPTOR_COUNT (16 flops)    +275.5      +78.6       +38.0       +38.1
+LENGTH_COUNT (16 flops)        +266.1      +83.3       +39.4       +39.6
+reg_rdata[2]                   +4,393.2    +4,370.1    +44.1       +44.7
+reg_rdata[4]                   +4,401.1    +4,384.9    +59.2       +48.2
 =============================  ==========  ==========  ==========  ==========
 
 Before routing, on placement estimates, the worst new path at SS had +95.8 ps
 (``descriptor_errors[0]`` to ``[14]`` through the all-ones test and the spare
-AOI22) and the worst at FF +17.3 ps of hold (``reg_addr[5]``). The whole
-block's worst setup at SS (+23.7 ps) and hold at FF (+13.8 ps) are the same
-as 1.1's on the flow's extraction.
+AOI22) and the worst at FF +48.8 ps of hold (``reg_addr[5]`` to
+``reg_rdata[4]``). The whole block's worst setup at SS (+23.7 ps) and hold at
+FF (+13.8 ps) are the same as 1.1's on the flow's extraction.
 
 Clock tree: cells, places and sinks are unchanged. The new wires load the
 clock nets slightly:
@@ -156,9 +177,9 @@ clock nets slightly:
 Clock, corner      1.1 mean, spread (ps)     1.2 mean, spread (ps)
 =================  ========================  ========================
 clk, SS            275.8, -4.7 to +10.9      275.8, -4.7 to +10.9
-clk, FF            163.9, -6.4 to +10.5      164.0, -6.3 to +10.5
-reg_clk, SS        166.1, -2.9 to +1.8       166.6, -3.1 to +2.4
-reg_clk, FF        97.5, -4.0 to +2.2        97.8, -4.1 to +2.6
+clk, FF            163.9, -6.4 to +10.5      164.0, -6.4 to +10.5
+reg_clk, SS        166.1, -2.9 to +1.8       166.5, -3.0 to +1.9
+reg_clk, FF        97.5, -4.0 to +2.2        97.7, -4.1 to +2.4
 =================  ========================  ========================
 
 Equivalence

@@ -37,4 +37,4 @@ max = 0
 # outputs, the nets whose loads moved, and the spare groups' tie nets
 [[goal]]
 figure = "nets_rerouted"
-max = 45
+max = 44

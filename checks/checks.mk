@@ -130,7 +130,8 @@ selftest-clock-tree: $(CHECK_CTS_DB)
 	$(call expect_check_failure,check-clock-tree,clock_root,CLOCK TREE FAIL clock clk,CHECK_CTS_DB=$(SELFTEST_DIR)/clock_root.odb CHECK_CLOCK_DIR=$(SELFTEST_DIR)/clock_root)
 
 # Throughput and bank read to bank write, from the workload run at each lane count
-CHECK_BENCH_FILES   := tb/reg_master.sv tb/deframer_driver.sv tb/dfe_monitor.sv tb/tx_ifft_bench.sv
+CHECK_TB            ?= tb
+CHECK_BENCH_FILES    = $(addprefix $(CHECK_TB)/,reg_master.sv deframer_driver.sv dfe_monitor.sv tx_ifft_bench.sv)
 CHECK_LANES         ?= 4 3
 CHECK_BENCH_DIR     ?= $(CHECKS_DIR)/throughput
 
@@ -143,7 +144,7 @@ check-throughput: $(CHECK_RTL_FILES)
 	status=0; \
 	for lanes in $(CHECK_LANES); do \
 	  top=tx_ifft_tb; [ $$lanes = 3 ] && top=tx_ifft_tb_lanes3; \
-	  printf '%s\n' -Itb $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES) tb/$$top.sv \
+	  printf '%s\n' -I$(CHECK_TB) $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) $(CHECK_BENCH_FILES) $(CHECK_TB)/$$top.sv \
 	    checks/bank_latency.sv checks/bank_latency_bind.sv > $(CHECK_BENCH_DIR)/files$$lanes.f; \
 	  $(call check_simulate,$(CHECK_BENCH_DIR)/files$$lanes.f,$$top,+test=workload +seed=1,$(CHECK_BENCH_DIR)/workload$$lanes.log) \
 	    || { status=1; grep -m 5 'rror\|FATAL' $(CHECK_BENCH_DIR)/workload$$lanes.log; }; \

@@ -102,7 +102,7 @@ ECO_VARIABLES    = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRATI
 ECO_OWN_CHECKS   = check-scan check-reset-x check-cell-mix check-clock-tree check-throughput check-handoff \
   check-boundary-sdc check-lef selftest-scan selftest-reset-x selftest-clock-tree selftest-throughput \
   selftest-handoff selftest-boundary-sdc selftest-lef $(ECO_CHECKS)
-ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
+ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
   CHECK_SCAN_NETLIST=$(ECO_LAYOUT)/10_final.v CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb \
   CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(ECO_LAYOUT)/10_final.def"
 

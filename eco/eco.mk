@@ -93,12 +93,14 @@ eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO_DIR)/synth/$(TOP).v
 
 # Hand-off, integration top, own checks and sign-off of release 1.2
 # These read the ECO's layout under the frozen flow's names, so a second make runs them with
-# the ECO's folders and takes the final database and GDS as built. Views written from another
-# layout are removed first.
+# the ECO's folders and takes the final database and GDS as built. Make hands its -o options
+# to no further make, so they also go down in MAKE_KEEP, for the self-tests' runs; without
+# them a self-test rebuilt release 1.1's layout into the ECO's folder. Views written from
+# another layout are removed first.
 ECO_HANDOFF     := $(ECO_DIR)/handoff
+ECO_KEEP         = -o $(ECO_LAYOUT)/10_final.odb -o $(ECO_LAYOUT)/10_final.gds
 ECO_VARIABLES    = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRATION_DIR=$(ECO_DIR)/integration \
-  CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan \
-  -o $(ECO_LAYOUT)/10_final.odb -o $(ECO_LAYOUT)/10_final.gds
+  CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan MAKE_KEEP="$(ECO_KEEP)" $(ECO_KEEP)
 ECO_OWN_CHECKS   = check-scan check-reset-x check-cell-mix check-clock-tree check-throughput check-handoff \
   check-boundary-sdc check-lef selftest-scan selftest-reset-x selftest-clock-tree selftest-throughput \
   selftest-handoff selftest-boundary-sdc selftest-lef $(ECO_CHECKS)

@@ -326,9 +326,10 @@ specification's Error counters and status). The review of the request gave
 findings V1 to V5, which follow with the tests of the patched copy that make
 builds, as run at commit fd15ffe (sign-off's bench, coverage and mutants on the
 ECO's configuration, the model's self-test, the register port's unit test and
-the ECO's own checks). V4 and V5 concern the layout, whose own run record
-shows them, and no test of the function covers them. Release 1.1's faults
-check does not run on the ECO's configuration, so the fault column is empty.
+the ECO's own checks). V4 and V5 concern the layout and are shown by the ECO
+configuration's sign-off and the ECO's layout record, not by a test of the
+function. Release 1.1's faults check does not run on the ECO's configuration,
+so the fault column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -385,18 +386,22 @@ check does not run on the ECO's configuration, so the fault column is empty.
      - The nets that stay are held as special wires, the changed nets are
        spliced in, the goal counts the nets routed again, and skew and hold at
        FF are compared before and after.
-     - The run record of the ECO's layout.
+     - Sign-off of the ECO's configuration: frozen check with V5 to M9 held
+       passes, 44 nets rerouted against a goal of 44, clock tree unchanged;
+       register arrivals within 0.4 ps and FF hold unchanged (eco_layout).
      - None
-     - layout, not run with these tests
+     - layout
    * - V5
      - high
      - A fallback to new cells or spare flops breaks the freeze of the base
        layers and full scan.
      - All three changes are combinational and use no spare flop. A timing miss
        follows the specification's route for a missed target.
-     - The run record of the ECO's layout.
+     - 19 spare gates, none a flop; 0 cells added, removed, moved or resized
+       (frozen figures and goals); setup and hold met at every corner, so no
+       missed target (eco_layout).
      - None
-     - layout, not run with these tests
+     - layout
 
 The table below gives each new field and each case at the limit with the
 tests that cover it. DESCRIPTOR_COUNT reaches 0xFFFF in the bench's saturation run, through 65,535 one-beat malformed

@@ -9,8 +9,12 @@ places the block everything it needs in one place: the views and how they are
 made, the pins, clocks, resets and modes, the boundary constraints, the supply,
 the margins and the scan chains.
 
-The views describe the respin layout of release 1.1, built by ``make gds`` at
-commit 9cf120b and signed off there. Every figure names its run, whose record
+The views are those of release 1.2: the respin layout of release 1.1, built
+by ``make gds`` at commit 9cf120b, with the metal-only ECO of release 1.2 on
+it (eco_layout), which changes what the register port reports. Release 1.2
+is described in its own section below; everything else here holds for both
+releases, and the figures in the other sections come from 1.1's layout unless
+they say otherwise. Release 1.1's layout was signed off at 9cf120b. Every figure names its run, whose record
 is in runs/ under that name. Unless a row names another run, sign-off figures
 come from route_respin. Figures of the hand-off views and of their checks come
 from ``make handoff`` and ``make checks`` on the respin layout. Memory-path
@@ -20,8 +24,10 @@ from route_respin.
 Hand-off views
 ==============
 
-``make handoff`` writes every view into build/handoff from the routed database
-(build/layout/10_final) and the committed scripts. Timing sessions load one
+``make handoff`` writes every view of release 1.2 into build/eco/handoff from
+the ECO's routed database (build/eco/layout/10_final), and ``make
+handoff-base`` writes release 1.1's into build/handoff from build/layout, both
+with the same committed scripts. Timing sessions load one
 mode and one corner each, because a session with both corners loaded gave the
 fast model the slow corner's clock to output.
 
@@ -546,3 +552,29 @@ The views:
   against the other corners' files, but times nothing with them.
 * The scratch integration top has no supply sources or pads, so its own drop
   was not analysed, and DRC and LVS of the merged GDS were not run.
+
+Release 1.2
+===========
+
+Release 1.2 changes three register fields (INFO.REVISION, STATUS.ERROR and
+counters that stop at 0xFFFF) on spare gates of 1.1's layout. For the level
+above:
+
+* The abstract (tx_ifft.lef), the pin-order file and the scan description are
+  byte for byte release 1.1's, so the floorplan, pins, supply and scan
+  stitching at the top do not change.
+* The netlist, SPEF, GDS, timing models and boundary SDCs are new. The models'
+  arcs of the register port's inputs change, since new gates sit on paths
+  from ``reg_req``, ``reg_we`` and ``reg_addr`` to the read-data registers,
+  and the boundary SDCs follow a 0.2 to 0.4 ps shift of ``reg_clk``'s mean
+  arrival at the registers.
+* ``make check-handoff`` passes on the 1.2 views in both modes at SS and FF,
+  and ``make integration`` on them ends in INTEGRATION PASS (release run of c1c8f61: least budget +14.4 ps on an
+  output and +8.1 ps on an input, models within 0.30 ps optimistic and 9.15 ps
+  pessimistic, all 28 supply pins joined).
+
+The router's timer, which writes the models, reads the register port's input
+paths about 9.1 ps slower than the open timer of the integration top, so the
+models there are 9.15 ps pessimistic against the routed block, inside the
+10 ps that the integration check allows. A level above that times the block
+flat with the open timer sees those paths that much faster.

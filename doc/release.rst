@@ -10,6 +10,220 @@ and 2,192- or 2,208-sample bursts out to the DFE. It is a hard block of
 295.596 x 150.120 um on ASAP7, routed flat with six SRAM macros, with its core
 clock at 889 ps (1.125 GHz) at SS and its register port at 100 MHz.
 
+Release 1.2
+===========
+
+Version 1.2 is commit c1c8f61. It changes what the register port reports,
+as a metal-only ECO on release 1.1's routed layout: the base layers, the clock
+tree, the ports, pins and abstract stay as they were, and only metal and via
+masks M1 to M5 and V1 to V4 change. The frozen RTL and flow of 1.1 are unchanged in it, so
+``make`` still rebuilds 1.1's database. Release 1.1 stays buildable from
+commit 9a15a92, and 1.0 from 653f0b0.
+
+The change in function and why
+------------------------------
+
+Operations software, reading the register map as a new user would, asked for
+three changes:
+
+* **STATUS bit 2, ERROR**, reads 1 while any bit of ERRORS is set, so one read
+  of STATUS tells software whether ERRORS needs reading.
+* **INFO bits 7:4, REVISION**, reads 1 from this release on (0 in 1.0 and
+  1.1), so software can tell a part with this change from one without it.
+* **DESCRIPTOR_COUNT and LENGTH_COUNT stop at 0xFFFF** instead of wrapping to
+  0, since a wrapped counter read as a small number hides a storm of errors.
+  0xFFFF reads as 65,535 or more. An ERRORS bit is still set when its counter
+  changes, so the error that takes a counter to 0xFFFF sets it once, and later
+  errors set it no more. A core reset still zeroes both counters.
+
+The specification and the port description state the new behaviour with its
+cases at the limits, and the design review has a row for each case and for
+each finding of the request's review (V1 to V5).
+
+How it is built
+---------------
+
+The RTL, bench and model changes are patches in eco/, which make applies to a
+copy of the sources (``make eco-source``); CI applies them and runs the
+patched bench. The ECO is a script on 1.1's database. ``make signoff``:
+
+1. rebuilds release 1.1 from the frozen RTL and flow to its final DEF and
+   checks the DEF's sha256 against 1.1's (2d52ab85fa071196...);
+2. synthesizes the patched RTL with the frozen script;
+3. connects 19 spare cells (``make eco-layout``): eco/patch.tcl rewires them
+   and lists the changed nets, eco/route.tcl routes only those with every
+   other net held as special wires, and eco/splice.py puts their wiring into
+   the patched DEF;
+4. signs off the ECO's configuration, signoff/tx_ifft_eco.toml, with the same
+   locked limits, a ``[frozen]`` table that starts at 1.1's final DEF, and
+   goals that no cell is added, removed, moved or resized and no more than the
+   45 changed nets are rerouted;
+5. runs the project's own checks on the ECO's layout and views, with the ECO's
+   check that LENGTH_COUNT stops at 0xFFFF.
+
+``make signoff-base``, ``make handoff-base`` and ``make integration-base``
+still sign off and hand off release 1.1's layout.
+
+The ECO
+-------
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Spare cells used               19 of 675, no flop: 5 NAND2, 4 NOR2, 4
+                               inverters, 3 OAI22, 2 AOI22, in the three spare
+                               groups nearest the register port and the
+                               counters (groups 40, 30 and 20, at x 17 to 20 um,
+                               y 28 to 49 um), 0.9 to 68.8 um from the pins they
+                               join
+Cells added, removed,          0, 0, 0, 0 (sign-off's frozen check and goals)
+moved, resized
+Nets rerouted                  44, the nets that the patch changes (goal: at
+                               most 44)
+Masks changed                  M1 to M5 and V1 to V4; V5 to V8, M6 to M9 and
+                               every base layer held
+Clock tree                     cells, places and sinks unchanged (frozen
+                               check); register arrivals within 0.4 ps of 1.1's
+=============================  ===============================================
+
+Timing of the changed endpoints, on the flow's extraction (eco_layout), in ps:
+
+=============================  ==========  ==========  ==========  ==========
+Endpoints                      Setup SS    Setup SS    Hold FF     Hold FF
+                               1.1         1.2         1.1         1.2
+=============================  ==========  ==========  ==========  ==========
+DESCRIPTOR_COUNT (16 flops)    +275.5      +78.6       +38.0       +38.1
+LENGTH_COUNT (16 flops)        +266.1      +83.3       +39.4       +39.6
+reg_rdata[2]                   +4,393.2    +4,370.1    +44.1       +44.7
+reg_rdata[4]                   +4,401.1    +4,384.9    +59.2       +48.2
+=============================  ==========  ==========  ==========  ==========
+
+A first version of the patch, with the read-data terms behind each flop's last
+gate, passed the block's sign-off but made the integration top fail its model
+comparison (12.66 ps pessimistic on five register-port inputs, bound 10 ps).
+The final version enters those terms at AND5 inputs with slack to spare and
+lengthens no port's worst path (eco_layout).
+
+Release check
+-------------
+
+A clean checkout of c1c8f61 with an empty build folder ran, in turn::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make handoff
+  make integration
+
+``make signoff`` rebuilt release 1.1 from its RTL to its final DEF, whose
+sha256 matched 1.1's (2d52ab85fa071196...), synthesized the patched RTL,
+applied the ECO (final DEF sha256 879b48fd3bce9d9e..., the same as the working
+tree's), wrote the views, and ran the ECO configuration's whole sign-off with
+the release bars. Sign-off gave **SIGNOFF PASS** (30 checks passed, lock,
+frozen, goals and record among them; antenna, rebuilt, levels and faults not
+applicable). The own checks passed in the same run, and each failed on its
+bad input:
+
+=======================  =========================================================
+Check                    Result in the release run
+=======================  =========================================================
+check-scan               16 chains shift through the ECO's netlist as described
+                         (783 shift cycles)
+check-reset-x            no control output unknown after reset, patched RTL and
+                         its netlist
+check-cell-mix           SLVT on 5.60% of the routed cells (limit 35%)
+check-clock-tree         release 1.1's tree, which the ECO keeps: register spread
+                         14.1 ps at SS within the tree's 25 ps
+check-throughput         3,341 cycles a transform and bank read to bank write in
+                         8 cycles at four lanes, 9 at three (patched bench)
+check-handoff            models within 0.01 ps optimistic and 1.02 ps pessimistic
+                         of the routed netlist, both modes, SS and FF
+check-boundary-sdc       the six boundary SDCs are plain SDC
+check-lef                the abstract agrees with the ECO's DEF and GDS, the
+                         supply pins open on M9
+check-length-saturation  LENGTH_COUNT reaches 0xFFFF and stays there, after about
+                         6.2 million cycles (76.5 s); fails on 1.1's RTL
+=======================  =========================================================
+
+``make signoff`` took 54 minutes on 15 cores. ``make handoff`` then had
+nothing left to write, and its views equal the working tree's. ``make
+integration`` took 24 minutes. ``make
+integration`` on them ended in **INTEGRATION PASS** (the top routes with 0 violations, joins all 28 supply pins, meets every budget outside the block in both modes at SS and FF (least: +14.4 ps on an output, +8.1 ps on an input), and its models agree with the routed block within 0.30 ps optimistic and 9.15 ps pessimistic).
+
+Figures
+-------
+
+From the release run. Slacks in ps.
+
+==================================  ==================================================
+Item                                Value
+==================================  ==================================================
+Setup, functional mode              +27.4 at SS, +177.6 at TT, +238.0 at FF
+Hold, functional and shift modes    +30.5 at SS, +21.4 at TT, +13.4 at FF
+Setup, shift mode at 100 MHz        +3,873 at SS
+Port registers off the mean clock   10.5 at worst
+Clock skew and insertion            17.5 at worst; 277.5 at SS and 165.9 at FF mean
+Placed cells                        68,238, as 1.1's; 19 spare cells now in use
+Static IR drop                      1.30%, leaving 1.70% to the level above
+Power at the workload               63.2 mW, 39.3 mW of it in the SRAMs (estimate)
+DRC, LVS, router                    0 markers judged, LVS passes, 0 violations
+Bench, coverage, mutants            12 runs pass in 35.6 s; 99.6% lines, 98.7%
+                                    branches; 29 of 30 and 18 of 20 mutants
+Transforms and windows              3,341 cycles a transform (limit 3,500), 56,131 a
+                                    window (limit 80,357)
+Frozen figures                      0 cells added, removed, moved or resized; 44 nets
+                                    rerouted
+==================================  ==================================================
+
+Hand-off views
+--------------
+
+``make handoff`` writes release 1.2's views into build/eco/handoff. The
+release run's views, with their sha256, equal the working tree's. The abstract,
+the pin-order file and the scan description equal release 1.1's:
+
+======================  ================================================================
+View                    sha256
+======================  ================================================================
+tx_ifft.gds             787ae6f53d38be9085ab2d7d8c2d3414e054005d5ae05a35fa18d3c45a73a74b
+tx_ifft.lef             5b8b9a17edb02dc7e67e208e27e3e7483c6914ece8cd28df3aaef79b9f4def6a
+tx_ifft.v               2ba318965329c8cfb9589f3feff7c1b6f542835d605f1ad8aada244e23d9daa5
+tx_ifft.spef            9a765bae0321ad6c0f09185877e7cc0f3de634ec6116e0c205b4c759b4e0fcf8
+tx_ifft_func_ss.sdc     253fc26b0805b958ed3519c1fc67c57d1ac0edc2c22be02053129162d7d063b9
+tx_ifft_func_tt.sdc     ff20de8b675077f78bad8d7c9228335261a5364632ecf4d8bf913509d00f5103
+tx_ifft_func_ff.sdc     031c1b3fe97ee07959b4c6985df60efa8352dbf6147e58bac02401427dda449f
+tx_ifft_shift_ss.sdc    167de63793ceb52caa56eef6d810caee369de7d024bae80feda887d783eeed05
+tx_ifft_shift_tt.sdc    35471961e8eb00bbff7350d74bdec58a8fc80734a29fa3014a2e711f0712d001
+tx_ifft_shift_ff.sdc    92bf458afd4f9af8839c09f17b1e82eb0543e858442c80d5dd8db9a8e98a9257
+tx_ifft_ss.lib          7c8df63693cf23baf115c962cddc4bf9c17c508144eb2d08d3b34a956e71cf86
+tx_ifft_ff.lib          345e364d0915bd0ce576c8b14ca2c2cd437c11fb7e94f1fd7a719552f6549c4c
+tx_ifft_shift_ss.lib    91cc3aee9d74b90f8160aac4adf94bc24b90714b121f0c5c273a02174340d150
+tx_ifft_shift_ff.lib    90f7648e2ccf6f5a18a55f030e1b5c5cba379cde83138e3df3696ba43f8c97ca
+tx_ifft_scan.txt        daf17f1457d1afdf5d5d624dcd30eb4613291eb2841d2f012094f62ec4b67522
+pin_order.txt           ecde6331ceaf05b75a8f1a299d333edda457bd68e6d6bacdc1a36d2396474df0
+======================  ================================================================
+
+Before it, a clean checkout of 9682151 had been started and was stopped
+during its sign-off, when the working tree's own checks showed a fault in the
+make rules, not in the design: the self-tests' runs of make, to which make
+hands no ``-o`` option, rebuilt release 1.1's layout into the ECO's folder and
+wrote views from it (fixed in c1c8f61). The same working-tree run had found
+the throughput check running release 1.1's bench on the patched RTL (fixed in
+8fe1f88). The check above was then run from an empty build folder at c1c8f61.
+The commits after it change documents and run records only.
+
+Open and weak
+-------------
+
+* The counters' setup slack at SS fell from about +270 to +80 ps; the spare
+  groups lie 45 to 70 um from the logic they join.
+* The models read the register port's inputs 9.15 ps pessimistic at the
+  integration top, against the check's 10 ps, because the router's timer and
+  the open timer differ by that much on those paths.
+* Release 1.1's planted faults are not planted by the ECO's configuration. One
+  mutant in the new LENGTH_COUNT logic survives sign-off's mutant check and is
+  caught by the LENGTH_COUNT check and the unit test's faults.
+* The bench's twelve runs take 30 to 36 s against sign-off's 40 s.
+* The points listed for 1.1 below still hold.
+
 Release 1.1
 ===========
 

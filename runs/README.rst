@@ -9,9 +9,11 @@ and the standard cells with taps, without fill.
 Overflow is the global router's count of overflowing gcell edges, and a dash
 means that the stage was not reached.
 
-signoff.csv holds the figures of the last recorded whole sign-off. It is
-written by ``signoff run signoff/tx_ifft.toml --record``, and sign-off's record
-check holds every later whole run to it.
+signoff.csv holds the figures of the last recorded whole sign-off of each
+configuration: rows named tx_ifft for release 1.1's layout, written by
+``signoff run signoff/tx_ifft.toml --record``, and rows named tx_ifft_eco for
+release 1.2's ECO, written by ``make signoff SIGNOFF_FLAGS=--record``.
+Sign-off's record check holds every later whole run to them.
 
 .. list-table::
    :header-rows: 1
@@ -194,5 +196,34 @@ check holds every later whole run to it.
      - 0
      - +30.4 (FF +13.4)
      - 0
+     - 0
+     - 20,659
+   * - `eco_function <eco_function.rst>`_
+     - fd15ffe
+     - patched RTL, bench, coverage and mutants of 1.2
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `eco_layout <eco_layout.rst>`_ (first patch)
+     - 926c33e
+     - ECO on 1.1's routed layout, layout groups of sign-off pass, integration
+       top fails the model comparison (12.66 ps pessimistic)
+     - +27.4
+     - 0
+     - +13.4 (worst, at FF)
+     - -
+     - 0
+     - 20,659
+   * - `eco_layout <eco_layout.rst>`_
+     - 63fa366, release check at c1c8f61
+     - ECO on 1.1's routed layout, 44 nets rerouted, SIGNOFF PASS with the
+       release bars, INTEGRATION PASS
+     - +27.4
+     - 0
+     - +30.5 (FF +13.4)
+     - -
      - 0
      - 20,659

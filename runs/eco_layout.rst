@@ -187,3 +187,39 @@ Equivalence
 
 The equivalence checker proved the ECO's routed netlist equal to the patched
 RTL (``make eco-equiv``: EQUIVALENT, scan_en held at 0).
+
+Sign-off
+========
+
+The ECO's configuration, signoff/tx_ifft_eco.toml, was signed off with
+``--record`` at 63fa366 (runs/signoff.csv, rows tx_ifft_eco) and with the
+release bars from a clean checkout of c1c8f61, whose ECO gave the same final
+DEF (sha256 879b48fd3bce9d9e...). Lines of the release run::
+
+  PASS  frozen       14 of 14 items passed, 597 s
+  PASS  equiv        6 of 6 items passed, 348 s
+  PASS  rtl          6 of 6 items passed, 654 s
+  PASS  slack        36 of 36 items passed, 754 s
+  PASS  drc          3 of 3 items passed, 1900 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS tx_ifft_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+=================================  ===============  ===============
+Figure                             1.1 (respin)     1.2 (release)
+=================================  ===============  ===============
+Setup, func SS / TT / FF (ps)      +27.4 / +178.0   +27.4 / +177.6
+                                   / +237.7         / +238.0
+Hold, func SS / TT / FF (ps)       +30.4 / +21.4    +30.5 / +21.4
+                                   / +13.4          / +13.4
+Clock skew (ps)                    17.5             17.5
+Port registers off the mean (ps)   10.5             10.5
+Static IR drop                     1.30%            1.30%
+Wire length (um)                   600,171          601,302
+Cells added, removed, moved,       -                0, 0, 0, 0
+resized
+Nets rerouted                      -                44
+=================================  ===============  ===============
+
+Not run: a DRC of the whole merged GDS beyond sign-off's sampled windows (96
+of 480), as for 1.1.

@@ -70,7 +70,7 @@ The ECO
 =============================  ===============================================
 Item                           Value
 =============================  ===============================================
-Spare cells used               19 of 675, no flop: 5 NAND2, 4 NOR2, 4
+Spare cells used               19 of 675, no flop: 6 NAND2, 4 NOR2, 4
                                inverters, 3 OAI22, 2 AOI22, in the three spare
                                groups nearest the register port and the
                                counters (groups 40, 30 and 20, at x 17 to 20 um,

@@ -1,6 +1,6 @@
-=======================================
+========================================
 ECO for 1.2: register map on spare gates
-=======================================
+========================================
 
 Release 1.2 changes what the register port reports (STATUS.ERROR,
 INFO.REVISION, error counters that stop at 0xFFFF) as a metal-only ECO on
@@ -77,34 +77,34 @@ and no cell is added, removed, moved or resized. Places are the cells'
 origins; the distance is the largest Manhattan distance to a pin that the
 gate drives or reads (from the patch stage's log).
 
-=========================  ==================  ============  ==========
-Spare cell                 Output net          At (um)       Farthest
-=========================  ==================  ============  ==========
-spare_40_aoi22x1_0         descriptor step_n   (19.5, 48.6)  68.8 um
-spare_40_invx2_0           descriptor step     (17.0, 48.6)  68.4 um
-spare_40_oai22x1_0         length step_n       (20.1, 48.6)  67.7 um
-spare_40_invx2_1           length step         (17.2, 48.6)  62.0 um
-spare_40_nor2x1_0          length full         (19.4, 48.9)  66.7 um
-spare_40_nand2x1_0         length stop_n       (18.3, 48.9)  12.4 um
-spare_40_nand2x1_1         length hold         (17.4, 48.9)  60.9 um
-spare_30_nand2x1_0         errors 0 or 1       (18.4, 38.3)  49.8 um
-spare_30_nand2x1_1         errors 2 or 3       (19.1, 38.1)  44.9 um
-spare_30_nor2x1_0          word is STATUS      (18.7, 38.1)  47.1 um
-spare_30_oai22x1_0         status error_n      (19.9, 38.1)  1.8 um
-spare_30_aoi22x1_0         status gate_n       (19.4, 38.1)  41.4 um
-spare_30_invx2_0           status gate         (18.0, 38.1)  30.9 um
-spare_20_nand2x1_0         address 0 or 2      (18.3, 28.1)  45.3 um
-spare_20_nor2x1_0          upper word, not 1   (18.7, 28.1)  57.1 um
-spare_20_nor2x1_1          read, bits 0, 2 low (19.5, 28.1)  51.5 um
-spare_20_nand2x1_1         not an INFO read    (19.0, 28.1)  0.9 um
-spare_20_oai22x1_0         info gate_n         (19.9, 28.1)  46.8 um
-spare_20_invx2_0           info gate           (18.3, 28.4)  42.7 um
-=========================  ==================  ============  ==========
+=========================  ====================  ============  ==========
+Spare cell                 Output net            At (um)       Farthest
+=========================  ====================  ============  ==========
+spare_40_aoi22x1_0         descriptor step_n     (19.5, 48.6)  68.8 um
+spare_40_invx2_0           descriptor step       (17.0, 48.6)  68.4 um
+spare_40_oai22x1_0         length step_n         (20.1, 48.6)  67.7 um
+spare_40_invx2_1           length step           (17.2, 48.6)  62.0 um
+spare_40_nor2x1_0          length full           (19.4, 48.9)  66.7 um
+spare_40_nand2x1_0         length stop_n         (18.3, 48.9)  12.4 um
+spare_40_nand2x1_1         length hold           (17.4, 48.9)  60.9 um
+spare_30_nand2x1_0         errors 0 or 1         (18.4, 38.3)  49.8 um
+spare_30_nand2x1_1         errors 2 or 3         (19.1, 38.1)  44.9 um
+spare_30_nor2x1_0          word is STATUS        (18.7, 38.1)  47.1 um
+spare_30_oai22x1_0         status error_n        (19.9, 38.1)  1.8 um
+spare_30_aoi22x1_0         status gate_n         (19.4, 38.1)  41.4 um
+spare_30_invx2_0           status gate           (18.0, 38.1)  30.9 um
+spare_20_nand2x1_0         address 0 or 2        (18.3, 28.1)  45.3 um
+spare_20_nor2x1_0          upper word, not 1     (18.7, 28.1)  57.1 um
+spare_20_nor2x1_1          read, bits 0, 2 low   (19.5, 28.1)  51.5 um
+spare_20_nand2x1_1         not an INFO read      (19.0, 28.1)  0.9 um
+spare_20_oai22x1_0         info gate_n           (19.9, 28.1)  46.8 um
+spare_20_invx2_0           info gate             (18.3, 28.4)  42.7 um
+=========================  ====================  ============  ==========
 
-By kind: 5 NAND2, 4 NOR2, 4 inverters, 3 OAI22, 2 AOI22; no buffer, XOR or
-flop. Group 40 has its NOR2 ``nor2x1_1`` and its buffers left, group 30 its
-second NOR2, second inverter and buffers, group 20 its second inverter and
-buffers.
+By kind: 6 NAND2, 4 NOR2, 4 inverters, 3 OAI22, 2 AOI22; no buffer, XOR or
+flop. Left unused: in group 40 a NOR2, the XOR and the buffers; in group 30
+a NOR2, an inverter, the XOR and the buffers; in group 20 an inverter, the
+AOI22, the XOR and the buffers.
 
 The counters sit at the west edge (x 2 to 6 um, y 87 to 103 um) and the
 register port beside them (x 6 to 10 um, y 52 to 108 um). The spare grid lies

@@ -45,7 +45,8 @@
     "plusargs": ["+test=workload +seed=1", "+test=crs +seed=1", "+test=absent +seed=1",
                  "+test=frames +seed=1", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
                  "+test=stalls +seed=1", "+test=errors +seed=1",
-                 "+test=resets +seed=1", "+test=twiddle +seed=1", "+test=disable +seed=1"]
+                 "+test=resets +seed=1", "+test=twiddle +seed=1", "+test=disable +seed=1",
+                 "+test=saturation +seed=1"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tx_ifft/block.py",

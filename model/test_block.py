@@ -61,7 +61,7 @@ def zero_burst(stream, length):
 def test_register_reset_values_and_masks():
     for lanes in (3, 4):
         block = Block(lanes)
-        assert block.read(INFO) == lanes
+        assert block.read(INFO) == 0x10 | lanes
         assert block.read(CONTROL) == 0
         assert block.read(STATUS) == 3
         assert block.read(ERRORS) == 0
@@ -130,8 +130,11 @@ def test_commit_while_core_in_reset():
     assert block.read(STATUS) & 2 == 0
     block.write(TWIDDLE_COMMIT, 1)
     assert block.read(ERRORS) == 8
+    assert block.read(STATUS) & 6 == 4
     assert block.read(TWIDDLE_ADDRESS) == 0
     block.core_release()
+    assert block.read(STATUS) == 7
+    block.write(ERRORS, 8)
     assert block.read(STATUS) == 3
 
 
@@ -361,7 +364,7 @@ def test_core_reset_mid_packet():
     count = len(block.bursts)
     assert count == 2 and block.read(DESCRIPTOR_COUNT) == 1
     block.core_reset(hold=True)
-    assert block.read(STATUS) == 0
+    assert block.read(STATUS) == 4
     assert block.read(DESCRIPTOR_COUNT) == 1
     try:
         block.beat(0, 1)
@@ -372,6 +375,8 @@ def test_core_reset_mid_packet():
     block.core_release()
     assert block.core_resets == [count]
     assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(STATUS) == 6
+    block.write(ERRORS, 1)
     assert block.read(STATUS) == 2
     block.feed(first[100:])
     assert len(block.bursts) == count
@@ -408,20 +413,77 @@ def test_error_bits_follow_counters():
     block = running_block()
     block.feed(window(0, skip={1: None}))
     assert block.read(ERRORS) == 1
+    assert block.read(STATUS) & 4 == 4
     block.write(ERRORS, 3)
     assert block.read(ERRORS) == 0
+    assert block.read(STATUS) & 4 == 0
     block.feed(window(1)[:2] + packet(1, 0, 0, 0, 1, 0, 0, samples=[]))
     assert block.read(ERRORS) == 2
+    assert block.read(STATUS) & 4 == 4
     assert block.read(LENGTH_COUNT) == 1
 
 
-def test_descriptor_counter_wraps():
+def test_descriptor_counter_stops_at_limit():
     block = running_block()
     block.feed(window(0, streams=range(1)))
     bad = descriptor(1, 3, 0, 1, 0, 0, 0)
-    for _ in range(65537):
+    for _ in range(65534):
         block.beat(bad, 1)
-    assert block.read(DESCRIPTOR_COUNT) == 1
+    assert block.read(DESCRIPTOR_COUNT) == 0xFFFE
+    block.write(ERRORS, 1)
+    block.beat(bad, 1)
+    assert block.read(DESCRIPTOR_COUNT) == 0xFFFF
+    assert block.read(ERRORS) == 1
+    assert block.read(STATUS) & 4 == 4
+    block.write(ERRORS, 1)
+    assert block.read(STATUS) & 4 == 0
+    for _ in range(3):
+        block.beat(bad, 1)
+    assert block.read(DESCRIPTOR_COUNT) == 0xFFFF
+    assert block.read(ERRORS) == 0
+    assert block.read(STATUS) & 4 == 0
+
+    # a register reset keeps the count and sets no bit
+    block.register_reset()
+    assert block.read(DESCRIPTOR_COUNT) == 0xFFFF
+    assert block.read(ERRORS) == 0
+
+    # a core reset clears the count, and it counts again
+    block.core_reset()
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(ERRORS) == 0
+    assert block.read(STATUS) == 3
+
+
+def test_length_counter_stops_at_limit():
+    block = running_block()
+    block.feed(window(0, streams=range(1)))
+
+    # a 30 kHz window from stream 1 on, every part present but sent as its descriptor alone
+    short = []
+    for stream in list(range(1, 8)) + [0]:
+        for part in (0, 1, 2):
+            short += packet(stream, part, stream == 0, 0, 1, 0, 1, samples=[])
+    block.feed(short)
+    assert block.read(LENGTH_COUNT) == 24
+    assert block.read(DESCRIPTOR_COUNT) == 0
+
+    # The count starts 22 short of the limit: 2,731 windows of bursts would take a minute here.
+    block.length_count = 0xFFFF - 22
+    block.write(ERRORS, 2)
+    block.feed(short[:21])
+    assert block.read(LENGTH_COUNT) == 0xFFFE
+    block.write(ERRORS, 2)
+    block.feed(short[21:22])
+    assert block.read(LENGTH_COUNT) == 0xFFFF
+    assert block.read(ERRORS) == 2
+    assert block.read(STATUS) & 4 == 4
+    block.write(ERRORS, 2)
+    block.feed(short[22:] + short)
+    assert block.read(LENGTH_COUNT) == 0xFFFF
+    assert block.read(DESCRIPTOR_COUNT) == 0
+    assert block.read(ERRORS) == 0
+    assert block.read(STATUS) & 4 == 0
 
 
 def test_one_burst_per_enabled_stream_per_window_under_random_loss():

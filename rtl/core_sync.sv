@@ -132,15 +132,16 @@ module core_sync
   end
 
   // error counters
+  // Each stops at 0xFFFF, so that a full count reads as 65,535 or more and no longer changes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       descriptor_errors <= '0;
       length_errors <= '0;
     end else begin
-      if (descriptor_error) begin
+      if (descriptor_error && !(&descriptor_errors)) begin
         descriptor_errors <= descriptor_errors + 16'd1;
       end
-      if (length_error) begin
+      if (length_error && !(&length_errors)) begin
         length_errors <= length_errors + 16'd1;
       end
     end

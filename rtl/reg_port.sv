@@ -68,6 +68,9 @@ module reg_port
   localparam int ERROR_COMMIT_REFUSED = 2;
   localparam int ERROR_CORE_IN_RESET  = 3;
 
+  // INFO.REVISION of this register map
+  localparam logic [3:0] REVISION = 4'd1;
+
   typedef enum logic [2:0] {
     IDLE,
     RELEASE,
@@ -367,9 +370,9 @@ module reg_port
   always_comb begin
     read_value = '0;
     case (word)
-      ADDRESS_INFO: read_value[3:0] = 4'(LANES);
+      ADDRESS_INFO: read_value[7:0] = {REVISION, 4'(LANES)};
       ADDRESS_CONTROL: read_value[0] = engine_enable;
-      ADDRESS_STATUS: read_value[1:0] = {status.ready && !core_in_reset, status.idle};
+      ADDRESS_STATUS: read_value[2:0] = {|errors, status.ready && !core_in_reset, status.idle};
       ADDRESS_ERRORS: read_value[3:0] = errors;
       ADDRESS_DESCRIPTOR_COUNT: read_value[15:0] = status.descriptor_errors;
       ADDRESS_LENGTH_COUNT: read_value[15:0] = status.length_errors;

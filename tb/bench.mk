@@ -12,7 +12,7 @@ BENCH_VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 
 # Runs as test:seed, the same list as the bench's plusargs in design.json
 BENCH_RUNS    := workload:1 crs:1 absent:1 frames:1 backpressure:1 backpressure:2 stalls:1 errors:1 \
-                 resets:1 twiddle:1 disable:1
+                 resets:1 twiddle:1 disable:1 saturation:1
 
 .PHONY: bench bench-lanes3 bench-unit bench-unit-kit bench-negative cases
 

@@ -66,6 +66,33 @@ module deframer_driver #(
     end
   endtask
 
+  // Append a packet of one beat, its descriptor with tlast
+  function automatic void append_descriptor(input logic [255:0] descriptor);
+    if (count >= DEPTH) begin
+      error("packet list overflow at a one-beat packet");
+      return;
+    end
+    packets[count] = '0;
+    packets[count][MARKER] = 1'b1;
+    packets[count][255:0] = descriptor;
+    count++;
+  endfunction
+
+  // Empty the list to reuse it, once every packet has been sent. The markers go too,
+  // since append counts a file's entries by them.
+  function automatic void restart();
+    if (packet_index != count || beat_index != 0) begin
+      error($sformatf("list restarted at packet %0d of %0d", packet_index, count));
+      return;
+    end
+    for (int i = 0; i < count; i++) begin
+      packets[i] = '0;
+    end
+    count = 0;
+    packet_index = 0;
+    stop_at = 0;
+  endfunction
+
   function automatic void seed(input int value);
     random_state = 32'(value) ^ 32'h85ebca6b;
     if (random_state == 0) begin

@@ -37,11 +37,13 @@ module tx_ifft_bench (
 
   localparam logic [31:0] IDLE = 32'h1;
   localparam logic [31:0] CORE_READY = 32'h2;
+  localparam logic [31:0] STATUS_ERROR = 32'h4;
   localparam logic [31:0] DESCRIPTOR_ERROR = 32'h1;
   localparam logic [31:0] LENGTH_ERROR = 32'h2;
   localparam logic [31:0] COMMIT_REFUSED = 32'h4;
   localparam logic [31:0] CORE_IN_RESET = 32'h8;
   localparam logic [31:0] STREAM_RESET = 32'h1;
+  localparam logic [3:0] REVISION = 4'd1;
 
   localparam string CASES = "tests/cases/";
   localparam real REG_PERIOD_NS = 10.0;
@@ -238,7 +240,17 @@ module tx_ifft_bench (
     regs.read(INFO, data);
     lanes = int'(data[3:0]);
     check(lanes == 3 || lanes == 4, $sformatf("INFO reads LANES = %0d", lanes));
-    check(data[31:4] == 0, $sformatf("INFO reads 0x%08h, with bits above LANES set", data));
+    check(data[7:4] == REVISION, $sformatf("INFO reads REVISION = %0d, expected %0d", data[7:4], REVISION));
+    check(data[31:8] == 0, $sformatf("INFO reads 0x%08h, with bits above REVISION set", data));
+  endtask
+
+  // ERRORS, and STATUS.ERROR as its summary
+  task automatic expect_errors(input logic [31:0] value, input string what);
+    logic [31:0] data;
+    expect_register(ERRORS, 32'hffff_ffff, value, {"ERRORS ", what});
+    regs.read(STATUS, data);
+    check(data[2] == (value != 0), $sformatf("STATUS.ERROR is %b %s, expected %b", data[2], what, value != 0));
+    check(data[31:3] == 0, $sformatf("STATUS reads 0x%08h %s, with bits above ERROR set", data, what));
   endtask
 
   // Twiddle table: 256 commits from address 0
@@ -262,7 +274,7 @@ module tx_ifft_bench (
       write_register(TWIDDLE_COMMIT, 32'h1);
     end
     expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 0, "TWIDDLE_ADDRESS after the table");
-    expect_register(ERRORS, 32'hf, 0, "ERRORS after the table");
+    expect_errors(0, "after the table");
   endtask
 
   // Commit one word at an address
@@ -414,6 +426,7 @@ module tx_ifft_bench (
       "resets": run_resets();
       "twiddle": run_twiddle();
       "disable": run_disable();
+      "saturation": run_saturation();
       default: fail("unknown test");
     endcase
     finish_run();

@@ -198,8 +198,9 @@ task automatic run_errors();
     check(flags[1] == (length_errors != previous_length),
           $sformatf("ERRORS.LENGTH is %b after %s", flags[1], packets[k]));
     check(flags[3:2] == 0, $sformatf("ERRORS reads 0x%08h after %s", flags, packets[k]));
+    expect_errors(flags, {"after ", packets[k]});
     write_register(ERRORS, DESCRIPTOR_ERROR | LENGTH_ERROR);
-    expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+    expect_errors(0, "after clearing");
     previous_descriptor = descriptor_errors;
     previous_length = length_errors;
   end
@@ -231,7 +232,7 @@ task automatic check_reset_values();
                     $sformatf("STREAM%0d after the register reset", i));
   end
   expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 0, "TWIDDLE_ADDRESS after the register reset");
-  expect_register(ERRORS, 32'hf, 0, "ERRORS after the register reset");
+  expect_errors(0, "after the register reset");
   expect_counters(0, 0);
   read_lanes();
 endtask
@@ -268,7 +269,7 @@ task automatic run_resets();
   // A commit while the core is in reset is not carried out
   wait_reg_cycles(5);
   commit_twiddle(7, '1);
-  expect_register(ERRORS, 32'hf, CORE_IN_RESET, "ERRORS after a commit in reset");
+  expect_errors(CORE_IN_RESET, "after a commit in reset");
   expect_register(TWIDDLE_ADDRESS, 32'hff, 7, "TWIDDLE_ADDRESS after a commit in reset");
   wait_reg_cycles(10);
 
@@ -288,7 +289,7 @@ task automatic run_resets();
   wait_status(CORE_READY, CORE_READY, "CORE_READY after the core reset");
   expect_counters(0, 0);
   write_register(ERRORS, CORE_IN_RESET);
-  expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+  expect_errors(0, "after clearing");
 
   // Register reset while the engine works and the deframer has stopped after
   // a group's LTE packet. The reset values reach the core while the ingress
@@ -434,11 +435,11 @@ task automatic run_twiddle();
   release_all();
   wait_bursts(base + 1, QUIET);
   commit_twiddle(5, changed[0]);
-  expect_register(ERRORS, 32'hf, COMMIT_REFUSED, "ERRORS after a commit while running");
+  expect_errors(COMMIT_REFUSED, "after a commit while running");
   expect_register(TWIDDLE_ADDRESS, 32'hffff_ffff, 5, "TWIDDLE_ADDRESS after a refused commit");
   wait_bursts(base + bursts, QUIET);
   write_register(ERRORS, COMMIT_REFUSED);
-  expect_register(ERRORS, 32'hf, 0, "ERRORS after clearing");
+  expect_errors(0, "after clearing");
 
   // Accepted when idle; the changed word shows in every later transform
   disable_engine();
@@ -544,4 +545,111 @@ task automatic run_disable();
   check(dfe.bursts_done == base + bursts + 24, "bursts while no window was open");
   check_all_taken();
   expect_counters(0, 0);
+endtask
+
+
+// Error counters at their limit. One-beat malformed packets, two cycles each at
+// the ingress, take DESCRIPTOR_COUNT to 0xFFFF and past it.
+localparam int COUNT_LIMIT = 65535;
+localparam logic [255:0] MALFORMED = 256'h59;  // stream 1, part 3, absent
+
+task automatic send_malformed(input int total);
+  int left;
+  int chunk;
+  left = total;
+  while (left > 0) begin
+    chunk = left < deframer.DEPTH ? left : deframer.DEPTH;
+    deframer.restart();
+    repeat (chunk) begin
+      deframer.append_descriptor(MALFORMED);
+    end
+    release_all();
+    wait_packets(deframer.count, 4 * chunk + 1000);
+    deframer.restart();
+    left -= chunk;
+  end
+
+  // Each error counts within a few cycles of its packet. The wait lets its status
+  // cross before a read that expects an unchanged count, which would otherwise
+  // pass on the status from before it.
+  wait_reg_cycles(20);
+endtask
+
+// ERRORS and STATUS.ERROR over many status crossings, which come every 3 to 4 reg_clk cycles
+task automatic expect_errors_held(input logic [31:0] value, input string what);
+  repeat (8) begin
+    expect_errors(value, what);
+  end
+endtask
+
+// The ingress tracks windows again after a window of absent parts
+task automatic resume_tracking();
+  int packet;
+  set_streams("streams_mixed");
+  enable_engine();
+  send("flush", packet);
+  play('{"absent_all"});
+endtask
+
+task automatic run_saturation();
+  int packet;
+  watchdog_cycles = 600000;
+  start("streams_mixed");
+  play('{"absent_all"});
+  expect_counters(0, 0);
+
+  // The last error below the limit, then the one that reaches it
+  send_malformed(COUNT_LIMIT - 1);
+  $display("saturation: %0d malformed packets sent by cycle %0d", COUNT_LIMIT - 1, cycle);
+  expect_counters(COUNT_LIMIT - 1, 0);
+  expect_errors(DESCRIPTOR_ERROR, "at 0xFFFE");
+  write_register(ERRORS, DESCRIPTOR_ERROR);
+  expect_errors(0, "cleared at 0xFFFE");
+  send_malformed(1);
+  expect_counters(COUNT_LIMIT, 0);
+  expect_errors(DESCRIPTOR_ERROR, "after the error that reaches 0xFFFF");
+
+  // Cleared at the limit, the bit stays clear through the errors after it
+  write_register(ERRORS, DESCRIPTOR_ERROR);
+  expect_errors_held(0, "cleared at 0xFFFF");
+  send_malformed(1);
+  expect_counters(COUNT_LIMIT, 0);
+  expect_errors_held(0, "after the error past 0xFFFF");
+  send_malformed(300);
+  expect_counters(COUNT_LIMIT, 0);
+  expect_errors_held(0, "after 300 errors past 0xFFFF");
+  check_all_taken();
+
+  // A register reset keeps the count. The first status after it only gives the
+  // baseline, and later errors leave the count and ERRORS as they are.
+  $display("saturation: register reset at cycle %0d, deframer at %0d of %0d", cycle, deframer.packet_index, deframer.count);
+  @(negedge reg_clk);
+  reg_rst_n = 0;
+  wait_reg_cycles(6);
+  reg_rst_n = 1;
+  expect_counters(COUNT_LIMIT, 0);
+  expect_errors_held(0, "after a register reset at 0xFFFF");
+  wait_status(IDLE, IDLE, "IDLE after the register reset");
+  resume_tracking();
+  send_malformed(5);
+  expect_counters(COUNT_LIMIT, 0);
+  expect_errors_held(0, "after errors past 0xFFFF that follow a register reset");
+
+  // A core reset clears the count, the first status after it sets no bit, and
+  // the next error counts from 0 and sets the bit again
+  $display("saturation: core reset at cycle %0d", cycle);
+  @(negedge clk);
+  rst_n = 0;
+  wait_reg_cycles(4);
+  @(negedge clk);
+  rst_n = 1;
+  wait_status(CORE_READY, CORE_READY, "CORE_READY after the core reset");
+  expect_counters(0, 0);
+  expect_errors_held(0, "after a core reset at 0xFFFF");
+  send("flush", packet);
+  play('{"absent_all"});
+  send_malformed(1);
+  expect_counters(1, 0);
+  expect_errors(DESCRIPTOR_ERROR, "after the first error past the core reset");
+  check_all_taken();
 endtask

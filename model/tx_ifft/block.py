@@ -24,6 +24,10 @@ ERROR_LENGTH = 1 << 1
 ERROR_COMMIT_REFUSED = 1 << 2
 ERROR_CORE_IN_RESET = 1 << 3
 
+STATUS_ERROR = 1 << 2
+REVISION = 1
+COUNT_LIMIT = 0xFFFF
+
 STREAM_RESET = 0x01
 BEAT_MASK = (1 << 256) - 1
 
@@ -138,11 +142,11 @@ class Block:
         addr &= 0xFFC
         idle, ready, descriptors, lengths = self._status()
         if addr == INFO:
-            return self.lanes
+            return REVISION << 4 | self.lanes
         if addr == CONTROL:
             return self.control
         if addr == STATUS:
-            return int(idle) | int(ready) << 1
+            return int(idle) | int(ready) << 1 | (STATUS_ERROR if self.errors else 0)
         if addr == ERRORS:
             return self.errors
         if addr == DESCRIPTOR_COUNT:
@@ -249,13 +253,19 @@ class Block:
         self._packet = None
         self._expected = (0, PART_LTE)
 
+    # A counter stops at COUNT_LIMIT. Its ERRORS bit is set only when the count changes, so
+    # the errors after the stop set it no more.
     def _count_descriptor_error(self):
-        self.descriptor_count = (self.descriptor_count + 1) & 0xFFFF
+        if self.descriptor_count == COUNT_LIMIT:
+            return
+        self.descriptor_count += 1
         if not self._register_held:
             self.errors |= ERROR_DESCRIPTOR
 
     def _count_length_error(self):
-        self.length_count = (self.length_count + 1) & 0xFFFF
+        if self.length_count == COUNT_LIMIT:
+            return
+        self.length_count += 1
         if not self._register_held:
             self.errors |= ERROR_LENGTH
 

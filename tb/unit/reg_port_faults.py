@@ -18,6 +18,11 @@ faults = [
   ('core_sync', "  assign status_load = !core_resetting && ", "  assign status_load = ", 'status sent during stretch'),
   ('reg_port', "      errors <= (errors & ~reg_wdata[3:0]) | error_set;", "      errors <= errors & ~reg_wdata[3:0];", 'clear beats set'),
   ('core_sync', "    if (rst_n && commit_pending) begin", "    if (!rst_n) begin\n      commit_accepted <= 1'b0;\n    end else if (commit_pending) begin", 'answer reset with the core'),
+  ('core_sync', "if (descriptor_error && !(&descriptor_errors)) begin", "if (descriptor_error) begin", 'descriptor count wraps'),
+  ('core_sync', "if (length_error && !(&length_errors)) begin", "if (length_error) begin", 'length count wraps'),
+  ('reg_port', "error_set[ERROR_LENGTH] = status_captured && length_count_changed;", "error_set[ERROR_LENGTH] = status_captured && (length_count_changed || &status.length_errors);", 'bit set again at the limit'),
+  ('reg_port', "ADDRESS_STATUS: read_value[2:0] = {|errors, ", "ADDRESS_STATUS: read_value[2:0] = {1'b0, ", 'no STATUS.ERROR'),
+  ('reg_port', "ADDRESS_INFO: read_value[7:0] = {REVISION, 4'(LANES)};", "ADDRESS_INFO: read_value[7:0] = {4'd0, 4'(LANES)};", 'REVISION 0'),
 ]
 selected = sys.argv[1:]
 missed = 0

@@ -5,6 +5,7 @@ module reg_port_tb;
   import tx_ifft_pkg::*;
 
   localparam int LANES = 4;
+  localparam logic [31:0] INFO_VALUE = {24'h0, 4'd1, 4'(LANES)};
   localparam int REG_PERIOD = 10000;
 
   // word offsets
@@ -354,7 +355,7 @@ module reg_port_tb;
 
   // tests
   task automatic test_reset_values;
-    expect_register(INFO, 32'(LANES));
+    expect_register(INFO, INFO_VALUE);
     expect_register(CONTROL, 32'h0);
     expect_register(ERRORS, 32'h0);
     for (int i = 0; i < STREAMS; i++) begin
@@ -403,7 +404,7 @@ module reg_port_tb;
 
     // read-only registers ignore writes
     write_register(INFO, 32'hFFFF_FFFF);
-    expect_register(INFO, 32'(LANES));
+    expect_register(INFO, INFO_VALUE);
     write_register(DESCRIPTOR_COUNT, 32'hFFFF_FFFF);
     write_register(LENGTH_COUNT, 32'hFFFF_FFFF);
     write_register(STATUS, 32'h0);
@@ -431,7 +432,7 @@ module reg_port_tb;
       check(reg_ack === 1'b0, "second ack while the request stays high");
     end
     reg_req = 1'b0;
-    expect_register(INFO, 32'(LANES));
+    expect_register(INFO, INFO_VALUE);
 
     // every stream register reaches the snapshot whole
     for (int round = 0; round < 20; round++) begin
@@ -448,6 +449,7 @@ module reg_port_tb;
 
   task automatic test_status;
     logic [31:0] value;
+    logic [31:0] length;
 
     // counters and sticky bits
     pulse_errors(3, 5);
@@ -455,12 +457,15 @@ module reg_port_tb;
     expect_register(DESCRIPTOR_COUNT, 32'd3);
     expect_register(LENGTH_COUNT, 32'd5);
     expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
+    expect_register(STATUS, 32'h7);
     write_register(ERRORS, 32'h0);
     expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
     write_register(ERRORS, 32'(ERROR_DESCRIPTOR));
     expect_register(ERRORS, 32'(ERROR_LENGTH));
+    expect_register(STATUS, 32'h7);
     write_register(ERRORS, 32'hFFFF_FFFF);
     expect_register(ERRORS, 32'h0);
+    expect_register(STATUS, 32'h3);
     wait_settled();
     expect_register(ERRORS, 32'h0);
     pulse_errors(0, 1);
@@ -508,13 +513,31 @@ module reg_port_tb;
     wait_settled();
     expect_register(STATUS, 32'h3);
 
-    // the counters wrap
+    // Both counters stop at 0xFFFF. The error that reaches it sets the bit once,
+    // and later ones leave a cleared bit clear.
     read_register(DESCRIPTOR_COUNT, value);
-    pulse_errors(65536 - int'(value) + 2, 0);
+    read_register(LENGTH_COUNT, length);
+    pulse_errors(65534 - int'(value), 65534 - int'(length));
     wait_settled();
-    expect_register(DESCRIPTOR_COUNT, 32'd2);
-    read_register(ERRORS, value);
-    check(value[0] === 1'b1, "no descriptor error after the wrap");
+    expect_register(DESCRIPTOR_COUNT, 32'hFFFE);
+    expect_register(LENGTH_COUNT, 32'hFFFE);
+    write_register(ERRORS, 32'hF);
+    expect_register(STATUS, 32'h3);
+    pulse_errors(1, 1);
+    wait_settled();
+    expect_register(DESCRIPTOR_COUNT, 32'hFFFF);
+    expect_register(LENGTH_COUNT, 32'hFFFF);
+    expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
+    expect_register(STATUS, 32'h7);
+    write_register(ERRORS, 32'hF);
+    pulse_errors(3, 2);
+    wait_settled();
+    expect_register(DESCRIPTOR_COUNT, 32'hFFFF);
+    expect_register(LENGTH_COUNT, 32'hFFFF);
+    expect_register(ERRORS, 32'h0);
+    expect_register(STATUS, 32'h3);
+    wait_settled();
+    expect_register(ERRORS, 32'h0);
     write_register(ERRORS, 32'hF);
   endtask
 

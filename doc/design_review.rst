@@ -470,3 +470,98 @@ twiddle and saturation runs. With the RTL patch applied but the counters
 wrapping, the saturation run failed with DESCRIPTOR_COUNT reading 0 after the
 error past 0xFFFF, and the length check with LENGTH_COUNT reading 0x0000. The
 messages are in the run record "Release 1.2 ECO: function".
+
+Release 1.3: the 1.25 GHz speed grade
+=====================================
+
+Release 1.3 runs the core clock at 800 ps. Its RTL changes were reviewed before
+they were written, against the requirements and the changed specification
+alone, by working concrete cases through them. The review found no fault in
+the pipeline itself, and the faults below in the specification around it, each
+fixed before the RTL was written. The status column is filled in from the runs
+that the release notes name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 24 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - Y1
+     - medium
+     - The interface description still gave ``clk`` as 1.125 GHz and the
+       stream budgets as 355 and 400 ps of 889 ps. A DFE output path of 430 ps
+       inside the block meets 889 ps and misses 800 ps, so a reader of the
+       interface would allow it.
+     - The interface gives 1.25 GHz, 355 and 400 ps of 800 ps, and says that
+       the budgets keep their time from 1.2.
+     - Sign-off's port budgets (sdc, slack) at 800 ps.
+     - open
+   * - Y2
+     - medium
+     - The floorplan section still put all of the 3% static drop in this
+       level, against the 1.30% share. A grid signed off at 2.0% would give
+       3.7% with the level above's 1.70%.
+     - The floorplan section gives 1.30% to the block and 1.70% to the level
+       above.
+     - Sign-off goal ``ir_drop_pct`` at most 1.3; own check of the drop at the
+       faster macro power.
+     - open
+   * - Y3
+     - low
+     - The summation pipeline table had no LTE rows; with a one-register read
+       path and the LTE read two cycles after the NR read, beat n's NR samples
+       would meet beat n + 1's LTE samples.
+     - The table gives the LTE request at edge 3 and its data registered at
+       edge 5, three cycles after the NR request, beside the rotators' results.
+     - Every bench run, bit-exact against the model.
+     - passes
+   * - Y4
+     - low
+     - The interface said that ``m_axis_tready`` drives one register, while
+       the read pointer copies make it ten.
+     - The interface names the read pointer and its nine copies beside the DFE
+       pins, and no stall enable.
+     - Sign-off's port budget on ``m_axis_tready`` (400 ps at 800 ps).
+     - open
+   * - Y5
+     - low
+     - The outline stays frozen while the RTL gains about 1,300 flops, so the
+       starting utilization rises above 46% and the floorplan check fails.
+     - Starting utilization of 1.3 measured (47.33% in the frozen core), stated
+       in the floorplan section, and the check held to at most 48%; its
+       self-test fails on a ceiling of 40%.
+     - ``make check-floorplan`` and ``make check-floorplan-test`` in CI.
+     - open
+   * - Y6
+     - low
+     - The spare paragraph gave 675 cells for 50 groups whose listed cells
+       add up to 625 without the tie cells.
+     - The paragraph counts each group's 13 cells with its tie cell, and the
+       five new unit groups: 740 cells in 55 groups.
+     - The placement stage's spare cell count.
+     - open
+   * - Y7
+     - low
+     - "Every flop is on a scan chain" contradicted the 25 spare flops that no
+       chain holds.
+     - The specification says every functional flop, and names the spare
+       flops as the only others.
+     - Own scan check (chains against the placed database).
+     - open
+
+The cases worked that showed no fault: a burst with the DFE always ready and
+with ``m_axis_tready`` toggling; the queue's credits at 0 and 7; the 30 kHz
+symbol change at beat 139 or 137; a core reset asserted and released against
+a transfer on each stream, a first synchronizer stage that resolves late, and
+a reset held exactly four cycles; the read pointer copies after reset and after
+a transfer; the port budgets, the -45 ps minimum output delay and the crossing
+bounds at 800 ps; the throughput limits in cycles (about 3,342 at four lanes
+and 4,287 at three, against 3,500 and 4,667, and at most about 69,300 per
+window); bank read to bank write at 8 and 9 edges; the macro power at the faster
+clock. The review could not compute the synchronizers' MTBF at 1.25 GHz, since
+the documents give no settling constants; the core reset gains a stage.

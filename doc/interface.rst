@@ -12,7 +12,7 @@ Ports
 =================  ====  =====  =========  ==========================================
 Port               Dir   Bits   Clock      Use
 =================  ====  =====  =========  ==========================================
-clk                in    1                 core clock, 1.125 GHz
+clk                in    1                 core clock, 1.25 GHz
 rst_n              in    1      async      core reset, active low
 reg_clk            in    1                 register clock, 100 MHz
 reg_rst_n          in    1      async      register reset, active low
@@ -42,14 +42,17 @@ Timing at the ports
 =====================  ==================  ==================  =================
 Group                  Budget outside      Driver              Load
 =====================  ==================  ==================  =================
-deframer stream        355 ps of 889 ps    BUFx4_ASAP7_75t_L   5 fF per output
-DFE stream             400 ps of 889 ps    BUFx4_ASAP7_75t_L   5 fF per output
+deframer stream        355 ps of 800 ps    BUFx4_ASAP7_75t_L   5 fF per output
+DFE stream             400 ps of 800 ps    BUFx4_ASAP7_75t_L   5 fF per output
 register port          5 ns of 10 ns       BUFx4_ASAP7_75t_L   5 fF per output
 =====================  ==================  ==================  =================
 
-Budgets count from the mean clock arrival at the block's registers. Both stream
-ports have a skid buffer, so ``m_axis_tready`` and ``s_axis_tvalid`` each drive
-one register and none of the pipeline's stall enables.
+Budgets count from the mean clock arrival at the block's registers, and keep
+their time from releases up to 1.2, which ran ``clk`` at 1.125 GHz (889 ps).
+Both stream ports have a skid buffer, so ``s_axis_tvalid`` drives one register
+and none of the pipeline's stall enables. ``m_axis_tready`` drives the DFE skid
+buffer's read pointer and its nine copies (one for each 32-bit sample and one
+for valid, last and dest), which sit beside the DFE pins, and no stall enable.
 
 The pins of both streams sit on the south edge. The DFE pins follow the DFE's
 frozen order: ``m_axis_tdata`` bit 0 to bit 255 (sample-major, I before Q, LSB

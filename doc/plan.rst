@@ -10,8 +10,10 @@ transforms the NR symbol (or the two 30 kHz NR symbols of the same window), and
 adds the two sample by sample with each cyclic prefix in place. One memory-based
 IFFT engine does all sixteen transforms of a window.
 
-The block runs on one core clock ``clk`` of 1.125 GHz (889 ps) and a register
-clock ``reg_clk`` of 100 MHz that is asynchronous to it. It is implemented flat,
+The block runs on one core clock ``clk`` of 1.25 GHz (800 ps) and a register
+clock ``reg_clk`` of 100 MHz that is asynchronous to it. Releases up to 1.2 ran
+the core clock at 1.125 GHz (889 ps); release 1.3 is the faster speed grade of
+the same function, ports and outline. It is implemented flat,
 as one level, on ASAP7. A partition boundary would only cut the 256-bit buses
 between the banks and the lanes, which is where the timing is hardest, so there
 is none. Its timing is therefore flat: sign-off times the whole routed block
@@ -345,6 +347,8 @@ Edge  Registered result
 8     write taken by the two destination banks
 ====  =======================================================================
 
+The loop has no new stage at 800 ps, so both lane counts keep these edges.
+
 The bank swap sits ahead of edge 1 because the summation shares that register
 and must see its frame data registered two cycles after its request. At three
 lanes the gearbox adds one edge after edge 2, for 9. One spare cycle is
@@ -361,6 +365,40 @@ register turns them into four natural-order beats. The LTE unload writes the
 symbol buffer one beat (eight samples) a cycle at row = beat index. The NR
 result is reordered into the other frame in natural order (beat k in words 2k
 and 2k + 1), where the summation reads it.
+
+Summation pipeline
+------------------
+
+A summation beat is issued only against a free place in the output queue, and
+then flows to the queue without a stall. Counted from the edge at which the
+summation registers its NR read request:
+
+====  =======================================================================
+Edge  Registered result
+====  =======================================================================
+0     NR read request registered in the summation
+1     NR read taken by the frame's banks
+2     NR read data registered in the bank mux
+3     Booth rows of each rotator compressed to three vectors; LTE read
+      request registered
+4     last 3:2 level and the low 15 bits of each product added, with their
+      carry, round bit and sticky bit; LTE read taken by the symbol buffer
+5     high 18 bits of each product added with that carry: floor and round
+      bit; LTE read data registered
+6     LTE sample plus rotated NR sample, saturated, in the output queue
+====  =======================================================================
+
+The LTE read request follows the NR request by three cycles, so the symbol
+buffer's data is registered at edge 5 beside the rotators' results. The queue has seven places,
+one for each cycle from an issue decision to the pop of its beat, so a DFE that
+is always ready gets a beat every cycle. The rotators' product is split at bit
+15 because the floor starts there: the low add gives the carry into the floor
+and the two bits that round half to even needs, and neither add is longer than
+18 bits. Up to release 1.2 the rotator had two stages, with one 33-bit add
+behind the compression, and the queue six places.
+
+The summation sits behind the IFFT, so the extra stage costs one cycle a burst
+and nothing in the read-to-write loop.
 
 Schedule and cycle budgets
 ==========================
@@ -420,7 +458,7 @@ Clocks, resets and test
 =========  ==============  ===============  ===================================
 Clock      Period (func)   Period (shift)   Domain
 =========  ==============  ===============  ===================================
-clk        0.889 ns        10 ns            everything but the register port
+clk        0.800 ns        10 ns            everything but the register port
 reg_clk    10 ns           10 ns            register port, asynchronous to clk
 =========  ==============  ===============  ===================================
 
@@ -474,9 +512,23 @@ into the domain and used synchronously, since ASAP7 scan flops have no reset pin
 The reset must be held for at least four cycles of its domain's clock, with the
 clock running.
 
+The core's synchronized reset passes one more register stage before it is
+used, and that stage has two copies with the same input: one at the west edge
+for the core's logic and one at the south edge for the stream ports' skid
+buffers, which gate ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and
+``m_axis_tdest``. Both copies take the same synchronized value at the same
+edge, so a port closes in the cycle in which the logic behind it enters reset
+and opens in the cycle in which that logic leaves it. A second synchronizer on
+the raw reset could resolve a cycle apart from the first and open a port while
+its logic is still in reset, so there is none. Up to release 1.2 the ports
+were gated from the synchronizer's last stage at the west edge, about 250 um
+from the stream pins. The DFE skid buffer also keeps one copy of its read
+pointer for each 32-bit sample of ``m_axis_tdata``, and one for its valid,
+last and dest, so that no pointer drives more than 33 output multiplexers.
+
 A reset of the core domain alone (``rst_n``):
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` fall at the third ``clk`` edge after
+* ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fourth ``clk`` edge after
   ``rst_n`` falls, when the synchronized reset reaches the logic, and stay low
   until the reset has ended. An open DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
   also resets the DFE's stream receiver, so the DFE discards the open burst.
@@ -495,7 +547,8 @@ A reset of the register domain alone (``reg_rst_n``):
   next group boundary (or while it waits between packets). The engine enable's
   reset value is 0, so the engine closes its open group there and stops.
 
-Every flop is on a scan chain and every clock gate has its test enable on
+Every functional flop is on a scan chain (the spare flops below are the only
+others) and every clock gate has its test enable on
 ``scan_en``. Clock gates and synchronizers are instantiated through wrappers.
 Chains do not mix clocks and do not end on a synchronizer's first stage. Scan
 shift runs at 100 MHz on both clocks. There are 16 chains: chain 0 holds the
@@ -503,15 +556,36 @@ reg_clk flops and chains 1 to 15 the clk flops, each with its own ``scan_in``
 and ``scan_out`` bit. In shift mode ``scan_en`` is timed as an input of both
 clocks with 40% of the 10 ns period outside the block.
 
-For late metal-only changes the layout holds 675 spare cells in 50 groups on a
-grid below the memory row. Each group has two INVx2, two BUFx2, one BUFx4, two
-NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and one XOR2x1, with every input
-tied low by its own TIELOx1, and every second group adds a DFFHQNx1 whose clock
-pin is on ``clk``. The tree is built from the functional registers alone, and
-each spare flop is then hung on the nearest ungated leaf of the ``clk`` tree,
-so that the spare grid does not shape the tree. The spare flops are the only
-flops that are on no scan chain, since they hold no state until an ECO
-connects them.
+For late metal-only changes the layout holds 740 spare cells in 55 groups. Each
+group has two INVx2, two BUFx2, one BUFx4, two NAND2x1, two NOR2x1, one AOI22x1,
+one OAI22x1 and one XOR2x1, and one TIELOx1 that ties every input low, 13 cells
+in all. Fifty groups stand on a grid below the memory row, and every second one
+of them adds a DFFHQNx1 whose clock pin is on ``clk`` (650 cells and 25 flops).
+Five more groups, without a flop, stand at the middle of the units where late
+register and control changes land: two beside the register port, two beside
+the core's status counters and one beside the sequencer. In release 1.2 the
+nearest grid groups lay 45 to 70 um from the register port and the counters.
+The tree is built from the functional registers alone, and each spare flop is
+then hung on the nearest ungated leaf of the ``clk`` tree, so that the spare
+grid does not shape the tree. The spare flops are the only flops that are on no
+scan chain, since they hold no state until an ECO connects them.
+
+Budgets at 800 ps
+-----------------
+
+The stream and register port budgets keep their time as the level above plans
+it: 355 ps on the deframer stream, 400 ps on the DFE stream and 5 ns on the
+register port. In the functional mode the scan pairs on ``clk`` keep the
+355.6 ps that they had as 40% of 889 ps, since the integration notes promise
+that figure, and the pair on ``reg_clk`` keeps 4 ns. The crossing bounds count
+one ``clk`` period, 800 ps. The port registers must sit within 5% of the
+period of the mean clock arrival, 40 ps.
+
+The macros draw more at the faster clock. The specification's 3 mW for each
+256x128 macro and 5 mW for the 256x256 are full rate at 1.125 GHz, so at
+1.25 GHz they are 3.33 mW and 5.56 mW, 22.2 mW in all. The block keeps the
+1.30% static drop that release 1.2 used of the 3% per rail, so that the level
+above keeps its 1.70%.
 
 Units
 =====
@@ -566,11 +640,16 @@ because the typical-only view's 50 ps hold applies at the fast corner too.
 The outline was set from the first scan-inserted netlist of the frozen RTL:
 9,815 um\ :sup:`2` of macros and 9,692 um\ :sup:`2` of cells at 46% give a core of
 291.276 x 145.800 um, in a die of 295.596 x 150.120 um (44,375 um\ :sup:`2`). The
-outline is frozen with the RTL.
+outline is frozen with the RTL. Release 1.3 keeps it, so that the block drops
+into release 1.2's slot, and its added pipeline registers and faster cells fill
+the core to 47.3% at the start; the floorplan check holds the start to at
+most 48%.
 
 Signals route on M1 to M7. M8 and M9 carry the supply mesh, with via stacks
 down to the M1 and M2 rails and straps that join the macros' M4 supply pins.
-The static drop limit is 3% of the supply on each rail, all of it in this level.
+The static drop limit is 3% of the supply on each rail, shared with the level
+above: the block takes 1.30% and leaves 1.70% to the level above, as the
+integration notes give it.
 Cells are LVT, with SLVT on at most 35% of them.
 
 RTL freeze
@@ -581,5 +660,10 @@ the outline above. The last changes before the freeze came from sign-off's
 reports: the twiddle multiplier's partial-product registers became packed
 arrays so that the RTL comparison pairs every register, and the assertions
 wait for a known reset so that four-state runs start quietly. From the freeze
-on, every RTL change needs a reason from a report, a review or a failing test,
-and is made as an ECO with its own sign-off configuration.
+on, every RTL change needs a reason from a report, a review or a failing test.
+Release 1.2's change was made as a metal-only ECO with its own sign-off
+configuration. Release 1.3 folds that change into the RTL and is a new
+implementation of every layer at 800 ps, with the frozen outline, ports, pin
+places and pin order; its RTL changes are the summation pipeline and the stream
+ports' reset gating above, each with the report that called for it in the
+release notes.

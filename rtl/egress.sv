@@ -27,8 +27,10 @@ module egress (
   logic       last;
   logic [2:0] dest;
 
+  // One read pointer copy for each 32-bit sample and one for dest and last
   skid_buffer #(
-    .WIDTH(260)
+    .WIDTH      (260),
+    .SLICE_WIDTH(32)
   ) u_skid (
     .clk    (clk),
     .rst_n  (rst_n),

@@ -11,6 +11,7 @@ module ingress
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // deframer stream
   input  logic [255:0] s_axis_tdata,
@@ -157,7 +158,7 @@ module ingress
     .WIDTH(257)
   ) u_skid (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (port_rst_n),
     .enable (input_enable),
     .s_valid(s_axis_tvalid),
     .s_ready(s_axis_tready),

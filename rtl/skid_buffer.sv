@@ -4,8 +4,11 @@
 // entries one cycle later from the pointer moves, and we capture s_data into the
 // free entry under the write pointer whether or not s_valid is high, so neither
 // signal reaches an enable. No transfer happens on either side while rst_n is low.
+// Where m_data leaves the block, the read pointer has a copy for each SLICE_WIDTH bits,
+// so that no single flop drives every output multiplexer.
 module skid_buffer #(
-  parameter int WIDTH = 257
+  parameter int WIDTH = 257,
+  parameter int SLICE_WIDTH = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -29,6 +32,9 @@ module skid_buffer #(
   logic [1:0]       occupied;
   logic [WIDTH-1:0] entry [2];
 
+  localparam int COPIES = (WIDTH + SLICE_WIDTH - 1) / SLICE_WIDTH;
+  logic [COPIES-1:0] read_select;
+
   // occupancy after the moves at the last edge
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -40,7 +46,11 @@ module skid_buffer #(
 
   assign s_ready = rst_n && enable && !occupied[write_pointer];
   assign m_valid = rst_n && occupied[read_pointer];
-  assign m_data = entry[read_pointer];
+  always_comb begin
+    for (int i = 0; i < WIDTH; i++) begin
+      m_data[i] = entry[read_select[i / SLICE_WIDTH]][i];
+    end
+  end
   assign holding = |occupied;
 
   // pointers
@@ -57,6 +67,19 @@ module skid_buffer #(
       read_pointer <= read_pointer ^ (m_valid && m_ready);
       read_pointer_last <= read_pointer;
       full <= occupied;
+    end
+  end
+
+  // read pointer copies, each moving with the read pointer
+  if (COPIES == 1) begin : g_one_select
+    assign read_select = read_pointer;
+  end else begin : g_select_copies
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select <= '0;
+      end else begin
+        read_select <= {COPIES{read_pointer ^ (m_valid && m_ready)}};
+      end
     end
   end
 

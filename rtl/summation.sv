@@ -1,5 +1,5 @@
 // Burst production: LTE symbol plus phase-compensated NR symbol, prefixes first
-// Each beat reads eight NR samples from the frame and, two cycles later, eight LTE
+// Each beat reads eight NR samples from the frame and, three cycles later, eight LTE
 // samples from the symbol buffer, so both arrive where the pipeline needs them. A
 // read is issued only against a free place in the output queue, and every issued beat
 // then flows to the queue without a stall, since read data is not held by the memories.
@@ -35,9 +35,9 @@ module summation
   output logic [2:0]   beat_dest
 );
 
-  // Six places cover the six cycles from an issue decision to the pop of its beat, so a
-  // DFE that is always ready gets a beat every cycle.
-  localparam int QUEUE_DEPTH = 6;
+  // Seven places cover the seven cycles from an issue decision to the pop of its beat, so
+  // a DFE that is always ready gets a beat every cycle.
+  localparam int QUEUE_DEPTH = 7;
 
   // burst lengths and where each read starts, in beats
   localparam logic [8:0] LONG_BEATS = 9'd276;
@@ -73,20 +73,24 @@ module summation
   logic        valid2;
   logic        valid3;
   logic        valid4;
+  logic        valid5;
   logic        nr_zero0;
   logic        nr_zero1;
   logic        nr_zero2;
   logic        nr_zero3;
   logic        nr_zero4;
+  logic        nr_zero5;
   logic        lte_zero0;
   logic        lte_zero1;
   logic        lte_zero2;
   logic        lte_zero3;
   logic        lte_zero4;
+  logic        lte_zero5;
   logic        second0;
   logic        second1;
   logic [7:0]  row0;
   logic [7:0]  row1;
+  logic [7:0]  row2;
 
   // phase
   logic        pipeline_clk;
@@ -229,13 +233,15 @@ module summation
       valid2 <= 1'b0;
       valid3 <= 1'b0;
       valid4 <= 1'b0;
+      valid5 <= 1'b0;
       symbol_read <= 1'b0;
     end else begin
       valid1 <= valid0;
       valid2 <= valid1;
       valid3 <= valid2;
       valid4 <= valid3;
-      symbol_read <= valid1 && !lte_zero1;
+      valid5 <= valid4;
+      symbol_read <= valid2 && !lte_zero2;
     end
   end
 
@@ -244,13 +250,16 @@ module summation
     nr_zero2 <= nr_zero1;
     nr_zero3 <= nr_zero2;
     nr_zero4 <= nr_zero3;
+    nr_zero5 <= nr_zero4;
     lte_zero1 <= lte_zero0;
     lte_zero2 <= lte_zero1;
     lte_zero3 <= lte_zero2;
     lte_zero4 <= lte_zero3;
+    lte_zero5 <= lte_zero4;
     second1 <= second0;
     row1 <= row0;
-    symbol_read_row <= row1;
+    row2 <= row1;
+    symbol_read_row <= row2;
   end
 
   // pipeline clock, running while a burst is in progress
@@ -318,12 +327,12 @@ module summation
       logic [17:0] nr_q;
       logic        round_i;
       logic        round_q;
-      lte_i = lte_zero4 ? 16'd0 : symbol_read_data[32*lane +: 16];
-      lte_q = lte_zero4 ? 16'd0 : symbol_read_data[32*lane+16 +: 16];
-      nr_i = nr_zero4 ? 18'd0 : real_floor[lane];
-      nr_q = nr_zero4 ? 18'd0 : imaginary_floor[lane];
-      round_i = !nr_zero4 && real_round[lane];
-      round_q = !nr_zero4 && imaginary_round[lane];
+      lte_i = lte_zero5 ? 16'd0 : symbol_read_data[32*lane +: 16];
+      lte_q = lte_zero5 ? 16'd0 : symbol_read_data[32*lane+16 +: 16];
+      nr_i = nr_zero5 ? 18'd0 : real_floor[lane];
+      nr_q = nr_zero5 ? 18'd0 : imaginary_floor[lane];
+      round_i = !nr_zero5 && real_round[lane];
+      round_q = !nr_zero5 && imaginary_round[lane];
       result[32*lane +: 16] = add_saturate(lte_i, nr_i, round_i);
       result[32*lane+16 +: 16] = add_saturate(lte_q, nr_q, round_q);
     end
@@ -333,7 +342,7 @@ module summation
   for (genvar place = 0; place < QUEUE_DEPTH; place++) begin : g_queue
     clock_gate u_place_gate (
       .clk        (clk),
-      .enable     (valid4 && write_pointer == 3'(place)),
+      .enable     (valid5 && write_pointer == 3'(place)),
       .test_enable(scan_en),
       .gated_clk  (queue_clk[place])
     );
@@ -358,13 +367,13 @@ module summation
       read_pointer <= 3'd0;
       queue_count <= 3'd0;
     end else begin
-      if (valid4) begin
+      if (valid5) begin
         write_pointer <= (write_pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
       end
       if (pop) begin
         read_pointer <= (read_pointer == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
       end
-      queue_count <= queue_count + 3'(valid4) - 3'(pop);
+      queue_count <= queue_count + 3'(valid5) - 3'(pop);
     end
   end
 

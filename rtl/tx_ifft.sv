@@ -39,6 +39,8 @@ module tx_ifft
 
   // resets
   logic clk_rst_n;
+  logic core_rst_n;
+  logic port_rst_n;
   logic reg_clk_rst_n;
 
   // register port and core crossings
@@ -129,6 +131,14 @@ module tx_ifft
     .rst_n    (clk_rst_n)
   );
 
+  // The core's reset, one stage past the synchronizer, in two copies with the same input.
+  // The port copy sits at the south edge beside the stream ports' skid buffers, so that a
+  // port closes and opens at the same edge as the logic behind it.
+  always_ff @(posedge clk) begin
+    core_rst_n <= clk_rst_n;
+    port_rst_n <= clk_rst_n;
+  end
+
   reset_sync u_reg_clk_reset_sync (
     .clk      (reg_clk),
     .raw_rst_n(reg_rst_n),
@@ -165,7 +175,7 @@ module tx_ifft
 
   core_sync u_core_sync (
     .clk                  (clk),
-    .rst_n                (clk_rst_n),
+    .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .config_hold          (config_hold),
     .config_request       (config_request),
@@ -196,7 +206,8 @@ module tx_ifft
   // deframer side
   ingress u_ingress (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (core_rst_n),
+    .port_rst_n      (port_rst_n),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -225,7 +236,7 @@ module tx_ifft
     .LANES(LANES)
   ) u_engine (
     .clk                      (clk),
-    .rst_n                    (clk_rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .load_request             (load_request),
     .load_half_size           (load_half_size),
@@ -273,7 +284,7 @@ module tx_ifft
   // DFE side
   summation u_summation (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .burst_start     (burst_start),
     .burst_info      (burst_info),
@@ -294,7 +305,7 @@ module tx_ifft
 
   egress u_egress (
     .clk          (clk),
-    .rst_n        (clk_rst_n),
+    .rst_n        (port_rst_n),
     .beat_valid   (beat_valid),
     .beat_ready   (beat_ready),
     .beat_data    (beat_data),

@@ -30,7 +30,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "clk", "period_ns": 0.8, "target_ns": 0.8},
     {"port": "reg_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -1,5 +1,6 @@
 # Ports, derates and crossings of tx_ifft, shared by both modes
-# The mode file sets clk_period, creates the clocks and holds scan_en before this file is read.
+# The mode file sets clk_period and scan_core_budget, creates the clocks and holds scan_en before
+# this file is read.
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -51,10 +52,11 @@ set_output_delay {*}$port_outside -min $output_hold $register_outputs
 # Chain 0 runs on reg_clk and chains 1 to 15 on clk, as the layout stitches them, and each scan
 # port is timed on its chain's clock. Once the chains are stitched, a port that reaches a flop
 # of the other clock, or no flop while other scan ports do, stops these constraints. The tester
-# and package take 40% of the port's clock period each way.
+# and package take the budget below each way.
 # The walk from the port passes buffers and inverters only, which repair may chain up. The
 # timers give a port's net through its terminal, since a layout need not name the net after the
 # port; synthesis, which has no terminals, finds it by the port's name.
+# The pair on reg_clk has 40% of its 10 ns period, and the pairs on clk the mode's budget.
 proc port_net {port} {
   if {[llength [info commands ::sta::find_pin]]} {
     return [[[sta::find_pin [get_full_name $port]] term] net]
@@ -96,7 +98,7 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   dict set scan_reached $name $reached
 
   set outside [expr {$clock eq "clk" ? $core_outside : $port_outside}]
-  set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+  set budget [expr {$clock eq "clk" ? $scan_core_budget : 0.4 * [get_property [get_clocks $clock] period]}]
   if {[get_property $port direction] eq "input"} {
     set_input_delay {*}$outside -max $budget $port
     set_input_delay {*}$outside -min 0 $port

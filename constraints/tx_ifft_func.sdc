@@ -1,8 +1,12 @@
 # Functional mode of tx_ifft (times in ps, capacitance in fF)
 
 # Core clock
-set clk_period 889
+set clk_period 800
 create_clock -name clk -period $clk_period [get_ports clk]
+
+# Scan pairs on clk keep the 355.6 ps that the level above plans for them, 40% of the 889 ps
+# period of the releases before 1.3.
+set scan_core_budget 355.6
 
 # Register port clock
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

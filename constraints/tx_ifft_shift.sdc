@@ -3,6 +3,7 @@
 # Core clock, shifting at 100 MHz
 set clk_period 10000
 create_clock -name clk -period $clk_period [get_ports clk]
+set scan_core_budget 4000
 
 # Register port clock
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]

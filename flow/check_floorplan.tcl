@@ -43,8 +43,9 @@ proc overlaps {a b} {
 }
 
 # Outline and utilization
-# At the start the scan-swapped netlist, macros and cells without taps, fills the core to the
-# starting utilization, within the snap of the outline to rows and sites.
+# At the start the scan-swapped netlist, macros and cells without taps, fills the frozen core to
+# at least the starting utilization of the freeze, within the snap of the outline to rows and
+# sites, and to no more than the ceiling of the settings.
 set used 0.0
 set taps 0.0
 foreach inst [$block getInsts] {
@@ -60,8 +61,9 @@ puts [format "Outline: core %.3f x %.3f um, cells and macros %.2f%% of it, with 
 if {abs($core_height / $core_width - $core_aspect) > 0.01} {
   fail [format "outline: %.3f x %.3f um is not %.2f high for its width" $core_width $core_height $core_aspect]
 }
-if {$stage eq "start" && ($utilization > $core_utilization || $utilization < $core_utilization - 0.005)} {
-  fail [format "utilization: %.2f%% at the start, the target is %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+if {$stage eq "start" && ($utilization > $start_utilization_max || $utilization < $core_utilization - 0.005)} {
+  fail [format "utilization: %.2f%% at the start, the target is %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $core_utilization}] [expr {100 * $start_utilization_max}]]
 }
 
 # Macros

@@ -103,7 +103,7 @@ check-floorplan-test: $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_DIR)/6_place.odb
 	sed -E '/^    - m_axis_tdata\[0\] /,/FIXED/s/FIXED \( [0-9]+ /FIXED ( 260000 /' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/pin_order.def
 	sed -E 's/^(    - u_bank0\.u_macro .*) \+ HALO [0-9 ]+;/\1 ;/' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/halo.def
 	sed -E '0,/ \( [^()]* SI \)/s/ \( [^()]* SI \)//' $(LAYOUT_DIR)/6_place.def > $(LAYOUT_DIR)/broken/chain.def
-	printf 'source flow/settings.tcl\nset core_utilization 0.40\n' > $(LAYOUT_DIR)/broken/utilization.tcl
+	printf 'source flow/settings.tcl\nset start_utilization_max 0.40\n' > $(LAYOUT_DIR)/broken/utilization.tcl
 	printf 'source flow/settings.tcl\nset signal_layers M2-M8\n' > $(LAYOUT_DIR)/broken/layers.tcl
 	$(call expect_failure,check_floorplan.tcl,orientation,macros: u_bank1 stands in MX,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/orientation.def)
 	$(call expect_failure,check_floorplan.tcl,pin_order,pins: m_axis_tdata\[1\] is out of,CHECK_STAGE=placed CHECK_DEF=$(LAYOUT_DIR)/broken/pin_order.def)

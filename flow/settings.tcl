@@ -16,6 +16,9 @@ set core_margin 2.16
 # Outline frozen at RTL freeze: the core that 46% gave on the first scan-inserted netlist of the
 # frozen RTL. The floorplan still prints the outline that the netlist at hand would give.
 set frozen_core {291.276 145.800}
+# Release 1.3's pipeline stages fill the frozen core to 47.3% at the start, so the floorplan check
+# holds the start to this ceiling.
+set start_utilization_max 0.48
 
 # Macro row along the north edge: instance, orientation, space from the previous macro or the core edge.
 # Each bank pair faces across its channel, the twiddle memory faces east and the symbol buffer west.
@@ -81,6 +84,9 @@ set spare_flop DFFHQNx1
 set spare_columns 10
 set spare_rows 5
 set spare_tie TIELOx1
+# Groups beside the units where late register and control changes land, by unit and count. The
+# grid's nearest groups lay 45 to 70 um from the register port and the status counters.
+set spare_unit_groups {u_reg_port 2 u_core_sync 2 u_engine.u_sequencer 1}
 
 # Clock tree
 set clock_wire_layer M5

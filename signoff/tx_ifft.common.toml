@@ -86,7 +86,8 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Scan ports: 40% of the chain's clock period outside the block, each way
+# Scan ports outside the block, each way: 355.6 ps on clk in the functional mode, as the level above
+# plans it, and 40% of the 10 ns period otherwise
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]

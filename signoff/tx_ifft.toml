@@ -6,3 +6,13 @@ design = "design.json"
 synth = "build/synth/tx_ifft.v"
 def = "build/layout/10_final.def"
 gds = "build/layout/10_final.gds"
+
+# Release 1.3, the 1.25 GHz speed grade: the core clock at 800 ps, and the block's share of the
+# static drop kept at release 1.2's 1.30%, so that the level above keeps its 1.70% of the 3%
+[[goal]]
+figure = "period_ns"
+max = 0.800
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.3

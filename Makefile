@@ -69,15 +69,13 @@ signoff-early:
 CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput \
              selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput
 
-# The ECO's patched copy is built and its bench run here, so that a patch that no longer
-# applies stops CI. Its mutants (11 to 13 minutes) and own checks (about 3) would take CI past
-# 20 minutes, so they are left to the ECO's whole sign-off (ECO_CHECKS).
+# The register port's unit test and the LENGTH_COUNT check take about a minute and a half
+# together. Their runs on broken inputs, the unit test's faults (about six minutes) and the
+# length check's self-test, are left to bench-unit-reg-port-faults and make signoff.
 ci:
 	python3 model/run_model.py selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
-	$(MAKE) eco-source
-	cd $(ECO_SOURCE) && python3 model/run_model.py selftest
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(ECO_DIR)/signoff-ci
+	$(MAKE) bench-unit-reg-port check-length-saturation
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv-place

@@ -12,11 +12,9 @@ CHECK_RTL_MODELS    := $(CHECK_MACRO_MODELS) tb/unit/ICGx1_ASAP7_75t_L.sv
 .PHONY: checks checks-selftest
 
 # Each check must fail on its broken input, with the message given
-# MAKE_KEEP passes make's -o options, which make does not hand down by itself, to these runs.
-MAKE_KEEP           ?=
 # $(call expect_check_failure,TARGET,CASE,MESSAGE,VARIABLES)
 define expect_check_failure
-	@if $(MAKE) $(MAKE_KEEP) -f $(TOP_MAKEFILE) --no-print-directory $(1) $(4) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(1) $(4) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
 	  echo "$(1) passed $(2), which is broken"; exit 1; fi
 	@grep -q "$(3)" $(SELFTEST_DIR)/$(2).log || { echo "$(1) failed $(2) for another reason"; tail -5 $(SELFTEST_DIR)/$(2).log; exit 1; }
 	@echo "$(1) fails on $(2), as it must: $$(grep -m 1 "$(3)" $(SELFTEST_DIR)/$(2).log)"
@@ -280,19 +278,19 @@ selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	@cmp -s $< $(SELFTEST_DIR)/supply_blocked.lef && { echo "selftest-lef: M9 was not blocked"; exit 1; } || true
 	$(call expect_check_failure,check-lef,supply_blocked,LEF FAIL obstructions: 28 supply pin shapes on M9 lie under an obstruction,CHECK_LEF=$(SELFTEST_DIR)/supply_blocked.lef)
 
-# LENGTH_COUNT at its limit on the ECO's patched RTL, through the ports
+# LENGTH_COUNT at its limit, through the ports
 # The bench sends about 65,600 one-beat packets and takes the 21,860 bursts of their windows,
-# some six million cycles, which the testbench's runs have no time for. It is not among the
-# checks above, which hold release 1.1's RTL; the ECO lists it in ECO_CHECKS.
-CHECK_LENGTH_RTL    ?= $(ECO_RTL_FILES)
+# some six million cycles, which the testbench's runs have no time for.
 CHECK_LENGTH_DIR    ?= $(CHECKS_DIR)/length_saturation
 
 .PHONY: check-length-saturation selftest-length-saturation
+checks: check-length-saturation
+checks-selftest: selftest-length-saturation
 
-check-length-saturation: eco-source
+check-length-saturation: $(CHECK_RTL_FILES) tb/reg_master.sv checks/length_saturation_tb.sv
 	@mkdir -p $(CHECK_LENGTH_DIR)
 	$(VERILATOR) $(BENCH_VFLAGS) --top-module length_saturation_tb -Mdir $(CHECK_LENGTH_DIR)/obj \
-	  $(CHECK_LENGTH_RTL) $(CHECK_RTL_MODELS) tb/reg_master.sv checks/length_saturation_tb.sv \
+	  $(CHECK_RTL_FILES) $(CHECK_RTL_MODELS) tb/reg_master.sv checks/length_saturation_tb.sv \
 	  > $(CHECK_LENGTH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(CHECK_LENGTH_DIR)/build.log; echo "LENGTH SATURATION FAIL the bench did not build"; exit 1; }
 	start=$$(date +%s.%N); \
@@ -302,7 +300,10 @@ check-length-saturation: eco-source
 	  printf 'length saturation: the run took %.1f s\n' $$seconds; \
 	  [ $$status = 0 ] && [ "$$(grep -v '^- ' $(CHECK_LENGTH_DIR)/sim.log | tail -n 1)" = "LENGTH SATURATION PASS" ]
 
-# Release 1.1's RTL, whose counter wraps to 0 at the error after 0xFFFF
+# The length counter without its stop, so that it wraps to 0 at the error after 0xFFFF
 selftest-length-saturation:
-	@mkdir -p $(SELFTEST_DIR)
-	$(call expect_check_failure,check-length-saturation,length_wraps,LENGTH SATURATION FAIL LENGTH_COUNT reads 0x0000 after 65536 length errors,CHECK_LENGTH_RTL="$(RTL_FILES)" CHECK_LENGTH_DIR=$(SELFTEST_DIR)/length_wraps)
+	@mkdir -p $(SELFTEST_DIR)/rtl_length
+	sed 's/if (length_error && !(&length_errors)) begin/if (length_error) begin/' rtl/core_sync.sv \
+	  > $(SELFTEST_DIR)/rtl_length/core_sync.sv
+	@cmp -s rtl/core_sync.sv $(SELFTEST_DIR)/rtl_length/core_sync.sv && { echo "selftest-length-saturation: the stop was not removed"; exit 1; } || true
+	$(call expect_check_failure,check-length-saturation,length_wraps,LENGTH SATURATION FAIL LENGTH_COUNT reads 0x0000 after 65536 length errors,CHECK_RTL_FILES="$(subst rtl/core_sync.sv,$(SELFTEST_DIR)/rtl_length/core_sync.sv,$(RTL_FILES))" CHECK_LENGTH_DIR=$(SELFTEST_DIR)/length_wraps)

@@ -329,7 +329,9 @@ ECO's configuration, the model's self-test, the register port's unit test and
 the ECO's own checks). V4 and V5 concern the layout and are shown by the ECO
 configuration's sign-off and the ECO's layout record, not by a test of the
 function. Release 1.1's faults check does not run on the ECO's configuration,
-so the fault column is empty.
+so the fault column is empty. Since commit cd0d56e the change is part of the
+RTL, bench and model, so these tests run on the project's own sources, and
+``make signoff`` runs the LENGTH_COUNT check with the other own checks.
 
 .. list-table::
    :header-rows: 1

@@ -24,12 +24,11 @@ from route_respin.
 Hand-off views
 ==============
 
-``make handoff`` writes every view of release 1.2 into build/eco/handoff from
-the ECO's routed database (build/eco/layout/10_final), and ``make
-handoff-base`` writes release 1.1's into build/handoff from build/layout, both
-with the same committed scripts. Timing sessions load one
-mode and one corner each, because a session with both corners loaded gave the
-fast model the slow corner's clock to output.
+``make handoff`` writes every view into build/handoff from the routed
+database (build/layout/10_final). Release 1.2's views were written by the same
+scripts from the ECO's routed database, by ``make handoff`` at commit c1c8f61.
+Timing sessions load one mode and one corner each, because a session with both
+corners loaded gave the fast model the slow corner's clock to output.
 
 ======================  ==============================================  ==================================
 File                    Content                                         Made by

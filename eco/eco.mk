@@ -1,56 +1,39 @@
-# Release 1.2: the register map change as a metal-only ECO on release 1.1's routed layout
-# The RTL and bench changes stand as patches, applied to a copy under ECO_DIR, so that the
-# frozen sources still rebuild release 1.1.
+# Metal-only ECO on the routed layout, on spare cells
+# The change itself stands in eco/settings.tcl. Each ECO writes its own sign-off configuration
+# beside signoff/tx_ifft.toml, with the frozen layers and the goals of cells and rerouted nets
+# that fit it, as release 1.2's did (commit c1c8f61).
 
-ECO_DIR            := build/eco
-ECO_SOURCE         := $(ECO_DIR)/source
-ECO_PATCHES        := eco/rtl.patch eco/bench.patch
-ECO_DESIGN         := $(ECO_DIR)/design.json
-ECO_SIGNOFF_CONFIG := signoff/tx_ifft_eco.toml
-ECO_RTL_FILES       = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+ECO_DIR    := build/eco
+ECO_LAYOUT := $(ECO_DIR)/layout
 
-# Own checks of the ECO beside its sign-off, in checks/checks.mk
-ECO_CHECKS         := check-length-saturation selftest-length-saturation
+# Start database
+# The ECO patches only the layout whose final DEF has this sha256, so a rebuilt layout that
+# came out different stops it before anything is patched.
+ECO_START_DEF    := $(LAYOUT_DIR)/10_final.def
+ECO_START_SHA256 :=
+ECO_START_DB      = $(ECO_START_DEF:.def=.odb)
 
-.PHONY: eco-source eco-synth
-
-# Patched copy of the RTL, bench and model
-eco-source: $(ECO_DESIGN)
-
-$(ECO_DIR)/source.inputs: eco/source.py $(ECO_PATCHES) design.json $(RTL_FILES) \
-    $(shell find tb model -type f -not -name '*.pyc') FORCE
-	$(call record_content,$@,$(filter-out FORCE,$^))
-
-$(ECO_DESIGN): $(ECO_DIR)/source.inputs
-	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
-
-# Synthesis of the patched RTL, with the frozen design's script and constraints
-eco-synth: $(ECO_DIR)/synth/$(TOP).v
-
-$(ECO_DIR)/synth/inputs: $(ECO_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
-	$(call record_content,$@,$(ECO_RTL_FILES) $(filter-out FORCE,$^))
-
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs
-	$(call synthesize,$(ECO_DIR)/synth,,$(ECO_RTL_FILES))
-
-# Layout
-# The ECO starts from release 1.1's final DEF, as its release notes give it, rebuilt by the
-# frozen flow; a database that differs stops the ECO before anything is patched.
-ECO_LAYOUT       := $(ECO_DIR)/layout
-ECO_START_SHA256 := 2d52ab85fa0711963973ba34a71da67c3c070dc0670b39c385bfff0b638cc5ae
-ECO_SETUP        := eco/settings.tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS)
-ECO_ENV           = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(LAYOUT_DIR)/10_final.odb \
+ECO_SETUP := eco/settings.tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS)
+ECO_ENV    = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DB) \
   ECO_NETS=$(ECO_LAYOUT)/11_changed_nets.txt ECO_PATCHED=$(ECO_LAYOUT)/11_patch
 
-.PHONY: eco-start eco-patch eco-route eco-layout
+.PHONY: eco-start eco-start-sha256 eco-patch eco-route eco-layout
 
 eco-start: $(ECO_LAYOUT)/start.checked
 eco-patch: $(ECO_LAYOUT)/11_patch.odb
 
-$(ECO_LAYOUT)/start.checked: $(LAYOUT_DIR)/10_final.odb
+# The setting is checked before the start database is built.
+eco-start-sha256:
+	@test -n "$(ECO_START_SHA256)" || { echo "eco-start: FAIL ECO_START_SHA256 is empty;" \
+	  "set it in eco/eco.mk to the sha256 of $(ECO_START_DEF), the layout that the ECO changes"; exit 1; }
+
+# The record changes only with the start, so the stages behind it stay as they are.
+$(ECO_LAYOUT)/start.checked: eco-start-sha256 $(ECO_START_DB)
 	@mkdir -p $(@D)
-	echo "$(ECO_START_SHA256)  $(LAYOUT_DIR)/10_final.def" | sha256sum --check --strict
-	echo "$(ECO_START_SHA256)" > $@
+	@echo "$(ECO_START_SHA256)  $(ECO_START_DEF)" | sha256sum --check --strict --quiet \
+	  || { echo "eco-start: FAIL $(ECO_START_DEF) does not have the sha256 in ECO_START_SHA256 ($(ECO_START_SHA256))"; exit 1; }
+	@echo "$(ECO_START_SHA256)  $(ECO_START_DEF)" | cmp -s - $@ || echo "$(ECO_START_SHA256)  $(ECO_START_DEF)" > $@
+	@echo "eco-start: $(ECO_START_DEF) matches ECO_START_SHA256"
 
 $(ECO_LAYOUT)/11_patch.inputs: eco/patch.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.checked FORCE
 	$(call record_content,$@,$(filter-out FORCE,$^))
@@ -66,10 +49,9 @@ $(ECO_LAYOUT)/11_route.inputs: eco/route.tcl $(ECO_SETUP) $(ECO_LAYOUT)/11_patch
 $(ECO_LAYOUT)/11_route.def: $(ECO_LAYOUT)/11_route.inputs
 	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/11_route.log eco/route.tcl > /dev/null
 
-# The ECO's final layout, under the names that the hand-off and the checks read
+# Final layout, under the flow's names
 eco-layout: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png
 
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
 $(ECO_LAYOUT)/10_final.def: eco/splice.py $(ECO_LAYOUT)/11_route.def
 	python3 eco/splice.py --patched $(ECO_LAYOUT)/11_patch.def --routed $(ECO_LAYOUT)/11_route.def \
 	  --nets $(ECO_LAYOUT)/11_changed_nets.txt --out $@
@@ -84,64 +66,18 @@ $(ECO_LAYOUT)/10_final.gds: flow/gds.py $(ECO_LAYOUT)/10_final.odb
 $(ECO_LAYOUT)/final.png: flow/image.tcl $(ECO_LAYOUT)/10_final.odb
 	IMAGE_DEF=$(ECO_LAYOUT)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
-endif
 
-# Equivalence of the ECO's routed netlist with the patched RTL
+# Equivalence of the ECO's routed netlist with the RTL
 .PHONY: eco-equiv
-eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO_DIR)/synth/$(TOP).v
-	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,$(ECO_DIR)/synth/stages,yes,$(ECO_RTL_FILES))
-
-# Hand-off, integration top, own checks and sign-off of release 1.2
-# These read the ECO's layout under the frozen flow's names, so a second make runs them with
-# the ECO's folders and takes the final database and GDS as built. Make hands its -o options
-# to no further make, so they also go down in MAKE_KEEP, for the self-tests' runs; without
-# them a self-test rebuilt release 1.1's layout into the ECO's folder. Views written from
-# another layout are removed first.
-ECO_HANDOFF     := $(ECO_DIR)/handoff
-ECO_KEEP         = -o $(ECO_LAYOUT)/10_final.odb -o $(ECO_LAYOUT)/10_final.gds
-ECO_VARIABLES    = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRATION_DIR=$(ECO_DIR)/integration \
-  CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan MAKE_KEEP="$(ECO_KEEP)" $(ECO_KEEP)
-ECO_OWN_CHECKS   = check-scan check-reset-x check-cell-mix check-clock-tree check-throughput check-handoff \
-  check-boundary-sdc check-lef selftest-scan selftest-reset-x selftest-clock-tree selftest-throughput \
-  selftest-handoff selftest-boundary-sdc selftest-lef $(ECO_CHECKS)
-ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v \
-  CHECK_SCAN_NETLIST=$(ECO_LAYOUT)/10_final.v CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb \
-  CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(ECO_LAYOUT)/10_final.def"
-
-.PHONY: handoff integration signoff eco-checks
-
-ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
-handoff: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/10_final.odb
-	@mkdir -p $(ECO_HANDOFF)
-	@sha256sum $(ECO_LAYOUT)/10_final.def | cmp -s - $(ECO_HANDOFF)/layout.sha256 \
-	  || { rm -rf $(ECO_HANDOFF) $(ECO_DIR)/integration $(ECO_DIR)/checks/handoff; mkdir -p $(ECO_HANDOFF); \
-	       sha256sum $(ECO_LAYOUT)/10_final.def > $(ECO_HANDOFF)/layout.sha256; }
-	$(MAKE) handoff-base $(ECO_VARIABLES)
-
-integration: handoff
-	$(MAKE) integration-base $(ECO_VARIABLES)
-
-# The check of cell mix fails on a broken copy of release 1.1's placed layout, which the ECO
-# keeps, so its self-test runs on that layout.
-eco-checks: handoff $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v
-	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_VARIABLES) $(ECO_CHECK_VARIABLES)
-	$(MAKE) selftest-cell-mix
-
-# SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
-# and the target fails if either does.
-signoff: $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
-	status=0; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	exit $$status
-endif
+eco-equiv: $(ECO_LAYOUT)/10_final.odb build/synth/$(TOP).v
+	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,build/synth/stages,yes)
 
 # Wire shapes that the ECO changed, layer by layer
 .PHONY: eco-masks
 eco-masks: $(ECO_LAYOUT)/masks.txt
 
-$(ECO_LAYOUT)/masks.txt: eco/wire_shapes.tcl eco/masks.py $(ECO_LAYOUT)/10_final.odb
-	SHAPES_DB=$(LAYOUT_DIR)/10_final.odb SHAPES_OUT=$(ECO_LAYOUT)/shapes_start.txt $(PNR_EXE) -no_init -exit eco/wire_shapes.tcl > /dev/null
+$(ECO_LAYOUT)/masks.txt: eco/wire_shapes.tcl eco/masks.py $(ECO_LAYOUT)/start.checked $(ECO_LAYOUT)/10_final.odb
+	SHAPES_DB=$(ECO_START_DB) SHAPES_OUT=$(ECO_LAYOUT)/shapes_start.txt $(PNR_EXE) -no_init -exit eco/wire_shapes.tcl > /dev/null
 	SHAPES_DB=$(ECO_LAYOUT)/10_final.odb SHAPES_OUT=$(ECO_LAYOUT)/shapes_eco.txt $(PNR_EXE) -no_init -exit eco/wire_shapes.tcl > /dev/null
 	python3 eco/masks.py $(ECO_LAYOUT)/shapes_start.txt $(ECO_LAYOUT)/shapes_eco.txt | tee $@
 
@@ -149,8 +85,8 @@ $(ECO_LAYOUT)/masks.txt: eco/wire_shapes.tcl eco/masks.py $(ECO_LAYOUT)/10_final
 .PHONY: eco-report
 eco-report: $(ECO_LAYOUT)/paths_start.txt $(ECO_LAYOUT)/paths_eco.txt
 
-$(ECO_LAYOUT)/paths_start.txt: eco/report_paths.tcl $(ECO_SETUP) $(LAYOUT_DIR)/10_final.odb
-	$(LAYOUT_ENV) REPORT_DB=$(LAYOUT_DIR)/10_final.odb REPORT_SPEF=$(LAYOUT_DIR)/10_final.spef \
+$(ECO_LAYOUT)/paths_start.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.checked
+	$(LAYOUT_ENV) REPORT_DB=$(ECO_START_DB) REPORT_SPEF=$(ECO_START_DEF:.def=.spef) \
 	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_start.log eco/report_paths.tcl > /dev/null
 	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_start.log > $@
 

@@ -1,4 +1,4 @@
-# Connect the ECO's spare gates in release 1.1's routed layout and unroute the nets they change
+# Connect the ECO's spare gates in the routed layout and unroute the nets they change
 # No cell is added, removed, moved or resized. The changed nets are listed for the route, and
 # the new paths are read at SS and FF on placement estimates before any routing.
 set stage_corners {slow fast}

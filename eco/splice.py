@@ -71,7 +71,7 @@ def main():
         replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
 
     # The supply pins go to the end of PINS. The database read from this DEF then lists the
-    # block's pins in release 1.1's order, so the abstract is written as 1.1's was.
+    # block's pins in the routed layout's order, so the abstract comes out as the start's.
     patched = supply_pins_last(patched, replacements)
 
     out = []

@@ -9,11 +9,11 @@ and the standard cells with taps, without fill.
 Overflow is the global router's count of overflowing gcell edges, and a dash
 means that the stage was not reached.
 
-signoff.csv holds the figures of the last recorded whole sign-off of each
-configuration: rows named tx_ifft for release 1.1's layout, written by
-``signoff run signoff/tx_ifft.toml --record``, and rows named tx_ifft_eco for
-release 1.2's ECO, written by ``make signoff SIGNOFF_FLAGS=--record``.
-Sign-off's record check holds every later whole run to them.
+signoff.csv holds the figures of the last recorded whole sign-off, rows named
+tx_ifft, written by ``signoff run signoff/tx_ifft.toml --record`` (or ``make
+signoff SIGNOFF_FLAGS=--record``). Sign-off's record check holds every later
+whole run to them. The rows of release 1.2's ECO configuration (tx_ifft_eco)
+are in the file at commit c1c8f61.
 
 .. list-table::
    :header-rows: 1

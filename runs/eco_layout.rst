@@ -111,6 +111,56 @@ register port beside them (x 6 to 10 um, y 52 to 108 um). The spare grid lies
 below the memory row, so the nearest groups (40, 30 and 20) are 45 to 70 um
 away. The two counters, on ``clk``, got the nearest group.
 
+Connections
+-----------
+
+The patch stage connected the gates and moved the loads as listed below. These
+lists stood in the ECO's settings (eco/settings.tcl) up to commit c1c8f61. They
+name release 1.1's netlist, so the settings no longer hold them.
+
+==================  =============================================  =====================
+Spare cell          Inputs by pin                                  Output net
+==================  =============================================  =====================
+spare_40_aoi22x1_0  A1 net331, A2 u_core_sync._0210_,              eco_descriptor_step_n
+                    B1 net331, B2 u_core_sync._0032_
+spare_40_invx2_0    A eco_descriptor_step_n                        eco_descriptor_step
+spare_40_oai22x1_0  A1 u_core_sync._0163_, A2 u_core_sync._0016_,  eco_length_step_n
+                    B1 net327, B2 net327
+spare_40_invx2_1    A eco_length_step_n                            eco_length_step
+spare_40_nor2x1_0   A u_core_sync._0163_, B u_core_sync._0016_     eco_length_full
+spare_40_nand2x1_0  A eco_length_full, B net5137                   eco_length_stop_n
+spare_40_nand2x1_1  A u_core_sync._0122_, B eco_length_stop_n      eco_length_hold
+spare_30_nand2x1_0  A u_reg_port._0083_, B u_reg_port._0084_       eco_errors_low
+spare_30_nand2x1_1  A u_reg_port._0085_, B u_reg_port._0086_       eco_errors_high
+spare_30_nor2x1_0   A u_reg_port._0184_, B u_reg_port._0188_       eco_status_word
+spare_30_oai22x1_0  A1 eco_errors_low, A2 eco_errors_high,         eco_status_error_n
+                    B1 eco_status_word, B2 eco_status_word
+spare_30_aoi22x1_0  A1 u_reg_port._0228_, A2 eco_status_error_n,   eco_status_gate_n
+                    B1 u_reg_port._0228_, B2 u_reg_port._0161_
+spare_30_invx2_0    A eco_status_gate_n                            eco_status_gate
+spare_20_nand2x1_0  A u_reg_port._0145_, B u_reg_port._0147_       eco_info_low_n
+spare_20_nor2x1_0   A net6674, B u_reg_port._0184_                 eco_info_high
+spare_20_nor2x1_1   A eco_info_low_n, B u_reg_port._0161_          eco_info_read_low
+spare_20_nand2x1_1  A eco_info_high, B eco_info_read_low           eco_info_read_n
+spare_20_oai22x1_0  A1 eco_info_read_n, A2 net6676,                eco_info_gate_n
+                    B1 u_reg_port._0243_, B2 u_reg_port._0243_
+spare_20_invx2_0    A eco_info_gate_n                              eco_info_gate
+==================  =============================================  =====================
+
+Loads moved onto the new nets:
+
+=======================  ======================================  ===================
+Net or pin               Loads moved                             New net
+=======================  ======================================  ===================
+``net331``               every load but spare_40_aoi22x1_0 A1    eco_descriptor_step
+                         and B1
+``net327``               every load but spare_40_oai22x1_0 B1    eco_length_step
+                         and B2
+``u_core_sync._0121_``   every load but u_core_sync._0513_ A     eco_length_hold
+``u_reg_port._0895_/A``  that pin                                eco_status_gate
+``u_reg_port._0911_/C``  that pin                                eco_info_gate
+=======================  ======================================  ===================
+
 Route and masks
 ===============
 

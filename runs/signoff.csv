@@ -19,23 +19,3 @@ tx_ifft,synth_cells,57977
 tx_ifft,timed_endpoints,57818
 tx_ifft,transform_lane_cycles,13364
 tx_ifft,wire_length_um,600171
-tx_ifft_eco,bench_cycles,194300
-tx_ifft_eco,bench_lanes,4
-tx_ifft_eco,bench_symbol_cycles,56131
-tx_ifft_eco,bench_traffic_end_ns,172733
-tx_ifft_eco,bench_traffic_start_ns,39193
-tx_ifft_eco,bench_transform_cycles,3341
-tx_ifft_eco,cell_area_um2,10665.3
-tx_ifft_eco,core_area_um2,42468
-tx_ifft_eco,die_area_um2,44374.9
-tx_ifft_eco,excepted_endpoints,23164
-tx_ifft_eco,exceptions,7
-tx_ifft_eco,hold_slack_ns,0.013402
-tx_ifft_eco,max_delays_ns,10.889
-tx_ifft_eco,period_ns,0.889
-tx_ifft_eco,power_mw,63.2165
-tx_ifft_eco,setup_slack_ns,0.027429
-tx_ifft_eco,synth_cells,58183
-tx_ifft_eco,timed_endpoints,57818
-tx_ifft_eco,transform_lane_cycles,13364
-tx_ifft_eco,wire_length_um,601302

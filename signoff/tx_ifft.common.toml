@@ -1,5 +1,4 @@
-# Modes, macros, scan, structure, crossings and port budgets of tx_ifft, shared by release 1.1's
-# configuration and the ECO's
+# Modes, macros, scan, structure, crossings and port budgets of tx_ifft
 
 [[mode]]
 name = "func"

@@ -14,7 +14,8 @@ BENCH_VFLAGS  := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno
 BENCH_RUNS    := workload:1 crs:1 absent:1 frames:1 backpressure:1 backpressure:2 stalls:1 errors:1 \
                  resets:1 twiddle:1 disable:1 saturation:1
 
-.PHONY: bench bench-lanes3 bench-unit bench-unit-kit bench-negative cases
+.PHONY: bench bench-lanes3 bench-unit bench-unit-kit bench-unit-reg-port bench-unit-reg-port-faults \
+        bench-negative cases
 
 # Each run's log ends in BENCH PASS; every run is timed
 define bench_runs
@@ -96,6 +97,29 @@ bench-unit-kit:
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v
 	$(BENCH_DIR)/unit-kit/Vram_tb | tee $(BENCH_DIR)/unit-kit/ram_tb.log
 	grep -q 'BENCH FAIL' $(BENCH_DIR)/unit-kit/ram_tb.log
+
+# Register port and its core-side crossings, on three seeds of the clocks' phase
+REG_PORT_DIR   := $(BENCH_DIR)/reg_port
+REG_PORT_SEEDS := 1 2 3
+
+bench-unit-reg-port:
+	mkdir -p $(REG_PORT_DIR)
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module reg_port_tb -Mdir $(REG_PORT_DIR)/obj -f tb/unit/reg_port.f > $(REG_PORT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(REG_PORT_DIR)/build.log; exit 1; }
+	status=0; \
+	for seed in $(REG_PORT_SEEDS); do \
+	  log=$(REG_PORT_DIR)/seed$$seed.log; \
+	  $(REG_PORT_DIR)/obj/Vreg_port_tb +seed=$$seed > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf 'seed %s  %s  %s\n' $$seed "$$(grep -m 1 ' checks, ' $$log)" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || { status=1; grep -m 5 '^MISS' $$log; }; \
+	done; \
+	exit $$status
+
+# Each seeded fault of the register port must fail the unit test on every seed
+bench-unit-reg-port-faults:
+	python3 tb/unit/reg_port_faults.py
 
 # Case files from the reference model
 cases:

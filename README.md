@@ -29,19 +29,23 @@ cell was added, removed, moved or resized, the clock tree and every base layer
 are release 1.1's, and only M1 to M5 and V1 to V4 change
 ([eco_layout](runs/eco_layout.rst), [eco_function](runs/eco_function.rst)).
 
-How each release is built:
+Each release is built by `make signoff`, `make handoff` and `make
+integration` at its commit:
 
-* **1.2**, from commit c1c8f61: `make signoff` rebuilds release 1.1 from the
-  frozen RTL and flow, checks its final DEF against 1.1's sha256, synthesizes
-  the RTL with the patches in eco/ applied to a copy, connects the spare gates
-  and routes only the 44 changed nets (`make eco-layout`), then signs off the
-  ECO's configuration, signoff/tx_ifft_eco.toml, and runs the own checks.
-  `make handoff` and `make integration` write and use the 1.2 views, in
+* **1.0** from commit 653f0b0 and **1.1** from commit 9a15a92, views in
+  build/handoff.
+* **1.2** from commit c1c8f61. There `make signoff` rebuilds release 1.1,
+  checks its final DEF against 1.1's sha256, applies the metal-only ECO to it
+  and signs off the ECO's own configuration. The views are in
   build/eco/handoff.
-* **1.1**, from commit 9a15a92, or from 1.2's commit with `make signoff-base`,
-  `make handoff-base` and `make integration-base` (views in build/handoff).
-  The RTL, flow and constraints that build it are unchanged in 1.2.
-* **1.0**, from commit 653f0b0.
+* The current commit builds the next release, 1.3, with the same targets and
+  no ECO. Release 1.2's register map is folded into rtl/, tb/ and model/
+  (commit cd0d56e), and the block is synthesized and laid out anew, with its
+  views in build/handoff.
+
+A sign-off run at one of the old commits compares that commit's files with
+today's locked limits and bench, so its lock check fails there for that
+reason alone. The release records of those commits stand.
 
 A clean checkout of c1c8f61 with an empty build folder ran `make signoff
 SIGNOFF_FLAGS=--release`: release 1.1 was rebuilt to its final DEF (sha256
@@ -54,10 +58,11 @@ and scan description equal 1.1's), and `make integration` on them gave
 **INTEGRATION PASS**. The figures below are that run's, unless the row names
 another run. [signoff/pending](signoff/pending) is empty.
 
-The RTL is frozen at commit 0a6c938, with the outline that 46% starting
-utilization gave: a core of 291.276 x 145.800 um in a die of 295.596 x
-150.120 um (44,375 um2, now a locked goal). Release 1.2's function change
-stands as patches in eco/ on that RTL.
+The RTL was frozen at commit 0a6c938 for releases 1.0 to 1.2, with the
+outline that 46% starting utilization gave: a core of 291.276 x 145.800 um in
+a die of 295.596 x 150.120 um (44,375 um2, now a locked goal). Release 1.2's
+function change stood as patches in eco/ on that RTL and is folded into it
+since commit cd0d56e.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,11 +105,10 @@ Open and weak points, none of which fails a check today:
   top, against a bound of 10 ps on the models' pessimism there. A first
   version of the ECO that lengthened those paths failed on it
   ([eco_layout](runs/eco_layout.rst)).
-* Release 1.1's planted faults (review findings R and C) are planted by its
-  own configuration (`make signoff-base`), not by the ECO's, whose copy of the
-  sources they do not patch. The ECO's own cases are covered by the bench,
-  the register port's unit test with its fault script and the LENGTH_COUNT
-  check.
+* Release 1.1's planted faults (review findings R and C) were planted by its
+  own configuration, not by the ECO's, whose copy of the sources they did not
+  patch. The ECO's own cases are covered by the bench, the register port's
+  unit test with its fault script and the LENGTH_COUNT check.
 * One drawn mutant in the new logic survives sign-off's mutant check: it holds
   the LENGTH_COUNT all-ones test at 0, which no bench run can reach in its
   time (about six million cycles). The LENGTH_COUNT check and a fault of the
@@ -148,25 +152,25 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's self-test, the sign-off command on the lock, the
-design description, the bench, mutants and coverage, then the same on the
-patched copy of release 1.2 (its model's self-test, lock, design, bench and
-coverage; its mutants run with its whole sign-off), then synthesis and the
-layout flow through placement, the equivalence proof of the placed netlist,
+design description, the bench, mutants and coverage, the register port's unit
+test and the LENGTH_COUNT check, then synthesis and the layout flow through
+placement, the equivalence proof of the placed netlist,
 the early sign-off on the placed DEF, the floorplan and scan target checks and
 the project's own checks that need no clock tree, each also on a bad input.
 
 | Target | What it does |
 |---|---|
-| `make signoff` | rebuilds release 1.1 to GDS, checks its final DEF, applies the 1.2 ECO, runs the ECO configuration's whole sign-off and the own checks on the ECO's layout; `make signoff-base` signs off release 1.1's layout |
-| `make eco-source`, `make eco-synth`, `make eco-layout`, `make eco-equiv`, `make eco-report`, `make eco-masks` | the patched copy of the sources, its synthesis, the ECO's layout on spare cells, its equivalence with the patched RTL, the changed endpoints' timing before and after, and the changed wire shapes per layer |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF in both modes, plain boundary SDC per mode and corner, scan-inserted netlist, SPEF, scan description and pin-order file of release 1.2 in build/eco/handoff; `make handoff-base` writes release 1.1's in build/handoff |
-| `make integration`, `make selftest-integration` | on release 1.2's views (`make integration-base` on 1.1's), a scratch integration top from the hand-off views alone: placement, supply grid, clock trees, routing, timing at SS and FF in both modes against the boundary SDCs, GDS merge and pictures; each of its checks on a bad input |
+| `make signoff` | builds the layout to GDS, runs the whole sign-off of signoff/tx_ifft.toml (`SIGNOFF_FLAGS=--release` for the release bars), then the own checks and their self-tests on the routed layout; fails if either fails |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF in both modes, plain boundary SDC per mode and corner, scan-inserted netlist, SPEF, scan description and pin-order file in build/handoff |
+| `make integration`, `make selftest-integration` | a scratch integration top from the hand-off views alone: placement, supply grid, clock trees, routing, timing at SS and FF in both modes against the boundary SDCs, GDS merge and pictures; each of its checks on a bad input |
 | `make check-handoff`, `make check-lef` | the hand-off timing models against the routed netlist, port by port, at SS and FF in both modes; the abstract LEF against the routed DEF and GDS |
 | `make report-hold-buffers`, `make report-memory-paths`, `make report-clock-gating` | hold buffers by endpoint class, the memory paths and their margin, clock gating per unit |
 | `make synth`, `make synth-sizing` | synthesis, and synthesis at LANES 3 and 4 with cell counts per unit |
 | `make place`, `make cts`, `make route`, `make eco`, `make gds` | the layout stages, each restarting from the last one saved; `make eco` is the metal-only hold ECO on spare cells |
 | `make bench`, `make bench-lanes3`, `make bench-sim` | the testbench at LANES 4 and 3, and in the four-state simulator |
-| `make checks`, `make checks-selftest` | the project's own checks, and each on a bad input |
+| `make bench-unit-reg-port`, `make bench-unit-reg-port-faults` | the register port's unit test on three seeds, and each of its seeded faults, which the test must catch |
+| `make checks`, `make checks-selftest` | the project's own checks, LENGTH_COUNT at 0xFFFF among them, and each on a bad input |
+| `make eco-start`, `make eco-layout`, `make eco-equiv`, `make eco-report`, `make eco-masks` | a metal-only change of function on spare cells of the routed layout: the start's sha256 check (`ECO_START_DEF`, `ECO_START_SHA256` in eco/eco.mk), the patch and held-wire route of eco/settings.tcl, equivalence with the RTL, the changed endpoints' timing before and after, and the changed wire shapes per layer |
 | `make equiv-synth`, `make equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 
@@ -176,9 +180,9 @@ a stage whose DEF comes out the same leaves the stages behind it alone.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (its configurations are
-signoff/tx_ifft_eco.toml for release 1.2 and signoff/tx_ifft.toml for release
-1.1, with the specification's limits in signoff/tx_ifft.limits.toml), OpenROAD, Verilator, KLayout, Python 3 and GNU
+The project needs the sign-off command `signoff` (its configuration is
+signoff/tx_ifft.toml, with the specification's limits in
+signoff/tx_ifft.limits.toml), OpenROAD, Verilator, KLayout, Python 3 and GNU
 make. The synthesis, layout, simulation and equivalence tools, the versions
 used and the step that each runs are named in [tools/README.rst](tools/README.rst),
 and only tools/ names them.

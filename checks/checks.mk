@@ -307,3 +307,50 @@ selftest-length-saturation:
 	  > $(SELFTEST_DIR)/rtl_length/core_sync.sv
 	@cmp -s rtl/core_sync.sv $(SELFTEST_DIR)/rtl_length/core_sync.sv && { echo "selftest-length-saturation: the stop was not removed"; exit 1; } || true
 	$(call expect_check_failure,check-length-saturation,length_wraps,LENGTH SATURATION FAIL LENGTH_COUNT reads 0x0000 after 65536 length errors,CHECK_RTL_FILES="$(subst rtl/core_sync.sv,$(SELFTEST_DIR)/rtl_length/core_sync.sv,$(RTL_FILES))" CHECK_LENGTH_DIR=$(SELFTEST_DIR)/length_wraps)
+
+# Static drop with the macros at the specification's power scaled to the clk period
+# The specification states each macro's power at its own clk period, and a macro draws more at a
+# shorter one. The run with the powers as stated must come within CHECK_IR_TOLERANCE percent of
+# sign-off's figure, or the check fails, since it would then not measure what sign-off measures.
+# The router's own solver read 10.26 mV on release 1.2 where sign-off read 9.108 mV, so OpenROAD
+# solves here, on the DEF that the final stage writes beside its database.
+CHECK_IR_DB         ?= $(LAYOUT_DIR)/10_final.odb
+CHECK_IR_SIGNOFF    ?= build/signoff-full
+CHECK_IR_POWER      ?= $(CHECK_IR_SIGNOFF)/power/instances.tsv
+CHECK_IR_LIMITS     ?= signoff/tx_ifft.limits.toml
+CHECK_IR_DIR        ?= $(CHECKS_DIR)/ir_scaled
+CHECK_IR_VOLTS      := 0.7
+CHECK_IR_TOLERANCE  := 3
+
+.PHONY: check-ir-scaled selftest-ir-scaled
+checks: check-ir-scaled
+checks-selftest: selftest-ir-scaled
+
+check-ir-scaled: checks/ir_scaled.py checks/ir_scaled.tcl $(CHECK_IR_DB) $(CHECK_IR_LIMITS) design.json $(SIGNOFF_CONFIG)
+	@mkdir -p $(CHECK_IR_DIR)
+	rm -f $(CHECK_IR_DIR)/*.voltage.csv
+	python3 checks/ir_scaled.py macros --limits $(CHECK_IR_LIMITS) --design design.json --out $(CHECK_IR_DIR)/macros.txt
+	for net in VDD VSS; do \
+	  IR_LEFS="$(GDS_LEF)" IR_SETRC=$(PLATFORM_DIR)/setRC.tcl IR_DEF=$(basename $(CHECK_IR_DB)).def IR_POWER=$(CHECK_IR_POWER) \
+	    IR_MACROS=$(CHECK_IR_DIR)/macros.txt IR_NET=$$net IR_VOLTS=$(CHECK_IR_VOLTS) IR_OUT=$(CHECK_IR_DIR) \
+	    $(OPENROAD_EXE) -no_init -no_splash -threads 1 -exit checks/ir_scaled.tcl > $(CHECK_IR_DIR)/$$net.log 2>&1 \
+	    || { grep "IR SCALED FAIL" $(CHECK_IR_DIR)/$$net.log || echo "IR SCALED FAIL solver: the run of $$net stopped"; exit 1; } & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^Ohms\|mW on" $(CHECK_IR_DIR)/VDD.log; \
+	[ $$status = 0 ]
+	python3 checks/ir_scaled.py judge --dir $(CHECK_IR_DIR) --signoff $(CHECK_IR_SIGNOFF) --config $(SIGNOFF_CONFIG) \
+	  --volts $(CHECK_IR_VOLTS) --tolerance $(CHECK_IR_TOLERANCE)
+
+# The specification's macro power ten times over, and a power file with a line that cannot be read
+selftest-ir-scaled: $(CHECK_IR_LIMITS) $(CHECK_IR_POWER)
+	@mkdir -p $(SELFTEST_DIR)
+	awk '$$1 ~ /^macro_mw\./ { $$3 = $$3 * 10 } { print }' $(CHECK_IR_LIMITS) > $(SELFTEST_DIR)/ir_limits.toml
+	@cmp -s $(CHECK_IR_LIMITS) $(SELFTEST_DIR)/ir_limits.toml && { echo "selftest-ir-scaled: the macro power was not raised"; exit 1; } || true
+	awk 'BEGIN { FS = OFS = "\t" } FNR == 2 { $$6 = "none" } { print }' $(CHECK_IR_POWER) > $(SELFTEST_DIR)/ir_power.tsv
+	$(call expect_check_failure,check-ir-scaled,ir_macro_power,IR SCALED FAIL VDD: .* over the limit,CHECK_IR_LIMITS=$(SELFTEST_DIR)/ir_limits.toml CHECK_IR_DIR=$(SELFTEST_DIR)/ir_macro_power)
+	@grep -q "IR SCALED FAIL agreement" $(SELFTEST_DIR)/ir_macro_power.log \
+	  || { echo "check-ir-scaled did not find sign-off's figure out of reach on ir_macro_power"; exit 1; }
+	$(call expect_check_failure,check-ir-scaled,ir_power_line,IR SCALED FAIL input: .*ir_power.tsv line 2 cannot be read,CHECK_IR_POWER=$(SELFTEST_DIR)/ir_power.tsv CHECK_IR_DIR=$(SELFTEST_DIR)/ir_power_line)

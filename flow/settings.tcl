@@ -53,10 +53,12 @@ set pin_layers {south M5 west M4}
 set pin_length 0.192
 
 # Power grid
+# M7 at half the mesh pitch, since most of the static drop at 800 ps arose on M6 and M7 between
+# M7 straps 21.6 um apart
 set grid_straps {
   M5 {width 0.12  spacing 0.072 pitch 5.4  offset 2.7}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
-  M7 {width 0.544 spacing 0.16  pitch 21.6 offset 5.4}
+  M7 {width 0.544 spacing 0.16  pitch 10.8 offset 5.4}
   M8 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
   M9 {width 1.6   spacing 1.0   pitch 21.6 offset 5.4}
 }

@@ -227,3 +227,13 @@ are in the file at commit c1c8f61.
      - -
      - 0
      - 20,659
+   * - `ir_drop <ir_drop.rst>`_
+     - 0f402a1 (grid trials), check at f76142d
+     - 1.2's routed layout, grid trials at 800 ps power; VDD 1.488% on 1.2's
+       grid and 1.092% with M7 every 10.8 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -44,7 +44,17 @@ proc driven_from_port {net} {
   return 0
 }
 
+# The unit of an endpoint is its instance path without the register's own name or indices.
+proc endpoint_unit {inst} {
+  set path {}
+  foreach part [lrange [split [regsub -all {\\?\[[0-9]+\\?\]} [$inst getName] {}] .] 0 end-1] {
+    lappend path $part
+  }
+  return [expr {[llength $path] ? [join $path .] : "top"}]
+}
+
 set counts [dict create scan 0 memory 0 port 0 functional 0 mixed 0]
+set functional_units [dict create]
 set buffers 0
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} {
@@ -54,6 +64,7 @@ foreach inst [$block getInsts] {
 
   # Follow the run of hold buffers downstream
   set classes {}
+  set units {}
   set frontier [list $inst]
   set seen {}
   while {[llength $frontier]} {
@@ -79,6 +90,7 @@ foreach inst [$block getInsts] {
             }
           } else {
             lappend classes [endpoint_class $load]
+            lappend units [endpoint_unit $load_inst]
           }
         }
       }
@@ -96,6 +108,11 @@ foreach inst [$block getInsts] {
   }
   set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : "mixed"}]
   dict incr counts $class
+  if {$class eq "functional"} {
+    foreach unit [lsort -unique $units] {
+      dict incr functional_units $unit
+    }
+  }
 }
 
 if {$buffers == 0} {
@@ -107,5 +124,10 @@ dict for {class count} $counts {
   puts $out [format "%-12s %6d" $class $count]
 }
 puts $out [format "%-12s %6d" total $buffers]
+puts $out ""
+puts $out "functional hold buffers by endpoint unit (a run that feeds two units counts in each)"
+foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $functional_units] {
+  puts $out [format "%-48s %6d" $unit $count]
+}
 close $out
 puts [exec cat $::env(REPORT_FILE)]

@@ -480,8 +480,7 @@ Release 1.3 runs the core clock at 800 ps. Its RTL changes were reviewed before
 they were written, against the requirements and the changed specification
 alone, by working concrete cases through them. The review found no fault in
 the pipeline itself, and the faults below in the specification around it, each
-fixed before the RTL was written. The status column is filled in from the runs
-that the release notes name.
+fixed before the RTL was written. The status column names the run that shows each row.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +501,7 @@ that the release notes name.
      - The interface gives 1.25 GHz, 355 and 400 ps of 800 ps, and says that
        the budgets keep their time from 1.2.
      - Sign-off's port budgets (sdc, slack) at 800 ps.
-     - open
+     - passes: sign-off's sdc, slack and clocks at 800 ps, release run of 101bd03
    * - Y2
      - medium
      - The floorplan section still put all of the 3% static drop in this
@@ -512,7 +511,7 @@ that the release notes name.
        above.
      - Sign-off goal ``ir_drop_pct`` at most 1.3; own check of the drop at the
        faster macro power.
-     - open
+     - passes: goal ``ir_drop_pct`` 1.02%, own check 1.028%, release run of 101bd03
    * - Y3
      - low
      - The summation pipeline table had no LTE rows; with a one-register read
@@ -529,7 +528,7 @@ that the release notes name.
      - The interface names the read pointer and its nine copies beside the DFE
        pins, and no stall enable.
      - Sign-off's port budget on ``m_axis_tready`` (400 ps at 800 ps).
-     - open
+     - passes: sign-off's port budgets at 800 ps, release run of 101bd03
    * - Y5
      - low
      - The outline stays frozen while the RTL gains about 1,300 flops, so the
@@ -538,7 +537,7 @@ that the release notes name.
        in the floorplan section, and the check held to at most 48%; its
        self-test fails on a ceiling of 40%.
      - ``make check-floorplan`` and ``make check-floorplan-test`` in CI.
-     - open
+     - passes: 47.33% at the start, ``make check-floorplan`` in CI of 214df58
    * - Y6
      - low
      - The spare paragraph gave 675 cells for 50 groups whose listed cells
@@ -546,7 +545,7 @@ that the release notes name.
      - The paragraph counts each group's 13 cells with its tie cell, and the
        five new unit groups: 740 cells in 55 groups.
      - The placement stage's spare cell count.
-     - open
+     - passes: 740 cells in 55 groups in the placement log, release run of 101bd03
    * - Y7
      - low
      - "Every flop is on a scan chain" contradicted the 25 spare flops that no
@@ -554,7 +553,7 @@ that the release notes name.
      - The specification says every functional flop, and names the spare
        flops as the only others.
      - Own scan check (chains against the placed database).
-     - open
+     - passes: 12,407 functional flops on 16 chains, own scan check, release run of 101bd03
 
 The cases worked that showed no fault: a burst with the DFE always ready and
 with ``m_axis_tready`` toggling; the queue's credits at 0 and 7; the 30 kHz
@@ -567,3 +566,104 @@ and 4,287 at three, against 3,500 and 4,667, and at most about 69,300 per
 window); bank read to bank write at 8 and 9 edges; the macro power at the faster
 clock. The review could not compute the synchronizers' MTBF at 1.25 GHz, since
 the documents give no settling constants; the core reset gains a stage.
+
+Findings of the speed grade's request and of the reading of release 1.2
+-----------------------------------------------------------------------
+
+The request's own review (X) and a reading of release 1.2's records (W) gave
+these findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 24 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - X1
+     - medium
+     - At 800 ps the logic's power rises, and with 1.2's grid the block's drop
+       would reach about 1.40 to 1.44%; with the 1.70% that the integration
+       notes leave the level above, the rail would reach 3.1%.
+     - The block keeps 1.2's share: goal ``ir_drop_pct`` at most 1.3 in the
+       configuration, and M7 straps every 10.8 um instead of 21.6 um.
+     - Sign-off's goals and ir checks; the ir_drop run record.
+     - passes: 1.02%, release run of 101bd03
+   * - X2
+     - medium
+     - Sign-off's macro power is locked at full rate for 1.125 GHz (3 and 5
+       mW), so its drop at 800 ps counts 20 mW where 22.2 mW is due.
+     - Own check ``check-ir-scaled`` solves the grid with 3.33 mW per 256x128
+       and 5.56 mW for the 256x256 and holds it to 1.30%; its self-test fails
+       on ten times the macro power and on an unreadable power line.
+     - ``make signoff`` own checks.
+     - passes: 1.028%, release run of 101bd03
+   * - X3
+     - low
+     - The SDC gave the scan pairs 40% of the ``clk`` period, 320 ps at 800 ps,
+       while the configuration and the integration notes promise 355.6 ps.
+     - The scan pairs on ``clk`` keep 355.6 ps in the functional mode.
+     - Sign-off's sdc and slack; the boundary SDC per mode; the integration
+       top's scan rows.
+     - passes: release run of 101bd03; +28.2 ps budget left on the scan inputs
+       at the integration top at SS
+   * - X4
+     - medium
+     - The worst DFE outputs and ``s_axis_tready`` start at the core reset
+       synchronizer on the west edge, and the data bits at the skid buffer's
+       read pointer driving 257 multiplexers; a registered output would gate
+       the reset a cycle late.
+     - The core reset passes one more register in two copies, the south one
+       gating the stream ports' skid buffers: assertion immediate, release one
+       cycle later on both; the read pointer is copied per 32-bit slice.
+     - Own reset-X check on RTL and netlist; the bench's reset runs; sign-off's
+       crossings and slack at 800 ps.
+     - passes: release run of 101bd03
+   * - W1
+     - low
+     - Release 1.2's ECO removed every wire of each changed net and routed it
+       again, so nine masks changed for 44 nets.
+     - Kept in view for the next metal-only change; the ECO stages stay the
+       block's ECO flow, starting from 1.3's final DEF.
+     - The ECO stages and their start sha256; the eco_layout run record.
+     - open: no ECO on 1.3 yet
+   * - W2
+     - medium
+     - Release 1.2's spare grid lay 45 to 70 um from the register port and the
+       counters, and took the counters' setup slack at SS from +266 to +79 ps.
+     - Five spare groups beside the register port (2), the status counters (2)
+       and the sequencer (1), besides the grid.
+     - The placement log's spare groups.
+     - passes: groups 50 to 54 placed beside their units, release run of
+       101bd03
+   * - W3
+     - medium
+     - 1.2's shipped configuration planted none of the review findings' faults.
+     - The configuration that signs off 1.3 plants the 20 faults.
+     - Sign-off's faults check.
+     - passes: 20 of 20, release run of 101bd03
+   * - W4
+     - low
+     - 1.2's spare-gate list was derived with scripts that were not kept.
+     - The next ECO keeps its derivation or states its steps in its record;
+       1.2's equivalence proof stands for its list.
+     - The eco_layout run record.
+     - open: applies to the next ECO
+   * - W5
+     - low
+     - The 1.2 release notes said that no more than 45 changed nets are
+       rerouted, while the goal and record give 44.
+     - Corrected in the release notes.
+     - Release notes, Release 1.2, How it is built.
+     - fixed
+   * - W6
+     - low
+     - The models read the register port's inputs 9.1 ps pessimistic against a
+       10 ps bound at the integration top.
+     - Kept in the integration record of each release.
+     - ``make integration``.
+     - open: 8.90 ps on 1.3's register port inputs, but two deframer input hold
+       checks read 11.24 ps and fail the bound, release run of 101bd03

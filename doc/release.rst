@@ -8,7 +8,217 @@ zeroing, one memory-based IFFT engine with four radix-2 lanes, LTE and NR
 summed sample by sample with NR's phase compensation and each cyclic prefix,
 and 2,192- or 2,208-sample bursts out to the DFE. It is a hard block of
 295.596 x 150.120 um on ASAP7, routed flat with six SRAM macros, with its core
-clock at 889 ps (1.125 GHz) at SS and its register port at 100 MHz.
+clock at 800 ps (1.25 GHz) from release 1.3 on, 889 ps (1.125 GHz) up to
+release 1.2, at SS, and its register port at 100 MHz.
+
+Release 1.3
+===========
+
+Version 1.3 is commit 101bd03. It is a 1.25 GHz speed grade of release 1.2:
+the same function, ports, outline, pin places and pin order, with the core
+clock at 800 ps at SS, 0.63 V, 100 C, and every other target of the
+specification as it stands. It is a new implementation on every layer.
+Release 1.2 is built from commit c1c8f61, 1.1 from 9a15a92 and 1.0 from
+653f0b0; a sign-off run at those commits compares today's locked bench, so its
+lock check fails there for that reason alone, and their records stand.
+
+**1.3 is not released.** Its sign-off passes with the release bars, its own
+checks and ``make handoff`` pass, but ``make integration`` ends in
+INTEGRATION FAIL on one finding, listed under `Open`_.
+
+What changed and why
+--------------------
+
+* **Release 1.2 folded into the sources** (commit cd0d56e). The ECO's RTL,
+  bench and model patches are applied to rtl/, tb/, model/ and design.json,
+  so tb/ equals the locked sign-off bench; the patched copy, its
+  configuration and its target redirection are gone (0f402a1). The metal-only
+  ECO stages stay as the block's ECO flow; their start is a setting, now 1.3's
+  final DEF (sha256 42111f1c...).
+* **Phase rotators in three stages** (147fde1). On release 1.2's sign-off
+  timing at SS, 457 of the 646 endpoints under 89 ps of setup slack were the
+  rotators' sum, carry and floor registers (worst ``real_floor[17]`` at
+  +27.4 ps), and 1.2's netlist timed at 800 ps missed by 65 ps at the
+  rotator's final add. The rotator now registers three vectors of the
+  products, then the last 3:2 level with the low 15-bit add, then the high
+  18-bit add. The LTE read, the summation's valid and zero flags and the
+  queue move one cycle later (seven queue places), so LTE samples still meet
+  the NR samples of their beat. The rotators sit after the IFFT, so the stage
+  costs latency only, not a cycle of the bank read-to-write loop.
+* **Reset gating of the stream ports** (147fde1). The worst DFE outputs and
+  ``s_axis_tready`` started at the core reset synchronizer on the west edge
+  (``s_axis_tready`` +89.5 ps at 889 ps, -28 ps at 800 ps on 1.2's netlist).
+  The core reset now passes one more register after its synchronizer, in two
+  copies: one for the core, one placed by the south edge that gates the
+  ingress and egress skid buffers. Assertion through the synchronizer's
+  asynchronous reset stays immediate; release comes one cycle later on both
+  copies alike, never before the logic behind the ports.
+* **Read pointer copies in the DFE skid buffer** (147fde1). The data outputs
+  started at the read pointer, one flop that drove 257 multiplexers (-50 ps
+  at 800 ps on 1.2's netlist). The pointer now has a copy for each 32-bit
+  slice of the outputs.
+* **The butterfly lanes' multipliers are unchanged.** At 800 ps on 1.2's
+  netlist they missed by 63 ps; resynthesized at 800 ps they meet (the
+  layout's worst path at SS is +33.2 ps), so no stage was added to the
+  read-to-write loop, which stays at 8 cycles at four lanes and 9 at three.
+* **Constraints at 800 ps** (7fd8c96). ``clk`` is 0.8 ns in the constraints
+  and design.json; the port budgets keep their time (355 ps, 400 ps, 5 ns;
+  the scan pairs on ``clk`` 355.6 ps in the functional mode); the
+  configuration's goals hold ``period_ns`` at most 0.800 and ``ir_drop_pct``
+  at most 1.3.
+* **Supply grid** (a0fc33c). M7 straps every 10.8 um instead of 21.6 um, at
+  the same width. On 1.2's layout at 800 ps power the drop fell from 1.49%
+  to 1.09% (ir_drop). A new own check, ``check-ir-scaled``, solves the final
+  layout's grid with the macros' power scaled to the clock (3.33 mW per
+  256x128, 5.56 mW for the 256x256) and holds it to 1.30%.
+* **Spare cells**: 740 cells in 55 groups, the five new groups beside the
+  register port (2), the status counters (2) and the sequencer (1), as well as
+  the grid.
+
+The change went through the specification's design review before its RTL;
+the review table has its rows (Y1 to Y7), the findings of the speed grade's
+request (X1 to X4) and of the reading of release 1.2 (W1 to W6).
+
+Release check
+-------------
+
+A clean checkout of 214df58 ran ``make signoff SIGNOFF_FLAGS=--record``
+(SIGNOFF PASS, 29 checks, own checks pass, 32 minutes at 8 threads) to
+record 1.3's figures in runs/signoff.csv (149405d). A clean checkout of
+101bd03 with an empty build folder then ran, in turn::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make handoff
+  make integration
+
+``make signoff`` built the layout (final DEF sha256 42111f1c..., the same as
+the record run's) and gave **SIGNOFF PASS** with the release bars: 30 checks
+passed, lock, goals, faults (20 of 20, planted on this configuration) and
+record among them; frozen, antenna, rebuilt and levels not applicable. It
+took 30 minutes on 15 cores. The own checks passed in the same run, and each
+failed on its bad input:
+
+=======================  =========================================================
+Check                    Result in the release run
+=======================  =========================================================
+check-scan               12,407 flops on 16 chains, 359 to 820 a chain
+check-reset-x            no control output unknown after reset, RTL and netlist
+check-cell-mix           SLVT on 6.86% of the routed cells (limit 35%)
+check-clock-tree         register spread 13.6 ps at SS, 17.0 ps at FF (25 ps)
+check-throughput         3,342 cycles a transform and read to write in 8 cycles
+                         at four lanes; 4,288 and 9 at three
+check-handoff            models against the routed netlist, both modes, SS and FF
+check-boundary-sdc       the six boundary SDCs are plain SDC
+check-lef                the abstract agrees with the DEF and GDS
+check-length-saturation  LENGTH_COUNT reaches 0xFFFF and stays there
+check-ir-scaled          1.028% with the macros at 800 ps power (limit 1.30%)
+=======================  =========================================================
+
+``make handoff`` passed. ``make integration`` placed and routed the
+integration top with its clock at 800 ps and ended in **INTEGRATION FAIL**:
+the models read two deframer input hold checks (worst ``s_axis_tdata[113]``)
+11.24 ps pessimistic at SS, in both modes, against the check's 10 ps. Every
+budget outside the block was met (least: +4.5 ps on a deframer input at FF).
+The models read the register port's inputs 8.90 ps pessimistic (9.15 in
+1.2), the figure that review finding W6 asked to keep in view.
+
+Figures
+-------
+
+From the release run of 101bd03, beside release 1.2's release run. Slacks in
+ps.
+
+==================================  ==========================  ==========================
+Item                                1.2 (889 ps)                1.3 (800 ps)
+==================================  ==========================  ==========================
+Setup, functional, SS / TT / FF     +27.4 / +177.6 / +238.0     +33.2 / +147.6 / +199.5
+Hold, both modes, SS / TT / FF      +30.5 / +21.4 / +13.4       +32.8 / +21.7 / +14.0
+Setup, shift mode at 100 MHz, SS    +3,873                      +4,140
+Clock skew (sign-off)               17.5                        17.8
+Mean insertion, SS / FF             277.5 / 165.9               292.5 / 174.2
+Port registers off the mean clock   10.5                        9.9 (limit 40 on clk)
+Synthesized / placed cells          58,183 / 68,238             59,599 / 70,795
+SLVT share, routed                  5.60%                       6.86%
+Static IR drop (sign-off)           1.30%                       1.02%; 1.028% with the
+                                                                macros at 800 ps power
+Power at the workload               63.2 mW, 39.3 in SRAMs      68.1 mW, 41.3 in SRAMs
+Workload and its energy             172,693 ns, 10,918 nJ       159,353 ns, 10,853 nJ
+DRC, LVS, router                    0 judged, passes, 0         0 judged, passes, 0
+Bench, mutants                      12 runs, 35.6 s;            12 runs, 20.9 s;
+                                    29/30, 18/20                29/30, 19/20
+Coverage, lines / branches          99.6% / 98.7%               99.6% / 98.5%
+Transform, window (cycles)          3,341, 56,131               3,342, 56,139
+==================================  ==========================  ==========================
+
+Power and energy rest on the SRAMs' typical-only view and sign-off's locked
+macro power (full rate at 1.125 GHz), so both are estimates; 1.2's energy is
+its recorded power times its recorded workload time.
+
+Hold buffers by class, at global route (``make report-hold-buffers``):
+
+==========  ======  ======  ===================================================
+Class       1.2     1.3     Where 1.3 differs
+==========  ======  ======  ===================================================
+scan        724     775
+memory      982     1,019
+port        1,677   1,066   fewer: the ports' reset now comes from a register
+                            by the south edge
+functional  1,894   2,743   more: 1,386 end in the top level's own gates and
+                            627 in the twiddle macro's inputs; the cause is
+                            not traced (see Open)
+mixed       12      9
+total       5,289   5,612
+==========  ======  ======  ===================================================
+
+Hand-off views
+--------------
+
+``make handoff`` wrote 1.3's views into build/handoff from the 800 ps
+constraints. The abstract LEF and the pin-order file equal release 1.2's by
+checksum, so the block drops into 1.2's slot; the other views are new with
+the new layout.
+
+======================  ================================================================
+View                    sha256
+======================  ================================================================
+tx_ifft.gds             df83cfd7d697ad9fb3a726f45bf3e1106f6b7145955f9cb1fe82e0a488025648
+tx_ifft.lef             5b8b9a17edb02dc7e67e208e27e3e7483c6914ece8cd28df3aaef79b9f4def6a
+tx_ifft.v               dd33c28bd8944ee3e5085c05dfc5773f59190c6c874b6e780d0c7ce3875bae48
+tx_ifft.spef            09ff1b4c5eb37cee047b2da9d2499125c01e34febfedcd0d0ffef64205dbd141
+tx_ifft_func_ss.sdc     e93810959462d521ece8a1ce67b538f0e6b95985efde819f9b412eb2a6c21cbd
+tx_ifft_func_tt.sdc     0e9504af8d4035ed6c29cdf28460fe848da6022e29de7b085f476393fe279b3e
+tx_ifft_func_ff.sdc     cabe78f5156b8d7ecfec2e129ab303e06fa331aee4eafe48305a9ccc0f363d5e
+tx_ifft_shift_ss.sdc    f1cd336a4c6093d5df013cd0de80c542cc6d3b6fd0069f2a48d11a1b7b23f86f
+tx_ifft_shift_tt.sdc    45c684618bd16ac821e89fc603d8d697325c33cea17da63d9548b40cd12020ac
+tx_ifft_shift_ff.sdc    1dc896de56ac11ba2c8cb6a56f907af24ee306076d412f2177c9d83d47514dbb
+tx_ifft_ss.lib          129e11e8bb2f9af75409f85ad2674ece9081499b910d624f908894e5ab53d1e7
+tx_ifft_ff.lib          03b63a3a76307fed085882c9dabe39393c16284cbcb9cf9ff086cf879ddb192e
+tx_ifft_shift_ss.lib    b03a7932425c45c374432c3c795cf544e74321cdbbe082cff4b757fd17cc3423
+tx_ifft_shift_ff.lib    b03f28d6d61d36b21d14991756b150abc1b17f08b342b1fe0ad0037aff714b91
+tx_ifft_scan.txt        b7c786966ba0384680d680586bfb30a3bfe71f5e9d7488c246dbadef5f76b8f0
+pin_order.txt           ecde6331ceaf05b75a8f1a299d333edda457bd68e6d6bacdc1a36d2396474df0
+======================  ================================================================
+
+Each Liberty view is written in a session of its own corner.
+
+Open
+----
+
+* ``make integration`` fails: the models read the deframer inputs' hold
+  11.24 ps pessimistic at SS (bound 10 ps) on two checks, worst
+  ``s_axis_tdata[113]`` (the top reads 162.53 ps inside the block, the routed
+  block 151.29 ps). Pessimism is safe for the level above, but the check
+  holds the models to 10 ps and it is not met; the cause, the router's timer
+  against the open timer on those input paths as in W6, is not yet traced on
+  1.3's layout. Until it is, 1.3 is not released.
+* The functional hold buffers grew from 1,894 to 2,743; where they sit is
+  reported, why is not traced. At 800 ps setup at SS is still +33.2 ps.
+* The least budget left at the integration top is +4.5 ps, on a deframer
+  input at FF.
+* Power and the drop use the SRAMs' typical-only view; sign-off's drop counts
+  the locked full-rate macro power, and only the own check scales it.
+* The points listed for 1.2 and 1.1 below still hold where they concern the
+  flow, the models and the bench; the ECO's own points concern 1.2 only.
 
 Release 1.2
 ===========
@@ -57,7 +267,8 @@ patched bench. The ECO is a script on 1.1's database. ``make signoff``:
 4. signs off the ECO's configuration, signoff/tx_ifft_eco.toml, with the same
    locked limits, a ``[frozen]`` table that starts at 1.1's final DEF, and
    goals that no cell is added, removed, moved or resized and no more than the
-   45 changed nets are rerouted;
+   44 changed nets are rerouted (these notes said 45 at first; the goal and
+   the record give 44);
 5. runs the project's own checks on the ECO's layout and views, with the ECO's
    check that LENGTH_COUNT stops at 0xFFFF.
 

@@ -7,10 +7,10 @@ that collide with LTE reference signals, runs every LTE and NR symbol through
 one memory-based IFFT engine (four radix-2 butterfly lanes, four 256x128 bank
 macros, a twiddle macro and a 256x256 symbol buffer), adds LTE and NR sample by
 sample with NR's phase compensation and each cyclic prefix in place, and sends
-2,192- or 2,208-sample bursts to the DFE. It runs at 1.125 GHz on ASAP7 and is
-implemented flat, as one level.
+2,192- or 2,208-sample bursts to the DFE. It runs at 1.25 GHz (release 1.3;
+1.125 GHz up to 1.2) on ASAP7 and is implemented flat, as one level.
 
-![Routed layout](runs/route_respin.png)
+![Routed layout of release 1.3, release run of 101bd03](runs/release13.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the hand-off views and what the
@@ -20,14 +20,17 @@ review findings with their fixes, covering tests and planted faults are in
 
 ## Status
 
-**Version 1.2 is released from commit c1c8f61** ([release notes](doc/release.rst)).
-It changes what the register port reports, as a metal-only ECO on release
-1.1's routed layout: STATUS bit 2 (ERROR) reads 1 while any bit of ERRORS is
-set, INFO bits 7:4 (REVISION) read 1, and DESCRIPTOR_COUNT and LENGTH_COUNT
-stop at 0xFFFF instead of wrapping. Nineteen spare gates carry the change; no
-cell was added, removed, moved or resized, the clock tree and every base layer
-are release 1.1's, and only M1 to M5 and V1 to V4 change
-([eco_layout](runs/eco_layout.rst), [eco_function](runs/eco_function.rst)).
+**Version 1.3, the 1.25 GHz speed grade, is signed off but not released**
+([release notes](doc/release.rst)). It is release 1.2's function, ports,
+outline, pin places and pin order with the core clock at 800 ps, laid out anew
+on every layer. A clean checkout of 101bd03 with an empty build folder ran
+`make signoff SIGNOFF_FLAGS=--release` to **SIGNOFF PASS** (30 checks, lock,
+goals, the 20 planted faults and record among them) with the project's own
+checks passing, and `make handoff` passed, with an abstract LEF and pin-order
+file equal to 1.2's by checksum. `make integration` there ended in
+**INTEGRATION FAIL**: the timing models read two deframer input hold checks
+11.24 ps pessimistic at SS against the check's bound of 10 ps. Until that is
+mended, **1.2 stays the released version**, from commit c1c8f61.
 
 Each release is built by `make signoff`, `make handoff` and `make
 integration` at its commit:
@@ -38,92 +41,77 @@ integration` at its commit:
   checks its final DEF against 1.1's sha256, applies the metal-only ECO to it
   and signs off the ECO's own configuration. The views are in
   build/eco/handoff.
-* The current commit builds the next release, 1.3, with the same targets and
-  no ECO. Release 1.2's register map is folded into rtl/, tb/ and model/
-  (commit cd0d56e), and the block is synthesized and laid out anew, with its
-  views in build/handoff.
+* **1.3** from commit 101bd03 and the commits after it, which change
+  documents only: release 1.2's register map folded into rtl/, tb/ and model/
+  (commit cd0d56e), the RTL changes for 800 ps (147fde1), synthesized and laid
+  out anew, views in build/handoff. The metal-only ECO stages (`make eco-*`)
+  start from 1.3's final DEF.
 
 A sign-off run at one of the old commits compares that commit's files with
 today's locked limits and bench, so its lock check fails there for that
 reason alone. The release records of those commits stand.
 
-A clean checkout of c1c8f61 with an empty build folder ran `make signoff
-SIGNOFF_FLAGS=--release`: release 1.1 was rebuilt to its final DEF (sha256
-2d52ab85fa071196..., 1.1's), the ECO gave the same final DEF as the working
-tree, sign-off of the ECO's configuration gave **SIGNOFF PASS** with the
-release bars (30 checks, frozen, goals and record among them), and the
-project's own checks passed, the ECO's LENGTH_COUNT check among them. `make
-handoff` there gave views equal to the working tree's (the abstract, pin order
-and scan description equal 1.1's), and `make integration` on them gave
-**INTEGRATION PASS**. The figures below are that run's, unless the row names
-another run. [signoff/pending](signoff/pending) is empty.
+The figures below come from the release run of 101bd03, unless the row names
+another run. [signoff/pending](signoff/pending) holds the locked list's one
+row.
 
-The RTL was frozen at commit 0a6c938 for releases 1.0 to 1.2, with the
-outline that 46% starting utilization gave: a core of 291.276 x 145.800 um in
-a die of 295.596 x 150.120 um (44,375 um2, now a locked goal). Release 1.2's
-function change stood as patches in eco/ on that RTL and is folded into it
-since commit cd0d56e.
+The outline is frozen since commit 0a6c938: a core of 291.276 x 145.800 um
+in a die of 295.596 x 150.120 um (44,375 um2, a locked goal). 1.3 starts at
+47.33% utilization in it.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 889 ps, setup slack at least 0 | +27.4 ps (TT +177.6, FF +238.0) | release run, [eco_layout](runs/eco_layout.rst) |
-| Hold, functional mode, SS / TT / FF | at least 0 | +30.5 / +21.4 / +13.4 ps | release run, [eco_layout](runs/eco_layout.rst) |
-| Scan shift mode at 100 MHz, from the shift-mode report | setup and hold at least 0 | setup +3.873 ns at SS, hold +30.5 / +21.4 / +13.4 ps at SS / TT / FF, `scan_en` timed | release run |
+| Core clock at SS, 0.63 V, 100 C | 800 ps, setup slack at least 0 | +33.2 ps (TT +147.6, FF +199.5); 1.2: +27.4 at 889 ps | release run of 101bd03 |
+| Hold, functional mode, SS / TT / FF | at least 0 | +32.8 / +21.7 / +14.0 ps | release run of 101bd03 |
+| Scan shift mode at 100 MHz, from the shift-mode report | setup and hold at least 0 | setup +4.140 ns at SS, hold +32.8 / +21.7 / +14.0 ps at SS / TT / FF, `scan_en` timed | release run of 101bd03 |
 | Uncertainty, OCV | 27 ps setup, 8 ps hold, 5% (10% on the SRAMs' delays and checks) | in the SDC, sign-off sdc check passes | [route_respin](runs/route_respin.rst) |
-| Port budgets | 355 ps, 400 ps, 5 ns; minimum output delay at most 0 | budgets as given; every output at -45 ps, derived in the specification; sign-off slack and clocks pass | [route_respin](runs/route_respin.rst), [output_hold](runs/output_hold.rst) |
-| Port registers against the mean clock arrival | 5% of the clock period, at least 30 ps (44.45 ps on `clk`, 500 ps on `reg_clk`) | 10.5 ps at worst | release run |
-| Sustained transforms, 12 back to back | 14,000 / LANES = 3,500 cycles | 3,341 cycles | sign-off bench, [route_respin](runs/route_respin.rst) |
-| Longest window of eight streams | 80,357 cycles | 56,131 cycles (30 kHz window) | sign-off bench, [route_respin](runs/route_respin.rst) |
-| Bank read to bank write | 10 cycles | 8 (LANES 4), 9 (LANES 3) | own checks, [route_respin](runs/route_respin.rst) |
-| Outline | 2:1, 46% at start, die at most 44,375 um2 | 291.276 x 145.800 um core, 45.9% at the floorplan, 48.6% routed; goal passes | [route_respin](runs/route_respin.rst) |
-| Placed cells | about 50,000 | 57,977 synthesized for 1.1 (58,183 from the patched RTL), 68,238 routed, 5,289 of them hold buffers; the ECO adds none | release run, [eco_layout](runs/eco_layout.rst) |
-| SLVT share | at most 35% of cells | 5.60% routed | own checks, [route_respin](runs/route_respin.rst) |
-| Clock gating | none set | 74.4% of flops behind a clock gate | [clock_gating](runs/clock_gating.rst) |
-| Static IR drop | 3% per rail, shared with the level above | 1.30% in the block, 1.70% left to the level above | release run, [supply_grid](runs/supply_grid.rst) |
+| Port budgets | 355 ps, 400 ps, 5 ns, scan pairs 355.6 ps on `clk`; minimum output delay at most 0 | budgets kept in time at 800 ps; every output at -45 ps, derived in the specification; sign-off slack and clocks pass | release run of 101bd03, [output_hold](runs/output_hold.rst) |
+| Port registers against the mean clock arrival | 5% of the clock period, at least 30 ps (40 ps on `clk` at 800 ps, 500 ps on `reg_clk`) | 9.9 ps at worst | release run of 101bd03 |
+| Sustained transforms, 12 back to back | 14,000 / LANES = 3,500 cycles | 3,342 cycles (4,288 at LANES 3, limit 4,667) | release run of 101bd03 |
+| Longest window of eight streams | 80,357 cycles | 56,139 cycles (30 kHz window) | release run of 101bd03 |
+| Bank read to bank write | 10 cycles | 8 (LANES 4), 9 (LANES 3) | own checks, release run of 101bd03 |
+| Outline | 2:1, die at most 44,375 um2; 1.2's pins and pin order | 291.276 x 145.800 um core, 47.33% at the start, 49.82% routed; goal passes; abstract LEF and pin order equal 1.2's by checksum | release run of 101bd03 |
+| Placed cells | about 50,000 | 59,599 synthesized, 70,795 routed, 5,612 of them hold buffers at global route | release run of 101bd03 |
+| SLVT share | at most 35% of cells | 6.86% routed | own checks, release run of 101bd03 |
+| Clock gating | none set | 74.4% of flops behind a clock gate on release 1.1's layout; not counted again on 1.3 | [clock_gating](runs/clock_gating.rst) |
+| Static IR drop | 1.30% per rail in the block, 1.70% left to the level above | 1.02% (sign-off, locked full-rate macro power); 1.028% with the macros at 800 ps power (own check) | release run of 101bd03, [ir_drop](runs/ir_drop.rst) |
 | Signal layers | M1 to M7 | nothing above M7; M8 and M9 carry the supply mesh, M9 its pins | [route_respin](runs/route_respin.rst) |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | release run, [eco_layout](runs/eco_layout.rst) |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the patched copy (35.6 s); 99.6% lines, 98.7% branches; 29 of 30 and 18 of 20 | release run, [eco_function](runs/eco_function.rst) |
-| Planted faults (review findings) | each caught | 20 of 20 on release 1.1's configuration; not planted on the ECO's (see below) | [route_respin](runs/route_respin.rst), [design_review](doc/design_review.rst) |
-| Clock skew and insertion | skew within the tree builder's 25 ps bound | 17.5 ps at worst; mean insertion 277.5 ps at SS, 165.9 ps at FF; the ECO leaves the tree as it was | release run, [clock_skew](runs/clock_skew.rst) |
-| Memory paths, typical-only SRAM view | none set | meet at SS up to 2.58 times the macros' typical delays (the cells' ratio implies 1.52); writes hold at FF up to 1.83 times the typical 50 ps check, against an aim of 1.5 | [memory_hold](runs/memory_hold.rst) |
-| Integration top from the views | none set | on the 1.2 views: places, routes with 0 violations, joins all 28 supply pins, every budget met in both modes at SS and FF (least +14.4 ps output, +8.1 ps input), models within 0.30 / 9.15 ps of the routed block | release run, [supply_grid](runs/supply_grid.rst) |
-| Power at the workload | none set | 63.2 mW, 39.3 mW of it in the SRAMs (typical-only view: an estimate) | release run |
-| ECO: metal only (1.2) | no cell added, removed, moved or resized; clock tree, base layers, ports, pins, pin order and outline as 1.1's; no more nets rerouted than the patch changes | 0 / 0 / 0 / 0 cells; 44 nets rerouted (the patch's 44); frozen check passes with V5 to M9 held; M1 to M5 and V1 to V4 change | release run, [eco_layout](runs/eco_layout.rst) |
-| Counters stop at 0xFFFF | DESCRIPTOR_COUNT in the bench, LENGTH_COUNT by an own check | saturation run passes; LENGTH_COUNT reaches 0xFFFF after about 6.27 million cycles in the own check | release run, [eco_function](runs/eco_function.rst) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | release run of 101bd03 |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs (20.9 s); 99.6% lines, 98.5% branches; 29 of 30 and 19 of 20 | release run of 101bd03 |
+| Planted faults (review findings) | each caught | 20 of 20, planted on 1.3's configuration | release run of 101bd03, [design_review](doc/design_review.rst) |
+| Clock skew and insertion | skew within the tree builder's 25 ps bound | 17.8 ps at worst; mean insertion 292.5 ps at SS, 174.2 ps at FF | release run of 101bd03 |
+| Memory paths, typical-only SRAM view | none set | meet at SS up to 2.58 times the macros' typical delays (the cells' ratio implies 1.52); writes hold at FF up to 1.83 times the typical 50 ps check, against an aim of 1.5 | release 1.1's layout, not run again on 1.3; [memory_hold](runs/memory_hold.rst) |
+| Integration top from the views | none set | on the 1.3 views at 800 ps: places, routes, every budget met in both modes at SS and FF (least +4.5 ps on a deframer input at FF); **fails** the models' bound: two deframer input hold checks 11.24 ps pessimistic (bound 10), register port inputs 8.90 ps | release run of 101bd03 |
+| Power at the workload | none set | 68.1 mW, 41.3 mW of it in the SRAMs; 10,853 nJ over the 159,353 ns workload (1.2: 63.2 mW at 889 ps) (typical-only SRAM view: an estimate) | release run of 101bd03 |
+| Counters stop at 0xFFFF | DESCRIPTOR_COUNT in the bench, LENGTH_COUNT by an own check | saturation run passes; LENGTH_COUNT reaches 0xFFFF in the own check | release run of 101bd03, [eco_function](runs/eco_function.rst) |
 
 Timing and power that involve the SRAMs rest on their typical-only Liberty
 view, derated by 10% at every corner on delays and checks, and are estimates
 for those paths.
 
-Open and weak points, none of which fails a check today:
+Open and weak points (release run of 101bd03 unless named):
 
-* The ECO's spare groups lie 45 to 70 um from the logic they join, below the
-  memory row. The counters' setup slack at SS fell from +266 to +83 ps and
-  the register port's from 4.39 to 4.37 ns; neither is the block's worst.
-* The router's timer, which writes the timing models, reads the register
-  port's input paths 9.1 ps slower than the open timer of the integration
-  top, against a bound of 10 ps on the models' pessimism there. A first
-  version of the ECO that lengthened those paths failed on it
-  ([eco_layout](runs/eco_layout.rst)).
-* Release 1.1's planted faults (review findings R and C) were planted by its
-  own configuration, not by the ECO's, whose copy of the sources they did not
-  patch. The ECO's own cases are covered by the bench, the register port's
-  unit test with its fault script and the LENGTH_COUNT check.
-* One drawn mutant in the new logic survives sign-off's mutant check: it holds
-  the LENGTH_COUNT all-ones test at 0, which no bench run can reach in its
-  time (about six million cycles). The LENGTH_COUNT check and a fault of the
-  unit test catch it.
-* The twelve bench runs take about 30 s on a quiet machine and 35.6 s in the
-  release run, against sign-off's 40 s; one reading under other load was
-  40.5 s.
-* The ECO's gates were worked out with scripts that are not kept in the
-  repository; the equivalence proofs of the routed netlist against the
-  patched RTL are what shows the patch right.
-* The setup slack at SS is +27.4 ps (+36.1 before the respin), and at TT the
-  worst path is the DFE output `m_axis_tdest[2]`, lengthened by the hold
-  buffers of the -45 ps minimum output delay.
-* Hold buffers went from 2,936 to 5,289 with the respin: 1,459 for the memory
-  aim, and more on the outputs and functional paths.
+* **`make integration` fails on 1.3's views**: the timing models read two
+  deframer input hold checks (worst `s_axis_tdata[113]`) 11.24 ps pessimistic
+  at SS in both modes, against the check's 10 ps. Pessimism is safe for the
+  level above, but the bound is not met and its cause on these paths, the
+  router's timer against the open timer, is not traced. 1.3 is therefore not
+  released.
+* The models read the register port's inputs 8.90 ps pessimistic (9.15 ps on
+  1.2), against the same 10 ps.
+* Hold buffers at global route grew from 5,289 (1.2) to 5,612: functional
+  1,894 to 2,743 (1,386 ending in the top level's own gates, 627 at the
+  twiddle macro's inputs), port 1,677 to 1,066. Why the functional class grew
+  is not traced ([release notes](doc/release.rst)).
+* The least budget left at the integration top is +4.5 ps, on a deframer
+  input at FF.
+* One drawn mutant in the LENGTH_COUNT logic can only be caught after about
+  six million cycles, which no bench run reaches; the LENGTH_COUNT check and
+  a fault of the register port's unit test catch it.
+* The release 1.2 points on the ECO (spare groups far from the logic, the
+  gate list's derivation, faults not planted on the ECO's configuration)
+  concern 1.2 only; 1.3 places spare groups beside the register port, the
+  counters and the sequencer, and plants the 20 faults.
 * The memory aim of 1.5 times the typical hold check is a margin on an
   estimate; the kit has no real FF view of these macros.
 * The flow repairs timing at the slow and fast corners only; the typical corner

@@ -577,3 +577,27 @@ paths about 9.1 ps slower than the open timer of the integration top, so the
 models there are 9.15 ps pessimistic against the routed block, inside the
 10 ps that the integration check allows. A level above that times the block
 flat with the open timer sees those paths that much faster.
+
+Release 1.3 (not released)
+==========================
+
+Release 1.3 is the 1.25 GHz speed grade: ``clk`` at 800 ps, the same function,
+ports, outline, pins and pin order as 1.2. For the level above:
+
+* The abstract LEF and the pin-order file equal release 1.2's by checksum
+  (release run of 101bd03), so the slot, pins and supply connections do not
+  change. The netlist, SPEF, GDS, scan description, models and boundary SDCs
+  are new with the new layout.
+* Port budgets keep their time from 1.2: deframer 355 ps, DFE 400 ps, register
+  port 5 ns, and the scan pairs on ``clk`` 355.6 ps in the functional mode;
+  minimum output delay -45 ps; the level above clocks ``clk`` at 800 ps.
+* Static drop: the block keeps 1.30% of the 3% per rail (1.02% in sign-off,
+  1.028% with the macros' power scaled to 800 ps), and the level above keeps
+  1.70%.
+* ``make check-handoff`` passes on the 1.3 views in both modes at SS and FF.
+  ``make integration`` with the top's clock at 800 ps places and routes the
+  top and meets every budget outside the block (least +4.5 ps on a deframer
+  input at FF), but ends in INTEGRATION FAIL: the models read two deframer
+  input hold checks, worst ``s_axis_tdata[113]``, 11.24 ps pessimistic at SS
+  (bound 10 ps), and the register port's inputs 8.90 ps pessimistic (release
+  run of 101bd03). Until this is mended, the 1.2 views are the released ones.

@@ -237,3 +237,14 @@ are in the file at commit c1c8f61.
      - -
      - -
      - -
+   * - release 1.3 (release notes, section Release 1.3; picture release13.png)
+     - record run at 214df58, release check at 101bd03
+     - new layout at 800 ps, SIGNOFF PASS with the release bars, own checks
+       and hand-off pass, INTEGRATION FAIL (models 11.24 ps pessimistic on two
+       deframer input hold checks, bound 10)
+     - +33.2
+     - 0
+     - +32.8 (FF +14.0)
+     - -
+     - 0
+     - 21,157 (sign-off's cell and macro area)

@@ -64,7 +64,7 @@ in a die of 295.596 x 150.120 um (44,375 um2, a locked goal). 1.3 starts at
 | Core clock at SS, 0.63 V, 100 C | 800 ps, setup slack at least 0 | +33.2 ps (TT +147.6, FF +199.5); 1.2: +27.4 at 889 ps | release run of 101bd03 |
 | Hold, functional mode, SS / TT / FF | at least 0 | +32.8 / +21.7 / +14.0 ps | release run of 101bd03 |
 | Scan shift mode at 100 MHz, from the shift-mode report | setup and hold at least 0 | setup +4.140 ns at SS, hold +32.8 / +21.7 / +14.0 ps at SS / TT / FF, `scan_en` timed | release run of 101bd03 |
-| Uncertainty, OCV | 27 ps setup, 8 ps hold, 5% (10% on the SRAMs' delays and checks) | in the SDC, sign-off sdc check passes | [route_respin](runs/route_respin.rst) |
+| Uncertainty, OCV | 27 ps setup, 8 ps hold, 5% (10% on the SRAMs' delays and checks) | in the SDC, sign-off sdc check passes | release run of 101bd03 |
 | Port budgets | 355 ps, 400 ps, 5 ns, scan pairs 355.6 ps on `clk`; minimum output delay at most 0 | budgets kept in time at 800 ps; every output at -45 ps, derived in the specification; sign-off slack and clocks pass | release run of 101bd03, [output_hold](runs/output_hold.rst) |
 | Port registers against the mean clock arrival | 5% of the clock period, at least 30 ps (40 ps on `clk` at 800 ps, 500 ps on `reg_clk`) | 9.9 ps at worst | release run of 101bd03 |
 | Sustained transforms, 12 back to back | 14,000 / LANES = 3,500 cycles | 3,342 cycles (4,288 at LANES 3, limit 4,667) | release run of 101bd03 |
@@ -75,7 +75,7 @@ in a die of 295.596 x 150.120 um (44,375 um2, a locked goal). 1.3 starts at
 | SLVT share | at most 35% of cells | 6.86% routed | own checks, release run of 101bd03 |
 | Clock gating | none set | 74.4% of flops behind a clock gate on release 1.1's layout; not counted again on 1.3 | [clock_gating](runs/clock_gating.rst) |
 | Static IR drop | 1.30% per rail in the block, 1.70% left to the level above | 1.02% (sign-off, locked full-rate macro power); 1.028% with the macros at 800 ps power (own check) | release run of 101bd03, [ir_drop](runs/ir_drop.rst) |
-| Signal layers | M1 to M7 | nothing above M7; M8 and M9 carry the supply mesh, M9 its pins | [route_respin](runs/route_respin.rst) |
+| Signal layers | M1 to M7 | no signal wire above M7 (0 um of signal wire on M8 and M9); M8 and M9 carry the supply mesh, M9 its pins | release run of 101bd03 |
 | DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes | release run of 101bd03 |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs (20.9 s); 99.6% lines, 98.5% branches; 29 of 30 and 19 of 20 | release run of 101bd03 |
 | Planted faults (review findings) | each caught | 20 of 20, planted on 1.3's configuration | release run of 101bd03, [design_review](doc/design_review.rst) |

@@ -53,7 +53,101 @@ proc endpoint_unit {inst} {
   return [expr {[llength $path] ? [join $path .] : "top"}]
 }
 
+# Registers, latches, clock gates and macros end a trace through the logic; a functional run
+# that ends at a gate is followed on to the registers behind that gate, and back from its input
+# to the registers that launch it, so that each run is named by its launching and capturing
+# units.
+proc is_sequential {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "BLOCK" || [regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc register_unit {inst} {
+  set unit [endpoint_unit $inst]
+  return [expr {[$inst getMaster] ne "" && [[$inst getMaster] getType] eq "BLOCK" ? [$inst getName] : $unit}]
+}
+
+# Units of the registers, macros and input ports that a net's value comes from, up to depth gates back
+proc source_units {net depth} {
+  set units {}
+  set frontier [list $net]
+  set seen [dict create]
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend units "port [$bterm getName]"
+        }
+      }
+      set driver [$net getFirstDriverInst]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      if {[is_sequential $driver]} {
+        lappend units [register_unit $driver]
+        continue
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $frontier]} {
+    lappend units "deeper than $depth gates"
+  }
+  return [lsort -unique [lmap unit $units {regsub {^port (\S+?)\[[0-9]+\]$} $unit {port \1}}]]
+}
+
+# Units of the registers and macros that the loads of a list of pins lead to, through gates
+proc sink_units {iterms depth} {
+  set units {}
+  set frontier $iterms
+  set seen [dict create]
+  for {set level 0} {$level <= $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach iterm $frontier {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[is_sequential $inst]} {
+        lappend units [register_unit $inst]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]]} {
+          lappend units "output port"
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $frontier]} {
+    lappend units "deeper than $depth gates"
+  }
+  return [lsort -unique $units]
+}
+
 set counts [dict create scan 0 memory 0 port 0 functional 0 mixed 0]
+set functional_paths [dict create]
+set traced [dict create port 0 memory 0 functional 0 mixed 0 undetermined 0]
 set functional_units [dict create]
 set buffers 0
 foreach inst [$block getInsts] {
@@ -65,6 +159,7 @@ foreach inst [$block getInsts] {
   # Follow the run of hold buffers downstream
   set classes {}
   set units {}
+  set loads {}
   set frontier [list $inst]
   set seen {}
   while {[llength $frontier]} {
@@ -91,6 +186,7 @@ foreach inst [$block getInsts] {
           } else {
             lappend classes [endpoint_class $load]
             lappend units [endpoint_unit $load_inst]
+            lappend loads $load
           }
         }
       }
@@ -112,6 +208,40 @@ foreach inst [$block getInsts] {
     foreach unit [lsort -unique $units] {
       dict incr functional_units $unit
     }
+    # Launching and capturing units, traced through up to six gates each way; a buffer whose
+    # input comes from another hold buffer takes the units of the run's first buffer.
+    set first $inst
+    while {1} {
+      set driver [[lindex [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set driver_inst [$driver getFirstDriverInst]
+      if {$driver_inst eq "NULL" || ![is_hold_buffer $driver_inst]} {
+        break
+      }
+      set first $driver_inst
+    }
+    set first_input [lindex [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set sources [source_units [$first_input getNet] 6]
+    set sinks [sink_units $loads 6]
+    dict incr functional_paths "[join $sources {, }] -> [join $sinks {, }]"
+
+    # The class of the registers, macros or ports behind the gates
+    set behind {}
+    foreach sink $sinks {
+      lappend behind [expr {$sink eq "output port" ? "port" : [string match *.u_macro $sink] ? "memory" :
+                            [string match deeper* $sink] ? "undetermined" : "functional"}]
+    }
+    set behind [lsort -unique $behind]
+    if {[llength $behind] == 1 && [lindex $behind 0] in {port memory}} {
+      dict incr traced [lindex $behind 0]
+    } elseif {[llength $sources] && [llength [lsearch -all -inline -not -glob $sources "port *"]] == 0} {
+      dict incr traced port
+    } elseif {"undetermined" in $behind} {
+      dict incr traced undetermined
+    } elseif {[llength $behind] == 1} {
+      dict incr traced functional
+    } else {
+      dict incr traced mixed
+    }
   }
 }
 
@@ -128,6 +258,17 @@ puts $out ""
 puts $out "functional hold buffers by endpoint unit (a run that feeds two units counts in each)"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $functional_units] {
   puts $out [format "%-48s %6d" $unit $count]
+}
+puts $out ""
+puts $out "functional hold buffers by what lies behind the gates that end their runs: output ports"
+puts $out "only, macros only, input ports only in front, registers, or a mix (up to six gates each way)"
+dict for {class count} $traced {
+  puts $out [format "%-12s %6d" $class $count]
+}
+puts $out ""
+puts $out "functional hold buffers by launching and capturing units, through up to six gates"
+foreach {path count} [lsort -stride 2 -index 1 -integer -decreasing $functional_paths] {
+  puts $out [format "%6d  %s" $count $path]
 }
 close $out
 puts [exec cat $::env(REPORT_FILE)]

@@ -9,6 +9,8 @@ THREADS  ?= 8
 # Layout
 # The router's own command that makes its wire estimates follow the extraction rules
 LAYOUT_ESTIMATES ?= tools/layout_estimates.tcl
+# The router's own command that times the hand-off views as the sign-off timer does
+HANDOFF_TIMING ?= tools/handoff_timing.tcl
 
 # Synthesis
 # LANES empty keeps the RTL's default. The netlist keeps the RTL's register names, flat,

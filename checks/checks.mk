@@ -184,11 +184,11 @@ $(HANDOFF_CHECK_DIR)/wrapper.v: checks/handoff_wrapper.py $(HANDOFF_DIR)/tx_ifft
 # $(call handoff_check_rule,MODE,CORNER)
 define handoff_check_rule
 $(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl flow/settings.tcl $(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
-    $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef
+    $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
 	HANDOFF_VIEW=netlist HANDOFF_CORNER=$(2) HANDOFF_SDC=$(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/tx_ifft.v HANDOFF_SPEF=$(HANDOFF_DIR)/tx_ifft.spef HANDOFF_OUT=$$@.part \
-	  HANDOFF_THREADS=1 $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $$(@D)/netlist_$(1)_$(2).log 2>&1 \
+	  HANDOFF_THREADS=1 HANDOFF_TIMING=$(HANDOFF_TIMING) $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $$(@D)/netlist_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $$(@D)/netlist_$(1)_$(2).log; echo "HANDOFF MODEL FAIL $(1)_$(2): the netlist's timing did not run"; exit 1; }
 	mv $$@.part $$@
 
@@ -199,7 +199,7 @@ check-handoff-$(1)_$(2): $(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt $(HANDOFF_CH
 	HANDOFF_VIEW=model HANDOFF_CORNER=$(2) HANDOFF_SDC=$(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
 	  HANDOFF_MODEL=$(or $(HANDOFF_CHECK_MODEL),$(call handoff_library,$(1),$(2))) \
 	  HANDOFF_WRAPPER=$(HANDOFF_CHECK_DIR)/wrapper.v HANDOFF_OUT=$(HANDOFF_CHECK_OUT)/model_$(1)_$(2).txt \
-	  HANDOFF_THREADS=1 $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).log 2>&1 \
+	  HANDOFF_THREADS=1 HANDOFF_TIMING=$(HANDOFF_TIMING) $(PNR_EXE) -no_init -exit checks/handoff_timing.tcl > $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).log 2>&1 \
 	  || { tail -5 $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).log; echo "HANDOFF MODEL FAIL $(1)_$(2): the model's timing did not run"; exit 1; }
 	python3 checks/handoff_compare.py $(1)_$(2) $(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt $(HANDOFF_CHECK_OUT)/model_$(1)_$(2).txt
 endef

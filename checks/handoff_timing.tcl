@@ -43,6 +43,11 @@ read_sdc $::env(HANDOFF_SDC)
 if {$view eq "netlist"} {
   read_spef $::env(HANDOFF_SPEF)
 }
+
+# Timed as the views are written, each input of a gate on its own
+if {[info exists ::env(HANDOFF_TIMING)] && $::env(HANDOFF_TIMING) ne ""} {
+  source $::env(HANDOFF_TIMING)
+}
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set data_inputs {}
 foreach port [all_inputs] {

@@ -14,7 +14,7 @@ BOUNDARY_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,tx_ifft.gds tx_ifft.lef tx_ifft.v tx_ifft.spef \
   tx_ifft_ss.lib tx_ifft_ff.lib tx_ifft_shift_ss.lib tx_ifft_shift_ff.lib tx_ifft_scan.txt pin_order.txt) \
   $(BOUNDARY_SDC_FILES)
-HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TIMING=$(HANDOFF_TIMING)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -64,17 +64,17 @@ define handoff_model
 	  HANDOFF_LIBRARY=$(3) $(PNR_EXE) -no_init -exit -log $(basename $(3)).log flow/handoff.tcl > /dev/null
 endef
 
-$(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft.lef $(HANDOFF_DIR)/tx_ifft.v &: flow/handoff.tcl \
+$(HANDOFF_DIR)/tx_ifft_ss.lib $(HANDOFF_DIR)/tx_ifft.lef $(HANDOFF_DIR)/tx_ifft.v &: flow/handoff.tcl $(HANDOFF_TIMING) \
     $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),func,slow)
 	$(call handoff_model,func,slow,$(HANDOFF_DIR)/tx_ifft_ss.lib)
 
-$(HANDOFF_DIR)/tx_ifft_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),func,fast)
+$(HANDOFF_DIR)/tx_ifft_ff.lib: flow/handoff.tcl $(HANDOFF_TIMING) $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),func,fast)
 	$(call handoff_model,func,fast,$@)
 
-$(HANDOFF_DIR)/tx_ifft_shift_ss.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),shift,slow)
+$(HANDOFF_DIR)/tx_ifft_shift_ss.lib: flow/handoff.tcl $(HANDOFF_TIMING) $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),shift,slow)
 	$(call handoff_model,shift,slow,$@)
 
-$(HANDOFF_DIR)/tx_ifft_shift_ff.lib: flow/handoff.tcl $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),shift,fast)
+$(HANDOFF_DIR)/tx_ifft_shift_ff.lib: flow/handoff.tcl $(HANDOFF_TIMING) $(LAYOUT_DIR)/10_final.odb $(call boundary_sdc,$(HANDOFF_DIR),shift,fast)
 	$(call handoff_model,shift,fast,$@)
 
 # Scan chains of a stitched stage, traced in its database

@@ -15,6 +15,11 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $layout_dir/10_final.spef
 
+# The model is timed as the sign-off timer times the block: each input of a gate on its own
+if {[info exists ::env(HANDOFF_TIMING)] && $::env(HANDOFF_TIMING) ne ""} {
+  source $::env(HANDOFF_TIMING)
+}
+
 set library [file rootname [file tail $::env(HANDOFF_LIBRARY)]]
 write_timing_model -library_name $library -cell_name tx_ifft $::env(HANDOFF_LIBRARY)
 

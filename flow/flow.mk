@@ -143,13 +143,16 @@ $(eval $(call layout_stage_rule,9_route,route,$(LAYOUT_DIR)/8_global_route.odb))
 $(eval $(call layout_stage_rule,9_eco,eco,$(LAYOUT_DIR)/9_route.odb))
 $(eval $(call layout_stage_rule,10_final,finish,$(LAYOUT_DIR)/9_eco.odb))
 
-# Hold buffers by the class of their endpoint, behind the clock tree and the global route
+# Hold buffers by the class of their endpoint, behind the clock tree and the global route, and
+# the macros' clock arrival against the registers' at FF, which sets their inputs' hold padding
 .PHONY: report-hold-buffers
 report-hold-buffers: $(LAYOUT_DIR)/7_cts.odb $(LAYOUT_DIR)/8_global_route.odb
 	for stage in 7_cts 8_global_route; do \
 	  $(LAYOUT_ENV) REPORT_STAGE=$$stage REPORT_FILE=$(LAYOUT_DIR)/$${stage}_hold_buffers.txt \
 	    $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/$${stage}_hold_buffers.log flow/report_hold_buffers.tcl || exit 1; \
 	done
+	$(LAYOUT_ENV) REPORT_STAGE=8_global_route REPORT_CORNER=fast REPORT_FILE=$(LAYOUT_DIR)/8_global_route_macro_clocks.txt \
+	  $(PNR_EXE) -no_init -exit -log $(LAYOUT_DIR)/8_global_route_macro_clocks.log flow/report_macro_clocks.tcl
 
 $(LAYOUT_DIR)/final.png: flow/image.tcl $(LAYOUT_DIR)/10_final.odb
 	IMAGE_DEF=$(LAYOUT_DIR)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \

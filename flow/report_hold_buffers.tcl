@@ -148,6 +148,8 @@ proc sink_units {iterms depth} {
 set counts [dict create scan 0 memory 0 port 0 functional 0 mixed 0]
 set functional_paths [dict create]
 set traced [dict create port 0 memory 0 functional 0 mixed 0 undetermined 0]
+set port_sides [dict create input 0 output 0]
+set memory_units [dict create]
 set functional_units [dict create]
 set buffers 0
 foreach inst [$block getInsts] {
@@ -204,6 +206,14 @@ foreach inst [$block getInsts] {
   }
   set class [expr {[llength $classes] == 1 ? [lindex $classes 0] : "mixed"}]
   dict incr counts $class
+  if {$class eq "memory"} {
+    foreach unit [lsort -unique $units] {
+      dict incr memory_units $unit
+    }
+  }
+  if {$class eq "port"} {
+    dict incr port_sides [expr {[driven_from_port [$input getNet]] ? "input" : "output"}]
+  }
   if {$class eq "functional"} {
     foreach unit [lsort -unique $units] {
       dict incr functional_units $unit
@@ -254,6 +264,16 @@ dict for {class count} $counts {
   puts $out [format "%-12s %6d" $class $count]
 }
 puts $out [format "%-12s %6d" total $buffers]
+puts $out ""
+puts $out "memory hold buffers by macro"
+foreach {unit count} [lsort -stride 2 -index 0 $memory_units] {
+  puts $out [format "%-12s %6d" $unit $count]
+}
+puts $out ""
+puts $out "port hold buffers by the side of the block's edge that their run starts or ends at"
+dict for {side count} $port_sides {
+  puts $out [format "%-12s %6d" $side $count]
+}
 puts $out ""
 puts $out "functional hold buffers by endpoint unit (a run that feeds two units counts in each)"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $functional_units] {

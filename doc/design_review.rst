@@ -663,7 +663,12 @@ these findings.
      - low
      - The models read the register port's inputs 9.1 ps pessimistic against a
        10 ps bound at the integration top.
-     - Kept in the integration record of each release.
-     - ``make integration``.
-     - open: 8.90 ps on 1.3's register port inputs, but two deframer input hold
-       checks read 11.24 ps and fail the bound, release run of 101bd03
+     - Kept in the integration record of each release. Traced on 1.3: the
+       models carried the router's reading of gate inputs that share a net as
+       switching together, which the sign-off timer and the level above's
+       timer do not count; the views are now timed as sign-off times the
+       block (tools/README.rst, section "Timing of the hand-off views").
+     - ``make integration``; the integration notes, section "Release 1.3".
+     - fixed: 0.23 ps on 1.3's register port inputs and at most 0.97 ps on any
+       compared check, release run of 40d3444 (8.90 ps and a failing 11.24 ps
+       on two deframer inputs at 101bd03)

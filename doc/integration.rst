@@ -254,8 +254,10 @@ Timing models and margins
 block as one instance, and of the routed netlist with its parasitics, under the
 mode's boundary SDC at the model's corner. It fails where the model is more
 than 1 ps optimistic or 10 ps pessimistic on any port, or where a port has a
-path in one view only. Both views are timed by the router's timer. It passes
-in both modes at both corners (``make checks`` on the respin layout):
+path in one view only. Both views are timed by the router's timer, which
+from release 1.3 on times each input of a gate on its own, as the models are
+written (section "Release 1.3"). It passes in both modes at both corners
+(``make checks`` on the respin layout):
 
 ========  ======  ========  =====================================  ===================================
 Mode      Corner  Compared  Worst optimism                         Worst pessimism
@@ -578,14 +580,14 @@ models there are 9.15 ps pessimistic against the routed block, inside the
 10 ps that the integration check allows. A level above that times the block
 flat with the open timer sees those paths that much faster.
 
-Release 1.3 (not released)
-==========================
+Release 1.3
+===========
 
 Release 1.3 is the 1.25 GHz speed grade: ``clk`` at 800 ps, the same function,
 ports, outline, pins and pin order as 1.2. For the level above:
 
 * The abstract LEF and the pin-order file equal release 1.2's by checksum
-  (release run of 101bd03), so the slot, pins and supply connections do not
+  (release run of 40d3444), so the slot, pins and supply connections do not
   change. The netlist, SPEF, GDS, scan description, models and boundary SDCs
   are new with the new layout.
 * Port budgets keep their time from 1.2: deframer 355 ps, DFE 400 ps, register
@@ -594,10 +596,35 @@ ports, outline, pins and pin order as 1.2. For the level above:
 * Static drop: the block keeps 1.30% of the 3% per rail (1.02% in sign-off,
   1.028% with the macros' power scaled to 800 ps), and the level above keeps
   1.70%.
+* The timing models are written, and ``make check-handoff`` times both its
+  views, with each input of a gate timed on its own, as the sign-off timer and
+  OpenSTA time it. With the router's default, which times inputs that share a
+  net as switching together, the first release check at 101bd03 wrote models
+  that the integration top read up to 11.24 ps pessimistic on deframer input
+  hold checks, over the bound of 10 ps. By the router's reading the block's
+  port slack is smaller than the models say, by up to:
+
+  ===================  ================  ================
+  Ports                SS hold / setup   FF hold / setup
+  ===================  ================  ================
+  deframer stream      11.55 / 8.11 ps   6.56 / 2.45 ps
+  DFE stream           9.06 / 0.11 ps    3.37 / 0.07 ps
+  register port        5.93 / 8.76 ps    2.42 / 4.76 ps
+  scan                 0.11 / 0.10 ps    0.06 / 0.08 ps
+  ===================  ================  ================
+
+  (functional mode, the port slack by the router's timer with its default
+  against OpenSTA on the same netlist, parasitics and boundary SDC, from the
+  first release check at 101bd03). The block's own hold repair counts the
+  effect inside the block. A level above whose timer does not count it
+  should keep that margin at these ports; the integration top's least hold
+  slack at the deframer inputs is +35.3 ps at FF with its derates and
+  uncertainty.
 * ``make check-handoff`` passes on the 1.3 views in both modes at SS and FF.
   ``make integration`` with the top's clock at 800 ps places and routes the
-  top and meets every budget outside the block (least +4.5 ps on a deframer
-  input at FF), but ends in INTEGRATION FAIL: the models read two deframer
-  input hold checks, worst ``s_axis_tdata[113]``, 11.24 ps pessimistic at SS
-  (bound 10 ps), and the register port's inputs 8.90 ps pessimistic (release
-  run of 101bd03). Until this is mended, the 1.2 views are the released ones.
+  top, joins 28 of 28 supply pin shapes and gives INTEGRATION PASS (release
+  run of 40d3444): every budget outside the block is met (least +4.5 ps on a
+  deframer input at FF), and the models are within 0.41 ps optimistic and
+  0.97 ps pessimistic of the routed block on every compared check; the
+  register port's inputs read 0.23 ps pessimistic (8.90 ps at 101bd03, 9.15
+  ps in 1.2).

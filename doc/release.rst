@@ -14,7 +14,7 @@ release 1.2, at SS, and its register port at 100 MHz.
 Release 1.3
 ===========
 
-Version 1.3 is commit 101bd03. It is a 1.25 GHz speed grade of release 1.2:
+Version 1.3 is commit 40d3444. It is a 1.25 GHz speed grade of release 1.2:
 the same function, ports, outline, pin places and pin order, with the core
 clock at 800 ps at SS, 0.63 V, 100 C, and every other target of the
 specification as it stands. It is a new implementation on every layer.
@@ -22,9 +22,13 @@ Release 1.2 is built from commit c1c8f61, 1.1 from 9a15a92 and 1.0 from
 653f0b0; a sign-off run at those commits compares today's locked bench, so its
 lock check fails there for that reason alone, and their records stand.
 
-**1.3 is not released.** Its sign-off passes with the release bars, its own
-checks and ``make handoff`` pass, but ``make integration`` ends in
-INTEGRATION FAIL on one finding, listed under `Open`_.
+**1.3 is released.** Its sign-off passes with the release bars, its own
+checks, ``make handoff`` and ``make integration`` pass on a clean checkout
+of 40d3444. A first release check at 101bd03 built the same layout and
+passed all but ``make integration``, whose timing models read two deframer
+input hold checks 11.24 ps pessimistic against the check's 10 ps; 40d3444
+writes the models as sign-off times the block (below) and changes nothing
+else that the layout or sign-off reads.
 
 What changed and why
 --------------------
@@ -71,6 +75,17 @@ What changed and why
   to 1.09% (ir_drop). A new own check, ``check-ir-scaled``, solves the final
   layout's grid with the macros' power scaled to the clock (3.33 mW per
   256x128, 5.56 mW for the 256x256) and holds it to 1.30%.
+* **Timing models as sign-off times the block** (c1a84d1, e8eb0b9). The
+  router times the inputs of a gate that carry one signal as switching
+  together, the sign-off timer and OpenSTA each on its own. At 101bd03 the
+  models carried the router's reading: an AO32x1 in the ingress skid buffer,
+  whose A2 and A3 share a net, fell in 18.86 ps instead of 30.19 ps, and the
+  integration top read ``s_axis_tdata[113]`` hold 11.24 ps pessimistic. The
+  views and ``make check-handoff`` now time each input on its own; the
+  layout keeps the router's reading, so its hold repair still counts such
+  inputs as switching together. On the ports the two readings differ by up to
+  11.55 ps of hold and 8.76 ps of setup at SS, 6.56 and 4.76 ps at FF
+  (tools/README.rst, section "Timing of the hand-off views").
 * **Spare cells**: 740 cells in 55 groups, the five new groups beside the
   register port (2), the status counters (2) and the sequencer (1), as well as
   the grid.
@@ -85,18 +100,18 @@ Release check
 A clean checkout of 214df58 ran ``make signoff SIGNOFF_FLAGS=--record``
 (SIGNOFF PASS, 29 checks, own checks pass, 32 minutes at 8 threads) to
 record 1.3's figures in runs/signoff.csv (149405d). A clean checkout of
-101bd03 with an empty build folder then ran, in turn::
+40d3444 with an empty build folder then ran, in turn::
 
   make signoff SIGNOFF_FLAGS=--release
   make handoff
   make integration
 
 ``make signoff`` built the layout (final DEF sha256 42111f1c..., the same as
-the record run's) and gave **SIGNOFF PASS** with the release bars: 30 checks
-passed, lock, goals, faults (20 of 20, planted on this configuration) and
-record among them; frozen, antenna, rebuilt and levels not applicable. It
-took 30 minutes on 15 cores. The own checks passed in the same run, and each
-failed on its bad input:
+the record run's and 101bd03's) and gave **SIGNOFF PASS** with the release
+bars: 30 checks passed, lock, goals, faults (20 of 20, planted on this
+configuration) and record among them; frozen, antenna, rebuilt and levels
+not applicable. It took 27 minutes on 15 cores. The own checks passed in the
+same run, and each failed on its bad input:
 
 =======================  =========================================================
 Check                    Result in the release run
@@ -115,18 +130,20 @@ check-ir-scaled          1.028% with the macros at 800 ps power (limit 1.30%)
 =======================  =========================================================
 
 ``make handoff`` passed. ``make integration`` placed and routed the
-integration top with its clock at 800 ps and ended in **INTEGRATION FAIL**:
-the models read two deframer input hold checks (worst ``s_axis_tdata[113]``)
-11.24 ps pessimistic at SS, in both modes, against the check's 10 ps. Every
-budget outside the block was met (least: +4.5 ps on a deframer input at FF).
-The models read the register port's inputs 8.90 ps pessimistic (9.15 in
-1.2), the figure that review finding W6 asked to keep in view.
+integration top with its clock at 800 ps, joined all 28 supply pin shapes,
+and gave **INTEGRATION PASS**: every budget outside the block met in both
+modes at SS and FF (least +4.5 ps on a deframer input at FF), and the models
+within 0.41 ps optimistic (bound 1 ps) and 0.97 ps pessimistic (bound 10 ps)
+of the routed block on every compared check. The register port's inputs,
+which review finding W6 keeps in view, read 0.23 ps pessimistic at SS
+(8.90 ps at 101bd03, 9.15 ps in 1.2, both with the router's reading in the
+models).
 
 Figures
 -------
 
-From the release run of 101bd03, beside release 1.2's release run. Slacks in
-ps.
+From the release run of 40d3444 (the sign-off figures are the same as at
+101bd03, from the same DEF), beside release 1.2's release run. Slacks in ps.
 
 ==================================  ==========================  ==========================
 Item                                1.2 (889 ps)                1.3 (800 ps)
@@ -154,21 +171,37 @@ Power and energy rest on the SRAMs' typical-only view and sign-off's locked
 macro power (full rate at 1.125 GHz), so both are estimates; 1.2's energy is
 its recorded power times its recorded workload time.
 
-Hold buffers by class, at global route (``make report-hold-buffers``):
+Hold buffers by class, at global route (``make report-hold-buffers``; the
+1.2 column is release 1.1's layout, which 1.2 shares, rebuilt to global route
+from 9a15a92). The first four classes name a run of buffers after the pins at
+its end; the report now also follows a run that ends at a gate to what lies
+behind it (hold_buffers_13):
 
-==========  ======  ======  ===================================================
-Class       1.2     1.3     Where 1.3 differs
-==========  ======  ======  ===================================================
-scan        724     775
-memory      982     1,019
-port        1,677   1,066   fewer: the ports' reset now comes from a register
-                            by the south edge
-functional  1,894   2,743   more: 1,386 end in the top level's own gates and
-                            627 in the twiddle macro's inputs; the cause is
-                            not traced (see Open)
-mixed       12      9
-total       5,289   5,612
-==========  ======  ======  ===================================================
+===============================  ======  ======  ==========================================
+Class                            1.2     1.3     Where 1.3 differs, and why
+===============================  ======  ======  ==========================================
+scan                             724     775     1,318 more flops on clk: more links
+memory, at the macro pin         982     1,019
+port                             1,677   1,066   589 / 583 input, 1,088 / 483 output
+functional                       1,894   2,743   grew by the runs below
+- behind gates: output ports     53      729     687 run from the egress skid buffer's
+                                                 registers into the gates before the
+                                                 outputs: output padding moved there
+- behind gates: macros           1,168   1,448   see the macros below
+- behind gates: registers        480     417
+- mixed or deeper than 6 gates   193     149
+mixed                            12      9
+total                            5,289   5,612
+===============================  ======  ======  ==========================================
+
+In all, the output ports took 1,141 buffers on 1.2 and 1,212 on 1.3, and
+the macro inputs 2,150 and 2,467. The growth at the macros lies at banks 0
+and 1 (+303), which 1.2's tree clocked 8.2 and 8.5 ps before the registers'
+mean at FF and 1.3's tree clocks within 1 ps of it; bank 3, clocked 5.5 ps
+earlier than on 1.2, took 62 fewer. The clock tree's settings did not
+change; the tree builder balanced 1.3's placement differently. None of the
+five worst setup paths of any path group at SS passes a hold buffer, so at
+800 ps the growth costs area, not setup.
 
 Hand-off views
 --------------
@@ -176,7 +209,8 @@ Hand-off views
 ``make handoff`` wrote 1.3's views into build/handoff from the 800 ps
 constraints. The abstract LEF and the pin-order file equal release 1.2's by
 checksum, so the block drops into 1.2's slot; the other views are new with
-the new layout.
+the new layout. The four Liberty views are new at 40d3444, where they are
+timed as sign-off times the block; the other views equal 101bd03's.
 
 ======================  ================================================================
 View                    sha256
@@ -191,10 +225,10 @@ tx_ifft_func_ff.sdc     cabe78f5156b8d7ecfec2e129ab303e06fa331aee4eafe48305a9ccc
 tx_ifft_shift_ss.sdc    f1cd336a4c6093d5df013cd0de80c542cc6d3b6fd0069f2a48d11a1b7b23f86f
 tx_ifft_shift_tt.sdc    45c684618bd16ac821e89fc603d8d697325c33cea17da63d9548b40cd12020ac
 tx_ifft_shift_ff.sdc    1dc896de56ac11ba2c8cb6a56f907af24ee306076d412f2177c9d83d47514dbb
-tx_ifft_ss.lib          129e11e8bb2f9af75409f85ad2674ece9081499b910d624f908894e5ab53d1e7
-tx_ifft_ff.lib          03b63a3a76307fed085882c9dabe39393c16284cbcb9cf9ff086cf879ddb192e
-tx_ifft_shift_ss.lib    b03a7932425c45c374432c3c795cf544e74321cdbbe082cff4b757fd17cc3423
-tx_ifft_shift_ff.lib    b03f28d6d61d36b21d14991756b150abc1b17f08b342b1fe0ad0037aff714b91
+tx_ifft_ss.lib          4f4d7ec785900b73a7670ce3d30144bcd7b3a6380d15210a2ee09ce1cc1bf9d3
+tx_ifft_ff.lib          6461e5632beafd11a3317ac76f8fa91fadb7ce2d0af0ef3aac6e8ec7ecef2a66
+tx_ifft_shift_ss.lib    91e3767eab93faf02dbd51f1f59db69e2a8020a85ca8e1152edd7677a981d6d2
+tx_ifft_shift_ff.lib    90ae886311b56487f8fe54e282363314cd3d7cc105b9a2e714e098735e2057ad
 tx_ifft_scan.txt        b7c786966ba0384680d680586bfb30a3bfe71f5e9d7488c246dbadef5f76b8f0
 pin_order.txt           ecde6331ceaf05b75a8f1a299d333edda457bd68e6d6bacdc1a36d2396474df0
 ======================  ================================================================
@@ -204,17 +238,18 @@ Each Liberty view is written in a session of its own corner.
 Open
 ----
 
-* ``make integration`` fails: the models read the deframer inputs' hold
-  11.24 ps pessimistic at SS (bound 10 ps) on two checks, worst
-  ``s_axis_tdata[113]`` (the top reads 162.53 ps inside the block, the routed
-  block 151.29 ps). Pessimism is safe for the level above, but the check
-  holds the models to 10 ps and it is not met; the cause, the router's timer
-  against the open timer on those input paths as in W6, is not yet traced on
-  1.3's layout. Until it is, 1.3 is not released.
-* The functional hold buffers grew from 1,894 to 2,743; where they sit is
-  reported, why is not traced. At 800 ps setup at SS is still +33.2 ps.
+* The models time each input of a gate on its own, as sign-off does. Where
+  inputs that share a net switch together, the block's port paths are faster
+  than the models say: by up to 11.55 ps of hold on the deframer inputs at SS
+  (6.56 ps at FF) by the router's reading. The block's own hold repair counts
+  that effect; a level above whose timer does not should keep that margin on
+  the deframer inputs (the integration top's least hold slack there is
+  +35.3 ps at FF, with the level above's derates and uncertainty).
 * The least budget left at the integration top is +4.5 ps, on a deframer
   input at FF.
+* The output padding moved in front of the egress multiplexers; why the
+  repair chose that side for these outputs was not traced further. The macro
+  inputs took 317 more buffers with the tree's new macro arrivals.
 * Power and the drop use the SRAMs' typical-only view; sign-off's drop counts
   the locked full-rate macro power, and only the own check scales it.
 * The points listed for 1.2 and 1.1 below still hold where they concern the

@@ -248,3 +248,24 @@ are in the file at commit c1c8f61.
      - -
      - 0
      - 21,157 (sign-off's cell and macro area)
+   * - `hold_buffers_13 <hold_buffers_13.rst>`_
+     - 40d3444, against 9a15a92 rebuilt to global route
+     - global route of both layouts, hold buffers traced behind gates
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release13 <release13.rst>`_ (release notes, section Release 1.3)
+     - 40d3444
+     - release check of the same layout with the models timed as sign-off:
+       SIGNOFF PASS with the release bars, own checks, hand-off and
+       INTEGRATION PASS (models within 0.41 ps optimistic, 0.97 ps
+       pessimistic)
+     - +33.2
+     - 0
+     - +32.8 (FF +14.0)
+     - -
+     - 0
+     - 21,157 (sign-off's cell and macro area)

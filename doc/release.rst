@@ -139,6 +139,9 @@ which review finding W6 keeps in view, read 0.23 ps pessimistic at SS
 (8.90 ps at 101bd03, 9.15 ps in 1.2, both with the router's reading in the
 models).
 
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 239c30f, whose
+build files equal 40d3444's, in 430 s.
+
 Figures
 -------
 

@@ -154,6 +154,7 @@ Item                                1.2 (889 ps)                1.3 (800 ps)
 Setup, functional, SS / TT / FF     +27.4 / +177.6 / +238.0     +33.2 / +147.6 / +199.5
 Hold, both modes, SS / TT / FF      +30.5 / +21.4 / +13.4       +32.8 / +21.7 / +14.0
 Setup, shift mode at 100 MHz, SS    +3,873                      +4,140
+Setup, shift mode, TT / FF          not in 1.2's records        +4,576 / +4,669
 Clock skew (sign-off)               17.5                        17.8
 Mean insertion, SS / FF             277.5 / 165.9               292.5 / 174.2
 Port registers off the mean clock   10.5                        9.9 (limit 40 on clk)

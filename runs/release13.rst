@@ -118,4 +118,13 @@ same hold and gaps), and its verdict::
 
 The supply check joined 14 of 14 VDD and 14 of 14 VSS pin shapes under the
 top's straps. ``make integration`` took 46 minutes, beside other runs on the
-machine.
+machine. ``make selftest-integration`` then passed in the same checkout: each
+of its five checks failed on its bad input (an abstract without a pin, a
+missing shift FF model, a pin moved 10 um, a supply pin shape 5 um off its
+strap, the top at SS against the block at FF)::
+
+  pin fails, as it must: VIEWS FAIL: tx_ifft.lef: port m_axis_tdata[0] of the netlist has no pin
+  view fails, as it must: VIEWS FAIL: missing in build/integration/broken/view: tx_ifft_shift_ff.lib
+  moved fails, as it must: GDS FAIL: no wire of the top reaches pin m_axis_tdata[0] on M5
+  supply fails, as it must: SUPPLY FAIL VDD: 1 of 14 pin shapes of u_block under no strap of the top, ...
+  corner fails, as it must: INTEGRATION FAIL func slow: optimistic inside the block: 595 (worst: ...)

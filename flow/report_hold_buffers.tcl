@@ -23,6 +23,16 @@ proc endpoint_class {iterm} {
   return functional
 }
 
+# The first input pin of a cell
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc driven_from_port {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -38,7 +48,7 @@ proc driven_from_port {net} {
     if {![is_hold_buffer $driver] && ![string match BUF* $master] && ![string match input* [$driver getName]]} {
       return 0
     }
-    set input [lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set input [input_iterm $driver]
     set net [$input getNet]
   }
   return 0
@@ -63,8 +73,7 @@ proc is_sequential {inst} {
 }
 
 proc register_unit {inst} {
-  set unit [endpoint_unit $inst]
-  return [expr {[$inst getMaster] ne "" && [[$inst getMaster] getType] eq "BLOCK" ? [$inst getName] : $unit}]
+  return [expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getName] : [endpoint_unit $inst]}]
 }
 
 # Units of the registers, macros and input ports that a net's value comes from, up to depth gates back
@@ -196,7 +205,7 @@ foreach inst [$block getInsts] {
     set frontier $next
   }
 
-  set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set input [input_iterm $inst]
   if {[driven_from_port [$input getNet]]} {
     set classes port
   }
@@ -222,14 +231,14 @@ foreach inst [$block getInsts] {
     # input comes from another hold buffer takes the units of the run's first buffer.
     set first $inst
     while {1} {
-      set driver [[lindex [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      set driver [[input_iterm $first] getNet]
       set driver_inst [$driver getFirstDriverInst]
       if {$driver_inst eq "NULL" || ![is_hold_buffer $driver_inst]} {
         break
       }
       set first $driver_inst
     }
-    set first_input [lindex [lmap iterm [$first getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set first_input [input_iterm $first]
     set sources [source_units [$first_input getNet] 6]
     set sinks [sink_units $loads 6]
     dict incr functional_paths "[join $sources {, }] -> [join $sinks {, }]"
@@ -258,22 +267,23 @@ foreach inst [$block getInsts] {
 if {$buffers == 0} {
   error "stage $::env(REPORT_STAGE) has no hold buffers"
 }
+# One line a name and count, in the order given
+proc put_counts {out counts} {
+  dict for {name count} $counts {
+    puts $out [format "%-12s %6d" $name $count]
+  }
+}
+
 set out [open $::env(REPORT_FILE) w]
 puts $out [format "%-12s %6s" class buffers]
-dict for {class count} $counts {
-  puts $out [format "%-12s %6d" $class $count]
-}
+put_counts $out $counts
 puts $out [format "%-12s %6d" total $buffers]
 puts $out ""
 puts $out "memory hold buffers by macro"
-foreach {unit count} [lsort -stride 2 -index 0 $memory_units] {
-  puts $out [format "%-12s %6d" $unit $count]
-}
+put_counts $out [lsort -stride 2 -index 0 $memory_units]
 puts $out ""
 puts $out "port hold buffers by the side of the block's edge that their run starts or ends at"
-dict for {side count} $port_sides {
-  puts $out [format "%-12s %6d" $side $count]
-}
+put_counts $out $port_sides
 puts $out ""
 puts $out "functional hold buffers by endpoint unit (a run that feeds two units counts in each)"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $functional_units] {
@@ -282,9 +292,7 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $functional_
 puts $out ""
 puts $out "functional hold buffers by what lies behind the gates that end their runs: output ports"
 puts $out "only, macros only, input ports only in front, registers, or a mix (up to six gates each way)"
-dict for {class count} $traced {
-  puts $out [format "%-12s %6d" $class $count]
-}
+put_counts $out $traced
 puts $out ""
 puts $out "functional hold buffers by launching and capturing units, through up to six gates"
 foreach {path count} [lsort -stride 2 -index 1 -integer -decreasing $functional_paths] {

@@ -56,6 +56,173 @@ report_estimate > $out_dir/reports/estimate.txt
 write_register_record -flat $out_dir/reports/registers.tsv
 write_netlist -flat -paths $out_dir/tx_ifft.v
 
+# Gates with two inputs on one net
+# The mapper counts a gate with two inputs joined as a cell of the reduced function and takes
+# it wherever it costs less: AO32x1 with A2 and A3 joined (0.117 um2) for AO22x1 (0.131 um2),
+# or one AO332x1 for a function that needs two cells. No setting of the mapper turns this off.
+# The router's timer times two inputs on one net as switching together and the sign-off timer
+# each on its own, which put their readings of a port's hold up to 11.55 ps apart on release
+# 1.3. So each such gate is written again here, as the cell of its function or, where the
+# joined net falls in two groups of the gate, as two cells with that net factored out. A
+# pattern that the table does not list stops synthesis.
+# Each entry gives the cells in order, the last one driving Y, with the gate's pin that feeds
+# each of their inputs; "-" is the output of the first cell. The last cell takes x2 where the
+# gate had it.
+set joined_covers {
+  AO32:A2/A3             {{AO22x1 A1 A1 A2 A2 B1 B1 B2 B2}}
+  AO32:A1/B1             {{AO21x1 A1 A2 A2 A3 B B2} {AND2x2 A A1 B -}}
+  AO32:B1/B2             {{AND3x1 A A1 B A2 C A3} {OR2x2 A - B B1}}
+  AO33:A1/B1             {{AO22x1 A1 A2 A2 A3 B1 B2 B2 B3} {AND2x2 A A1 B -}}
+  AO221:A1/A2            {{AO21x1 A1 B1 A2 B2 B A1} {OR2x2 A - B C}}
+  AO221:A1/B1            {{OR2x2 A A2 B B2} {AO21x1 A1 A1 A2 - B C}}
+  AO331:A2/A3            {{AND2x2 A B1 B B2} {AO221x1 A1 A1 A2 A2 B1 B3 B2 - C C}}
+  AO331:A1/B1            {{AO22x1 A1 A2 A2 A3 B1 B2 B2 B3} {AO21x1 A1 A1 A2 - B C}}
+  AO331:A1/B1,A2/A3      {{AO21x1 A1 B2 A2 B3 B A2} {AO21x1 A1 A1 A2 - B C}}
+  AO332:A2/A3            {{AO322x2 A1 B1 A2 B2 A3 B3 B1 A1 B2 A2 C1 C1 C2 C2}}
+  AO332:A2/A3,B2/B3      {{AO222x2 A1 A1 A2 A2 B1 B1 B2 B2 C1 C1 C2 C2}}
+  AO332:A1/C1            {{AO21x1 A1 A2 A2 A3 B C2} {AO32x1 A1 B1 A2 B2 A3 B3 B1 A1 B2 -}}
+  AO332:A1/C1,A2/A3      {{OR2x2 A A2 B C2} {AO32x1 A1 B1 A2 B2 A3 B3 B1 A1 B2 -}}
+  AO332:A1/B1,A2/A3      {{AO21x1 A1 B2 A2 B3 B A2} {AO22x1 A1 A1 A2 - B1 C1 B2 C2}}
+  AO332:A1/B1,A2/A3,B2/B3 {{OA21x2 A1 A2 A2 B2 B A1} {AO21x1 A1 C1 A2 C2 B -}}
+  AO332:A1/B1/C1,A2/A3   {{AO21x1 A1 B2 A2 B3 B A2} {OA21x2 A1 - A2 C2 B A1}}
+  OA33:A2/A3             {{OR3x1 A B1 B B2 C B3} {OA21x2 A1 A1 A2 A2 B -}}
+  OA33:A1/A2/A3          {{OR3x1 A B1 B B2 C B3} {AND2x2 A A1 B -}}
+  OA33:A1/B1             {{OA22x2 A1 A2 A2 A3 B1 B2 B2 B3} {OR2x2 A A1 B -}}
+  OA331:A2/A3            {{OR3x1 A B1 B B2 C B3} {OA211x2 A1 A1 A2 A2 B C1 C -}}
+  OA331:A2/A3,B2/B3      {{OR2x2 A A1 B A2} {OA211x2 A1 B1 A2 B2 B C1 C -}}
+  OA331:A1/A2/A3         {{OR3x1 A B1 B B2 C B3} {AND3x1 A A1 B C1 C -}}
+  OA331:A1/B1            {{OA22x2 A1 A2 A2 A3 B1 B2 B2 B3} {OA21x2 A1 A1 A2 - B C1}}
+  OA331:A1/B1,A2/A3      {{OA21x2 A1 B2 A2 B3 B A2} {OA21x2 A1 A1 A2 - B C1}}
+  OA332:A2/A3            {{OR2x2 A B1 B B2} {OA222x2 A1 A1 A2 A2 B1 B3 B2 - C1 C1 C2 C2}}
+  OA332:B2/B3            {{OR2x2 A A1 B A2} {OA222x2 A1 A3 A2 - B1 B1 B2 B2 C1 C1 C2 C2}}
+  OA332:A2/A3,B2/B3      {{OA222x2 A1 A1 A2 A2 B1 B1 B2 B2 C1 C1 C2 C2}}
+  OA332:A1/B1/C1         {{OA22x2 A1 A2 A2 A3 B1 B2 B2 B3} {AO21x1 A1 C2 A2 - B A1}}
+  OA332:A1/B1,A2/A3      {{OA21x2 A1 B2 A2 B3 B A2} {OA22x2 A1 A1 A2 - B1 C1 B2 C2}}
+  OA332:A1/B1,A2/A3,B2/B3 {{AO21x1 A1 A2 A2 B2 B A1} {OA21x2 A1 C1 A2 C2 B -}}
+  OA332:A1/B1/C1,A2/A3   {{OA21x2 A1 B2 A2 B3 B A2} {AO21x1 A1 C2 A2 - B A1}}
+  OA332:A1/C1,A2/A3      {{AO21x1 A1 A2 A2 C2 B A1} {OA31x2 A1 B1 A2 B2 A3 B3 B1 -}}
+}
+
+set netlist [open $out_dir/tx_ifft.v]
+set text [read $netlist]
+close $netlist
+if {[string first _factor $text] >= 0} {
+  error "synth.tcl: the netlist already has names with _factor, which the rewrite of joined inputs adds"
+}
+set lines [split $text \n]
+unset text
+set output_pins {Y Q QN CON SN GCLK}
+set body {}
+set new_wires {}
+set first_cell -1
+set rewritten [dict create]
+set rewritten_gates [dict create]
+set unknown {}
+set count [llength $lines]
+for {set i 0} {$i < $count} {incr i} {
+  set line [lindex $lines $i]
+  if {![regexp {^(\s+)(\w+)_ASAP7_75t_(\w+)\s+(\\\S+|\w+)\s+\($} $line -> indent cell vt name]} {
+    lappend body $line
+    continue
+  }
+  if {$first_cell < 0} { set first_cell [llength $body] }
+
+  # pins of the instance, one a line up to the closing bracket
+  set start $i
+  set connections [dict create]
+  set nets [dict create]
+  while {![regexp {^\s*\);\s*$} [lindex $lines [incr i]]]} {
+    if {![regexp {^\s*\.(\w+)\((.*)\),?\s*$} [lindex $lines $i] -> pin net]} {
+      error "synth.tcl: unparsed pin line [expr {$i + 1}] of the netlist: [lindex $lines $i]"
+    }
+    dict set connections $pin $net
+    if {$pin ni $output_pins} { dict lappend nets [string trim $net] $pin }
+  }
+  set groups {}
+  dict for {net pins} $nets {
+    if {[llength $pins] > 1} { lappend groups [join [lsort $pins] /] }
+  }
+  if {![llength $groups]} {
+    lappend body {*}[lrange $lines $start $i]
+    continue
+  }
+
+  if {![regexp {^(\w+?)x(\d+)$} $cell -> function drive]} {
+    set function $cell
+    set drive 1
+  }
+  set key $function:[join [lsort $groups] ,]
+  if {![dict exists $joined_covers $key]} {
+    lappend unknown "$name $cell $key"
+    lappend body {*}[lrange $lines $start $i]
+    continue
+  }
+  set covers [dict get $joined_covers $key]
+  set plain_name [string trimleft $name \\]
+  set area_before [get_property [get_lib_cells ${cell}_ASAP7_75t_$vt] area]
+  set area_after 0
+  set new_cells {}
+  set factor_net "\\${plain_name}_factor_y "
+  set index 0
+  foreach cover $covers {
+    set pins [lassign $cover new_cell]
+    incr index
+    if {$index == [llength $covers]} {
+      set instance $name
+      set output [dict get $connections Y]
+      if {$drive > 1 && [regexp {^(\w+)x1$} $new_cell -> stem]
+          && [llength [get_lib_cells -quiet ${stem}x2_ASAP7_75t_$vt]]} {
+        set new_cell ${stem}x2
+      }
+    } else {
+      set instance "\\${plain_name}_factor "
+      set output $factor_net
+      lappend new_wires "  wire $factor_net;"
+    }
+    set library_cell [get_lib_cells -quiet ${new_cell}_ASAP7_75t_$vt]
+    if {![llength $library_cell] || [get_property $library_cell dont_use]} {
+      error "synth.tcl: ${new_cell}_ASAP7_75t_$vt for $key is not in the libraries or is barred"
+    }
+    lappend body "$indent${new_cell}_ASAP7_75t_$vt [string trimright $instance] ("
+    set pin_lines [list "    .Y($output)"]
+    foreach {pin source} $pins {
+      lappend pin_lines "    .${pin}([expr {$source eq "-" ? $factor_net : [dict get $connections $source]}])"
+    }
+    lappend body [join $pin_lines ",\n"]
+    lappend body "$indent);"
+    set area_after [expr {$area_after + [get_property $library_cell area]}]
+    lappend new_cells $new_cell
+  }
+  dict set rewritten $key cells $new_cells
+  set area_change [expr {$area_after - $area_before}]
+  if {[dict exists $rewritten $key area]} {
+    set area_change [expr {$area_change + [dict get $rewritten $key area]}]
+  }
+  dict set rewritten $key area $area_change
+  dict incr rewritten_gates $key
+}
+if {[llength $unknown]} {
+  error "synth.tcl: [llength $unknown] gates have inputs on one net in a way that the table of covers does not list, such as [lindex $unknown 0]"
+}
+
+set netlist [open $out_dir/tx_ifft.v w]
+puts -nonewline $netlist [join [concat [lrange $body 0 $first_cell-1] $new_wires [lrange $body $first_cell end]] \n]
+close $netlist
+
+set report [open $out_dir/reports/joined.txt w]
+puts $report [format "%-26s %6s %8s  %s" "gate:joined pins" gates "area +" cells]
+set total_gates 0
+set total_area 0
+foreach key [lsort [dict keys $rewritten_gates]] {
+  set gates [dict get $rewritten_gates $key]
+  set area [dict get $rewritten $key area]
+  puts $report [format "%-26s %6d %8.3f  %s" $key $gates $area [dict get $rewritten $key cells]]
+  incr total_gates $gates
+  set total_area [expr {$total_area + $area}]
+}
+puts $report [format "%-26s %6d %8.3f  %d cells added" total $total_gates $total_area [llength $new_wires]]
+close $report
+
 # Cells and flops by unit, from the instance names of the flat netlist
 set units [dict create]
 set slvt_cells 0

@@ -20,6 +20,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/bench.mk
 include checks/checks.mk
+include checks/port_readings.mk
 include checks/ingress_records.mk
 
 # Placed design, as the layout stages leave it

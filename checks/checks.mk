@@ -264,7 +264,10 @@ check-lef: checks/lef_check.py flow/settings.tcl $(CHECK_LEF) $(CHECK_LEF_INPUTS
 	  --pin-order $(HANDOFF_DIR)/pin_order.txt --settings flow/settings.tcl --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The shapes of two neighbouring DFE pins exchanged, and M9 blocked over the whole die again,
-# supply pins included
+# supply pins included, when every supply pin shape of the abstract must be named
+LEF_SUPPLY_SHAPES = awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin || $$1 == "OBS" { pin = "" } $$1 == "LAYER" { layer = $$2 } \
+  $$1 == "RECT" && layer == "M9" && (pin == "VDD" || pin == "VSS") { shapes++ } END { print shapes + 0 }'
+
 selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	@mkdir -p $(SELFTEST_DIR)
 	awk 'NR == FNR { if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && pin == "m_axis_tdata[10]") first = $$0; \
@@ -276,7 +279,8 @@ selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	awk '$$1 == "SIZE" { width = $$2; height = $$4 } $$1 == "OBS" { obstruction = 1 } { print } \
 	  obstruction && $$1 == "LAYER" && $$2 == "M9" { print "     RECT  0 0 " width " " height " ;" }' $< > $(SELFTEST_DIR)/supply_blocked.lef
 	@cmp -s $< $(SELFTEST_DIR)/supply_blocked.lef && { echo "selftest-lef: M9 was not blocked"; exit 1; } || true
-	$(call expect_check_failure,check-lef,supply_blocked,LEF FAIL obstructions: 28 supply pin shapes on M9 lie under an obstruction,CHECK_LEF=$(SELFTEST_DIR)/supply_blocked.lef)
+	@test "$$($(LEF_SUPPLY_SHAPES) $<)" -gt 0 || { echo "selftest-lef: the abstract has no supply pin shape on M9"; exit 1; }
+	$(call expect_check_failure,check-lef,supply_blocked,LEF FAIL obstructions: $$($(LEF_SUPPLY_SHAPES) $<) supply pin shapes on M9 lie under an obstruction,CHECK_LEF=$(SELFTEST_DIR)/supply_blocked.lef)
 
 # LENGTH_COUNT at its limit, through the ports
 # The bench sends about 65,600 one-beat packets and takes the 21,860 bursts of their windows,

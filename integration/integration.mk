@@ -119,6 +119,9 @@ $(INTEGRATION_DIR)/integration_top_supply.png: integration/gds_image.py $(INTEGR
 
 # Each check must fail on a broken input, with the message given
 # $(call integration_must_fail,CASE,MESSAGE,COMMAND)
+# VDD pin shapes of the block's abstract, which the supply check must name when one is moved
+LEF_VDD_SHAPES = awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin || $$1 == "OBS" { pin = "" } $$1 == "RECT" && pin == "VDD" { shapes++ } END { print shapes + 0 }'
+
 define integration_must_fail
 	@if $(3) > $(INTEGRATION_DIR)/broken/$(1).log 2>&1; then echo "$(1): the check passed a broken input"; exit 1; fi
 	@grep -q "$(2)" $(INTEGRATION_DIR)/broken/$(1).log || { echo "$(1): failed for another reason"; \
@@ -161,7 +164,8 @@ selftest-integration: $(INTEGRATION_VIEWS) $(INTEGRATION_DIR)/ports.json $(INTEG
 	@mkdir -p $(INTEGRATION_DIR)/broken/supply
 	awk '/^  PIN VDD$$/ {pin = 1} pin && $$1 == "RECT" && !moved {$$2 += 5; $$4 += 5; $$0 = "        " $$0; moved = 1} \
 	  /^  END VDD$$/ {pin = 0} {print}' $(INTEGRATION_HANDOFF)/tx_ifft.lef > $(INTEGRATION_DIR)/broken/supply/tx_ifft.lef
-	$(call integration_must_fail,supply,SUPPLY FAIL VDD: 1 of 14 pin shapes of u_block under no strap,\
+	@test "$$($(LEF_VDD_SHAPES) $(INTEGRATION_HANDOFF)/tx_ifft.lef)" -gt 0 || { echo "supply: the abstract has no VDD pin shape"; exit 1; }
+	$(call integration_must_fail,supply,SUPPLY FAIL VDD: 1 of $$($(LEF_VDD_SHAPES) $(INTEGRATION_HANDOFF)/tx_ifft.lef) pin shapes of u_block under no strap,\
 	  $(call integration_supply,$(INTEGRATION_DIR)/broken/supply,$(INTEGRATION_DIR)/broken/supply/supply.log))
 	$(call integration_must_fail,corner,INTEGRATION FAIL .*: optimistic inside the block,\
 	  python3 integration/compare.py $(INTEGRATION_DIR)/ports.json $(INTEGRATION_DIR)/broken/corner \

@@ -16,3 +16,10 @@ max = 0.800
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.3
+
+# Release 2.0, the compact derivative: the die of the level above's smaller slot, reported apart
+# from the outline goal at RTL freeze
+[[goal]]
+figure = "slot_die_area_um2"
+value = "die_area_um2"
+max = 37700

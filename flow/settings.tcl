@@ -13,12 +13,14 @@ set core_utilization 0.46
 set core_aspect 0.5
 set core_margin 2.16
 
-# Outline frozen at RTL freeze: the core that 46% gave on the first scan-inserted netlist of the
-# frozen RTL. The floorplan still prints the outline that the netlist at hand would give.
-set frozen_core {291.276 145.800}
-# Release 1.3's pipeline stages fill the frozen core to 47.3% at the start, so the floorplan check
-# holds the start to this ceiling.
-set start_utilization_max 0.48
+# Release 2.0's outline: the largest 2:1 core on the site and row grid in a die of at most
+# 37,700 um2 (4,960 sites by 496 rows), with the same margin as the outline frozen at RTL freeze
+# (291.276 x 145.800 um, which release 1.3 keeps at its commit). The floorplan still prints the
+# outline that 46% would give on the netlist at hand.
+set frozen_core {267.84 133.92}
+# The cells and macros fill this core to about 56% at the start, so the floorplan check holds the
+# start to this ceiling.
+set start_utilization_max 0.57
 
 # Macro row along the north edge: instance, orientation, space from the previous macro or the core edge.
 # Each bank pair faces across its channel, the twiddle memory faces east and the symbol buffer west.
@@ -33,6 +35,10 @@ set macros_from_east {
   {u_symbol_buffer R0 0.0}
 }
 set macro_halo 1.5
+# Units whose gates drive a macro's inputs, held beside the macro's pins in its channel through
+# global placement. Left free, the write selects of banks 0 and 1 sat east of bank 3 at the top
+# of the core and ran their outputs back over banks 2 and 3 on M6, the only horizontal layer there.
+set pin_edge_units {}
 set channel_max_width 20.0
 set channel_mouth_depth 12.0
 set channel_mouth_overhang 4.0

@@ -137,36 +137,6 @@ proc pin_side {inst} {
   }
 }
 
-# The logic of a unit in pin_edge_units (the gates that drive its macro's inputs) is fenced
-# into the channel beside its macro's pins for global placement, in place of the channel's
-# blockage. Two units that face each other across a channel share it at its middle.
-proc pin_edge_regions {facing x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set middle [expr {($x0 + $x1) / 2.0}]
-  foreach {unit side} $facing {
-    if {[llength $facing] == 2} {
-      set box [list $x0 $y0 $x1 $y1]
-    } elseif {$side eq "east"} {
-      set box [list $x0 $y0 $middle $y1]
-    } else {
-      set box [list $middle $y0 $x1 $y1]
-    }
-    set region [odb::dbRegion_create $block pin_edge_$unit]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    set group [odb::dbGroup_create $region pin_edge_$unit]
-    set members 0
-    foreach inst [$block getInsts] {
-      if {[string first $unit. [$inst getName]] == 0 && ![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-        incr members
-      }
-    }
-    puts [format "Pin edge: %s, %d cells in (%.2f %.2f) (%.2f %.2f)" $unit $members {*}$box]
-  }
-}
-
 set row {}
 foreach inst $placed_macros {
   lappend row [list $inst [[$inst getBBox] xMin]]
@@ -187,18 +157,7 @@ for {set i 0} {$i < [llength $row] - 1} {incr i} {
   }
   set y1 [expr {max([[$west getBBox] yMin], [[$east getBBox] yMin]) / double($dbu)}]
   puts [format "Channel: %s to %s, %.2f um wide" [$west getName] [$east getName] [expr {$x1 - $x0}]]
-  set facing {}
-  foreach inst [list $west $east] side {east west} {
-    set unit [lindex [split [$inst getName] .] 0]
-    if {[pin_side $inst] eq $side && [lsearch -exact $pin_edge_units $unit] >= 0} {
-      lappend facing $unit $side
-    }
-  }
-  if {$facing eq ""} {
-    create_blockage -soft -region [list $x0 $y1 $x1 $core_y1]
-  } else {
-    pin_edge_regions $facing [expr {$x0 + $macro_halo}] $y1 [expr {$x1 - $macro_halo}] $core_y1
-  }
+  create_blockage -soft -region [list $x0 $y1 $x1 $core_y1]
   create_blockage -soft -region [list [expr {$x0 - $channel_mouth_overhang}] [expr {$y1 - $channel_mouth_depth}] \
     [expr {$x1 + $channel_mouth_overhang}] $y1]
 }

@@ -5,20 +5,6 @@ read_constraints
 set_dont_use $dont_use_cells
 
 global_placement -incremental -timing_driven -routability_driven -routability_target_rc_metric $place_route_target -density $place_density
-
-# The pin edge fences serve global placement alone. Repair and hold buffers on the nets into
-# the macros must be free to sit in the channels, so the fences go before any cell is added.
-foreach region [[ord::get_db_block] getRegions] {
-  if {[string match pin_edge_* [$region getName]]} {
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        $group removeInst $inst
-      }
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-  }
-}
 source [file join [file dirname [info script]] spare_cells.tcl]
 
 # Every port that switches gets a buffer of its own, as sign-off asks.

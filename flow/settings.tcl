@@ -24,21 +24,20 @@ set start_utilization_max 0.57
 
 # Macro row along the north edge: instance, orientation, space from the previous macro or the core edge.
 # Each bank pair faces across its channel, the twiddle memory faces east and the symbol buffer west.
+# The bank channels are 15 um wide, taken from the gap between the pairs: at 12 um the gcell
+# edges nearest to overflow lay along the pin edges of banks 2 and 3, where wires reached the
+# channel over the macros on M6.
 set macros_from_west {
   {u_twiddle MY 10.0}
   {u_bank0 MY 10.0}
-  {u_bank1 R0 12.0}
-  {u_bank2 MY 30.0}
-  {u_bank3 R0 12.0}
+  {u_bank1 R0 15.0}
+  {u_bank2 MY 24.0}
+  {u_bank3 R0 15.0}
 }
 set macros_from_east {
   {u_symbol_buffer R0 0.0}
 }
 set macro_halo 1.5
-# Units whose gates drive a macro's inputs, held beside the macro's pins in its channel through
-# global placement. Left free, the write selects of banks 0 and 1 sat east of bank 3 at the top
-# of the core and ran their outputs back over banks 2 and 3 on M6, the only horizontal layer there.
-set pin_edge_units {}
 set channel_max_width 20.0
 set channel_mouth_depth 12.0
 set channel_mouth_overhang 4.0
@@ -79,7 +78,11 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable_max_fanout 100
 
 # Placement
-set place_density 0.60
+# The cells fill about 55% of the area that the macros, halos and blockages leave. At 0.60 the
+# spreading pushed the read issue and sequencer logic out of the band below the memories into
+# the free corners at the top of the macro row, beside the address pins, and their address
+# wires crossed the row on M6.
+set place_density 0.70
 # Global placement spreads cells where routes would fill more than 80% of a gcell. At the
 # default of 100% the bank multiplexer's routes overflowed beside the middle bank pair.
 set place_route_target 0.80

@@ -136,6 +136,66 @@ the summation (about 290). That is about 640 flops, which would raise the
 share to about 80%. The RTL is frozen, so these stay as they are unless a power
 figure asks for them.
 
+Release 1.3
+===========
+
+Release 1.3 adds a third phase rotator stage, a seventh queue place in the
+summation, the core reset in two copies and a read pointer copy for each
+32-bit slice of the DFE skid buffer. We ran ``make report-clock-gating`` on
+the routed netlist of the clean-checkout release run of 40d3444 (final DEF
+sha256 42111f1c...), in a copy of its layout folder (6 s). For release 1.1
+the same target read the routed netlist of 9a15a92, rebuilt to its final DEF
+(sha256 2d52ab85..., see `memory_paths_13 <memory_paths_13.rst>`_), and gave
+the 8,266 of 11,114 flops above.
+
+::
+
+  FIGURE clock_gated_flops 9562 of 12432
+  FIGURE clock_gated_share_percent 76.9
+  CLOCK GATING PASS
+
+9,562 of the 12,432 flops, **76.9%**, are behind a clock gate, against 74.4%
+on 1.1. No flop sees an inverted clock. The netlist holds 34 gates, those of
+1.1 and the gate of the seventh queue place.
+
+=====================  ======  ======  ======  ======  ======  ======
+Unit                   Flops   Gated   Share   Flops   Gated   Share
+                       1.1     1.1     1.1     1.3     1.3     1.3
+=====================  ======  ======  ======  ======  ======  ======
+(top)                  0       0       -       2       0       0%
+spare cells            25      0       0%      25      0       0%
+u_clk_reset_sync       2       0       0%      2       0       0%
+u_core_sync            277     136     49.1%   277     136     49.1%
+u_egress               526     0       0%      535     0       0%
+u_engine               5,734   5,024   87.6%   5,734   5,024   87.6%
+u_ingress              1,023   0       0%      1,023   0       0%
+u_reg_clk_reset_sync   2       0       0%      2       0       0%
+u_reg_port             357     128     35.9%   357     128     35.9%
+u_summation            3,168   2,978   94.0%   4,475   4,274   95.5%
+Total                  11,114  8,266   74.4%   12,432  9,562   76.9%
+=====================  ======  ======  ======  ======  ======  ======
+
+The 1,318 new flops lie where the register lists of the two runs differ:
+
+==========================================  =====  =====================
+Register                                    Flops  Clock
+==========================================  =====  =====================
+summation pipeline (third rotator stage)    1,040  pipeline gate (2,482)
+summation queue place 6                     256    its own place gate
+``u_summation`` valid5, lte_zero5,          11     clk, ungated
+nr_zero5 and row2 (8)
+``u_egress.u_skid.read_select`` (9 copies)  9      clk, ungated
+``core_rst_n`` and ``port_rst_n``           2      clk, ungated
+==========================================  =====  =====================
+
+Of these, 1,296 are gated and 22 are not. The ungated ones follow the
+reasons of the table above. The new stage's tags (its valid, the two zero
+flags and the row) shift on ``clk`` beside the earlier stages' tags, which
+must clear while the pipeline clock stops. The read pointer copies move with
+the read pointer on every handshake, and the reset copies sample on every
+edge. The registers that could still be gated are the ones named above, so
+gating them would now raise the share to about 82%.
+
 Self-test
 =========
 
@@ -146,6 +206,9 @@ without flops. It fails on each, with these messages::
   report-clock-gating fails on missing_netlist, as it must: CLOCK GATING FAIL no file build/reports/broken/none/10_final.v
   report-clock-gating fails on unparsed_netlist, as it must: CLOCK GATING FAIL build/reports/broken/unparsed/10_final.v line 46: unparsed line: wires _0001_;
   report-clock-gating fails on empty_netlist, as it must: CLOCK GATING FAIL build/reports/broken/empty/10_final.v: no flops
+
+On release 1.3's netlist the same test fails on each case with the same
+messages, the misspelt declaration now reading ``wires _00001_;``.
 
 What was not checked
 ====================

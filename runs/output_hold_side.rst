@@ -41,9 +41,9 @@ Runs
   runs lead to DFE outputs alone were taken out, and the stage's hold repair
   (``repair_timing -hold`` with the stage's 10 ps setup and 15 ps hold margins)
   ran again, once as the stage runs it and once for each change of
-  conditions below (7 s each). Left as it is, it put back 769 buffers, 85 of
-  them in front of the multiplexers of the same 17 ports as the stage and the
-  rest on the ports' paths.
+  conditions below (7 s each). Left as it is, it put back 769 buffers, 737
+  of them on the DFE outputs: 85 in front of the multiplexers of the same 17
+  ports as the stage and 652 on the ports' paths.
 * Both sides of the port buffer timed by hand for four ports, on the trial
   database without their hold buffers.
 
@@ -61,18 +61,19 @@ Place                                               1.1     1.1     1.3     1.3
                                                     tree    route   tree    route
 ==================================================  ======  ======  ======  ======
 after the port buffer, on the port's net            420     930     174     378
-between the multiplexer and the port buffer         47      52      518     530
+between the multiplexer and the port buffer         44      49      480     492
 in front of the multiplexers                        0       1       85      195
 ports padded in front of the multiplexers           0       1       17      45
 ==================================================  ======  ======  ======  ======
 
-So most of the 687 do not stand in front of the multiplexers. 530 of them
-stand behind the multiplexer, on the port's own path, between its output and
-the port buffer's input. The hold buffer report names a run after the pins at
-its end, and the port buffer's input is a gate pin, so it counts these runs
-as functional. Its trace then finds the output port behind that gate. Of the
-729 buffers that it puts behind gates at output ports, 725 are on DFE
-outputs: these 530 and the 195 in front of the multiplexers.
+So most of the 687 do not stand in front of the multiplexers. They are the
+492 buffers behind the multiplexers, on the ports' own paths between the
+multiplexer's output and the port buffer's input, and the 195 in front of
+the multiplexers. The hold buffer report names a run after the pins at its
+end, and the port buffer's input is a gate pin, so it counts the first kind
+as functional. Its trace then finds the output port behind that gate. The
+other 42 buffers that it puts behind gates at output ports are on the
+register port's outputs.
 
 The two sides of the port buffer are the same to timing. Three BUFx2 placed
 by hand on either side gave:
@@ -165,12 +166,12 @@ Repair of the DFE output paths               All    After     Between   In front
                                                     port      mux and   of the
                                                     buffer    port buf  muxes
 ===========================================  =====  ========  ========  ========
-as the stage runs it                         769    227       463       85
-DFE output maximum delay 390 ps, not 400     767    227       466       80
-380 ps                                       737    233       505       5
-370 ps, and likewise 360 to 300 ps           735    236       505       0
-each gate input timed on its own             770    226       464       85
-port buffers of the DFE outputs taken out    1,536  850 *     38        652
+as the stage runs it                         769    227       425       85
+DFE output maximum delay 390 ps, not 400     767    227       428       80
+380 ps                                       737    233       467       5
+370 ps, and likewise 360 to 300 ps           735    236       467       0
+each gate input timed on its own             770    226       426       85
+port buffers of the DFE outputs taken out    1,536  850 *     -         652
 ===========================================  =====  ========  ========  ========
 
 The first column counts every buffer that the repair put in, a few of them on
@@ -240,7 +241,7 @@ What would pad the ports' nets instead
   ``read_select[7]`` drives 17 loads and an inverter with 33 before the OR2
   (a copy for each 16 bits there, say), or from the level above granting the
   DFE outputs 370 ps.
-* For the 530 between the multiplexer and the port buffer, nothing in the
+* For the 492 between the multiplexer and the port buffer, nothing in the
   layout: they already delay the port alone, at the same cost as on the
   port's net. The hold buffer report would count them with the ports if its
   first rule followed a run through the port buffer to the port.

@@ -68,8 +68,8 @@ signoff-early:
 
 # Continuous integration: each step stops the run when it fails
 # The own checks that need no clock tree run here; the clock tree check runs with the layout.
-CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput \
-             selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput
+CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput check-ingress-records \
+             selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput selftest-ingress-records
 
 # The register port's unit test and the LENGTH_COUNT check take about a minute and a half
 # together. Their runs on broken inputs, the unit test's faults (about six minutes) and the

@@ -645,6 +645,53 @@ into release 1.2's slot, and its added pipeline registers and faster cells fill
 the core to 47.3% at the start; the floorplan check holds the start to at
 most 48%.
 
+Release 2.0
+-----------
+
+Release 2.0 is the same design for a slot at the level above that is 15%
+smaller: a die of at most 37,700 um\ :sup:`2` at 2:1 with the long edge south.
+This supersedes the 46% start and the frozen outline for 2.0 only; release 1.3
+keeps both at its commit. The largest 2:1 core on the site and row grid in
+that die is 267.84 x 133.92 um (4,960 sites by 496 rows), in a die of
+272.16 x 138.24 um (37,623 um\ :sup:`2`) with the same 2.16 um margin. 2.0's first
+scan-inserted netlist, 9,815 um\ :sup:`2` of macros and 10,410 um\ :sup:`2` of cells
+with every flop counted as its scan twin, fills this core to 56.4% at the
+start, and the floorplan check holds the start to at most 57%.
+
+.. code-block:: text
+
+   north                              267.84 um
+   +----------------------------------------------------------------------+
+   |10[TW>]10[B0>]15[<B1]  24  [B2>]15[<B3]      75.7        [<   SB    ] | 84.0
+   |                                                                      |
+   |  register   lanes, shuffle, sequencer,        transpose, summation,  | 49.9
+   |  port, CDC  read issue, twiddle registers,    egress                 |
+   |             ingress                                                  |
+   +----------------------------------------------------------------------+
+    west pins      deframer pins, 0.434 um  |  DFE pins, 0.429 um
+
+The order of the row and every orientation are 1.3's, since the data flow has
+not changed. The spaces from the west edge are 10, 10, 15, 24 and 15 um, so
+that the strip between bank 3 and the symbol buffer is 75.7 um wide and the
+band below the macros 49.9 um deep. Both bank channels are 15 um wide, 3 um
+more than in 1.3, taken from the gap between the pairs (24 um in place of 30):
+with 1.3's spacing the gcell edges nearest to overflow lay along the pin
+edges of banks 2 and 3. The cells take about 55% of the area that the
+macros, halos and blockages leave (40% in 1.3's core), so global placement
+runs at a density of 0.70 in place of 0.60. At 0.60 the spreading pushed the
+sequencer and the read issue out of the band into the free corners at the top
+of the macro row, next to the memories' address pins, and their address wires
+crossed the whole row on M6. The halos, channel and gap blockages and channel
+mouths follow the same rules as in 1.3 (a soft blockage over every pin channel
+and every gap under 40 um, and a mouth 12 um deep that reaches 4 um past the
+channel on each side).
+
+The pins keep 1.3's order and their fractions of each edge. On the shorter
+south edge the deframer's 259 pins stand at a pitch of 0.434 um and the DFE's
+262 at 0.429 um (0.472 um in 1.3), both on M5; the west edge's 116 pins stand
+at 0.346 um on M4. The supply grid keeps 1.3's layers, widths and pitches, so
+the narrower core holds 13 M9 pin straps a net (26 in all, 28 in 1.3).
+
 Signals route on M1 to M7. M8 and M9 carry the supply mesh, with via stacks
 down to the M1 and M2 rails and straps that join the macros' M4 supply pins.
 The static drop limit is 3% of the supply on each rail, shared with the level

@@ -118,9 +118,9 @@ against the registers that launch the writes, and by 5.3 ps. The symbol
 buffer stands 23 um nearer the transpose registers in the smaller core, so the
 write path is 3.9 ps shorter, and the check after pessimism removal is
 1.4 ps larger. The two cancel. The only new need is the address. The 8
-``addr_in`` bits take 32 hold buffers, all at the pins, against 16 on 1.3, because the
-address multiplexer stands nearer the pins and its path without padding is
-43 ps shorter (-35.5 ps at the 1.5 check, against +7.7 ps).
+``addr_in`` bits take 32 hold buffers, all at the pins, against 16 on 1.3,
+because the address multiplexer stands nearer the pins and its path without
+padding is 43 ps shorter (-35.5 ps at the 1.5 check, against +7.7 ps).
 
 The twiddle memory (627 to 680 from ``u_core_sync``)
 ====================================================

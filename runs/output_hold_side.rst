@@ -258,3 +258,69 @@ stage database with every other repair already in place, not from the
 placed design. Global route was not repeated in the trials. Sign-off's
 timing was not run on the trial layouts. The ``read_select[7]`` fan-out and
 the slice 7 multiplexer form were not changed or tried.
+
+Release 2.0
+===========
+
+Release 2.0 (``make signoff`` at 8341855, final DEF sha256 00f805ce...) has
+the same egress multiplexers as 1.3, cell for cell (OAI22, and OAI21 with an
+OR2 on 22 ports of slice 7). The hold buffer report puts 79 buffers in runs
+from the skid buffer to an output port behind gates, against 687. We counted
+their places with the same trace on 2.0's tree and global route stages, and
+ran the tree stage again from 2.0's placed database at 4 threads (40 s) with
+every DFE output probed just before its repair. That run gave the release's
+4,061 hold buffers and the same 46 on the egress runs, though not its
+``7_cts.def`` to the byte.
+
+==================================================  ======  ======  ======  ======
+Place                                               1.3     1.3     2.0     2.0
+                                                    tree    route   tree    route
+==================================================  ======  ======  ======  ======
+after the port buffer, on the port's net            174     378     335     440
+between the multiplexer and the port buffer         480     492     46      47
+in front of the multiplexers                        85      195     0       32
+ports padded in front of the multiplexers           17      45      0       16
+==================================================  ======  ======  ======  ======
+
+So 47 of the 79 stand between the multiplexer and the port buffer (on 40
+ports), and 32 in front of the multiplexers, two a port, one on each entry
+register's data input (A2 and B2 of the OAI22). The 16 ports are
+``m_axis_tdata[33]`` and 15 ports of slice 5 (168 to 189), all added by the
+global route stage's repair. The padding now goes mostly on the ports' nets,
+where 1.3 chose the inner side of the port buffer. As found above, the two
+sides are equal in timing.
+
+Before the tree stage's repair the DFE outputs need far less, and slice 7 has
+setup to spare:
+
+===========================================  ==============  ==============
+DFE data outputs before the tree repair      1.3             2.0
+===========================================  ==============  ==============
+hold at FF, worst / mean                     -20.1 / -14.6   -10.8 / +1.6
+outputs under the 15 ps margin               256             242
+mean padding needed                          29.6 ps         14.8 ps
+setup at SS, worst port of slice 7           68.1 ps         111.6 ps
+setup at SS, ``m_axis_tdata[227]``           74.7 ps         113.4 ps
+===========================================  ==============  ==============
+
+On ``m_axis_tdata[0]`` the entry register is clocked 19.0 ps before the
+reference register that stands for the mean (28.1 ps on 1.3), the path is
+slower (clock to QN 39.1, multiplexer 11.1, port buffer 14.7 ps) and the
+reconvergence credit is 10.1 ps, so the port holds by +5.2 ps before repair
+where 1.3 missed by 17.9 ps. Slice 7's select copy now drives 9 loads and
+then two inverters, so its ports have over 110 ps of setup.
+
+The 16 ports padded in front of their multiplexers at global route are the
+setup-limited case again, in slice 5 now and at a smaller scale. Their select
+``read_select[5]`` drives 12 loads and an INVx3 with 24. Before the tree
+stage's repair they had 86.5 to 131.9 ps of setup and missed hold by up to
+8.8 ps. After it, with the padding on the ports' own paths, they were among
+the ports with the least setup (48.6 to 67.8 ps, the block's least being
+46.6 ps on ``m_axis_tdata[63]``), and the global route's repair then padded
+their data inputs instead. The setup of these ports just before the global
+route's repair was not measured, since that stage was not run again. On the
+final layout ``m_axis_tdata[184]`` has one buffer on each data input of its
+OAI22 and two on its net, and meets with +36.5 ps of setup at SS (from
+``read_select[5]``) and +36.2 ps of hold at FF. The DFE outputs meet with
++26.4 ps of setup (``m_axis_tdata[41]``) and +13.5 ps of hold
+(``m_axis_tdata[36]``), with the flow's extraction.

@@ -126,3 +126,72 @@ cells' ratio, not against a real SS or FF view of these macros, which the kit
 does not have. The 1.3 layout was timed as the release run left it and was
 not rebuilt here. The rebuilt 1.1 layout was checked by its final DEF's
 sha256 alone.
+
+Release 2.0
+===========
+
+Release 2.0 runs 1.3's design at 800 ps in the smaller core. We ran
+``make report-memory-paths`` on a copy of the layout folder of ``make signoff``
+at 8341855 (final DEF sha256 00f805ce...), with ``REPORT_THREADS=2``, in 63 s.
+The script and constraints are those of 8341855.
+
+::
+
+  FIGURE memory_setup_scale_ss 2.263 (u_bank0_read; meets at 2.258, fails by 1.1 ps at 2.268)
+  FIGURE memory_hold_shrink_ff 0.187 (u_symbol_buffer_read; meets at 0.192, fails by 1.1 ps at 0.182)
+  FIGURE memory_hold_check_growth_ff 1.671 (u_bank0_write; meets at 1.666, fails by 0.3 ps at 1.676)
+  FIGURE cell_delay_ratio_ss_tt 1.466 (68 cell arcs on the worst setup path of each group, 3215.9 ps at SS, 2193.1 ps at TT)
+  FIGURE cell_delay_ratio_ff_tt 0.730 (29 cell arcs on the worst hold path of each group, 490.1 ps at FF, 671.7 ps at TT)
+  MEMORY PATHS PASS
+
+==================  =================  =================  =========  =========
+Macro               Setup SS, 1.3      Setup SS, 2.0      Hold FF,   Hold FF,
+                                                          1.3        2.0
+==================  =================  =================  =========  =========
+u_bank0             **2.212** (read)   **2.263** (read)   **1.754**  **1.671**
+u_bank1             2.385 (read)       2.445 (read)       1.854      1.798
+u_bank2             2.315 (read)       2.379 (read)       1.799      1.856
+u_bank3             2.480 (read)       2.545 (read)       1.845      1.845
+u_twiddle           3.306 (read) *     3.283 (read) *     1.967      1.877
+u_symbol_buffer     3.233 (read) *     3.268 (read) *     1.848      1.882
+==================  =================  =================  =========  =========
+
+Worst slack in ps as constrained, as in the table above:
+
+======================  =========  =========  =========  =========
+Group                   Setup SS   Setup SS   Hold FF    Hold FF
+                        1.3        2.0        1.3        2.0
+======================  =========  =========  =========  =========
+u_bank0 read            +242.4     +253.6     +213.5     +208.0
+u_bank0 write           +76.7      +98.2      +32.7      +28.5
+u_bank1 read            +280.2     +293.3     +206.4     +202.0
+u_bank1 write           +94.1      +95.3      +37.7      +34.9
+u_bank2 read            +264.8     +278.7     +194.8     +195.7
+u_bank2 write           +66.5      +104.2     +34.9      +37.8
+u_bank3 read            +300.9     +315.0     +193.5     +189.7
+u_bank3 write           +76.5      +105.8     +37.2      +37.3
+u_twiddle read          +480.9     +475.8     +168.0     +171.9
+u_twiddle write         +239.7     +261.1     +43.3      +38.8
+u_symbol_buffer read    +465.0     +472.5     +160.5     +155.5
+u_symbol_buffer write   +156.4     +230.7     +37.4      +39.1
+======================  =========  =========  =========  =========
+
+Every bank read gained 11 to 14 ps of setup at SS, so the setup margin rose a
+little, from 2.212 to 2.263, still set by bank 0's read (1.54 times the cells'
+own SS ratio of 1.466, 1.47 with their 5% of variation). The writes gained
+up to 74 ps of setup on the shorter wires of the smaller core.
+
+The write hold margin fell from 1.754 to 1.671, again at bank 0, whose write
+holds by 28.5 ps at FF against 32.7 ps. It stays above the 1.5 that the memory
+hold pass aims at. Bank 0's inputs carry 219 hold buffers with the runs
+traced to it, against 234 on 1.3 (the record Hold buffers of release 2.0 by
+class), and its clock arrives 3.0 ps before the registers' mean instead of
+0.8 ps. Which write bit sets the figure, and why it holds by 4 ps less, was
+not traced. The reads hold with the clock to output shrunk to 0.187 of the
+typical view (symbol buffer), where 1.3 needed 0.164.
+
+``make report-memory-paths-test`` on the 2.0 copy fails on each broken input,
+as it must (the unparsed line now at line 149000 of the SPEF). The same limits
+as for 1.3 apply: the flow's extraction, the functional mode only and margins
+against the typical view. The 2.0 layout was timed as the release run left it
+and checked by its final DEF's sha256.

@@ -219,3 +219,25 @@ and use their own enables, are not counted. The report reads the netlist as it
 stands in ``build/layout`` and does not rebuild the layout. The layouts that
 follow add spare flops on ``clk``, which the report lists as a unit of their
 own (``spare cells``), ungated.
+
+Release 2.0
+===========
+
+Release 2.0 lays out 1.3's RTL anew in a smaller core, from the synthesis
+that rewrites gates with two inputs on one net. We ran
+``make report-clock-gating`` on the routed netlist of ``make signoff`` at
+8341855 (final DEF sha256 00f805ce...), in a copy of its layout folder (4 s).
+
+::
+
+  FIGURE clock_gated_flops 9562 of 12432
+  FIGURE clock_gated_share_percent 76.9
+  CLOCK GATING PASS
+
+The result equals 1.3's. 9,562 of the 12,432 flops, **76.9%**, are behind one
+of the same 34 gates, every unit has the flop and gated counts of the 1.3
+column above, and the list of registers (``clock_gating_registers.txt``) is
+the same file as 1.3's, line for line. The rewrite in synthesis touches
+logic gates only, and the layout adds no flops besides the 25 spares.
+``make report-clock-gating-test`` fails on the three broken inputs with the
+messages above (3 s).

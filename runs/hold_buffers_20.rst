@@ -174,11 +174,12 @@ Why the functional class fell
 =============================
 
 Of the 960 fewer functional buffers, 608 are the egress run
-(``u_egress.u_skid`` to an output port, 687 to 79). The record Where the
-hold repair pads the DFE outputs traces them in its section Release 2.0. In short, the DFE outputs' need fell
-from a mean of 30 ps to 15 ps before the repair, because the tree clocks the
-skid buffer's entry registers 19 ps before the mean where 1.3 clocked them
-28 ps before it, and slice 7's select no longer limits setup.
+(``u_egress.u_skid`` to an output port, 687 to 79). The record Where the hold
+repair pads the DFE outputs traces them in its section Release 2.0. In short,
+the DFE outputs' need fell from a mean of 30 ps to 15 ps before the repair,
+because the tree clocks the skid buffer's entry registers 19 ps before the
+mean where 1.3 clocked them 28 ps before it, and slice 7's select no longer
+limits setup.
 
 The rest, in the order of their size:
 

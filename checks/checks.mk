@@ -42,6 +42,8 @@ check-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DESCRIPTION)
 	python3 checks/scan_chains.py judge $(CHECK_SCAN_DIR) $(CHECK_SCAN_DIR)/sim.log
 
 # Faults in a copy of the netlist, and a description with two neighbours of chain 3 exchanged
+# With its scan enable tied low, the flop takes its functional input while the chain shifts. Whether
+# that input is known depends on the netlist, so the self-test waits for the wrong samples alone.
 selftest-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DESCRIPTION)
 	@mkdir -p $(SELFTEST_DIR)/scan
 	python3 checks/scan_chains.py bench $< $(SELFTEST_DIR)/scan $(CHECK_SCAN_DESCRIPTION) > /dev/null
@@ -53,7 +55,7 @@ selftest-scan: $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_DESCRIPTION)
 	  $(CHECK_SCAN_DESCRIPTION) $(CHECK_SCAN_DESCRIPTION) > $(SELFTEST_DIR)/scan_order.txt
 	$(call expect_check_failure,check-scan,scan_cut,SCAN FAIL chain 3: after 100 flops,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_cut.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_cut)
 	$(call expect_check_failure,check-scan,scan_swap,SCAN FAIL 5 scan flops are on no chain,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_swap.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_swap)
-	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: scan_out becomes known after 0 shifts,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
+	$(call expect_check_failure,check-scan,scan_enable,SCAN FAIL chain 3: [0-9]* of [0-9]* scan_out samples differ from the shifted pattern,CHECK_SCAN_NETLIST=$(SELFTEST_DIR)/scan_enable.v CHECK_SCAN_DESCRIPTION=$(CHECK_SCAN_DESCRIPTION) CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_enable)
 	$(call expect_check_failure,check-scan,scan_order,SCAN FAIL chain 3: position 100 is,CHECK_SCAN_DESCRIPTION=$(SELFTEST_DIR)/scan_order.txt CHECK_SCAN_DIR=$(SELFTEST_DIR)/scan_order)
 
 # No unknown control output after reset, in four states
@@ -101,9 +103,10 @@ check-cell-mix: $(CHECK_SYNTH_NETLIST) $(CHECK_LAYOUTS)
 	@mkdir -p $(CHECK_MIX_DIR)
 	python3 checks/cell_mix.py $^ > $(CHECK_MIX_DIR)/cell_mix.txt; status=$$?; cat $(CHECK_MIX_DIR)/cell_mix.txt; exit $$status
 
+# Every LVT cell of the placed layout made SLVT
 selftest-cell-mix: $(LAYOUT_DIR)/6_place.def
 	@mkdir -p $(SELFTEST_DIR)
-	sed -E 's/^(    - \S+ (SDFHx1|AO32x1))_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(SELFTEST_DIR)/slvt.def
+	sed -E 's/^(    - \S+ \S+)_ASAP7_75t_L /\1_ASAP7_75t_SL /' $< > $(SELFTEST_DIR)/slvt.def
 	$(call expect_check_failure,check-cell-mix,slvt,CELL MIX FAIL $(SELFTEST_DIR)/slvt.def: SLVT,CHECK_LAYOUTS=$(SELFTEST_DIR)/slvt.def CHECK_MIX_DIR=$(SELFTEST_DIR)/slvt)
 
 # Skew and insertion delay of the clock tree

@@ -10,7 +10,7 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 # The ECO patches only the layout whose final DEF has this sha256, so a rebuilt layout that
 # came out different stops it before anything is patched.
 ECO_START_DEF    := $(LAYOUT_DIR)/10_final.def
-ECO_START_SHA256 := 42111f1c9ee916d026e66d92e50c68a29effb376be7c43fbd4fbd256a6d62745
+ECO_START_SHA256 := 00f805cecf8b7817d5bf426ea2b802ecabb2aabb6a5920f03be6cea2ba679e20
 ECO_START_DB      = $(ECO_START_DEF:.def=.odb)
 
 ECO_SETUP := eco/settings.tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS)

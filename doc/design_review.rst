@@ -672,3 +672,129 @@ these findings.
      - fixed: 0.23 ps on 1.3's register port inputs and at most 0.97 ps on any
        compared check, release run of 40d3444 (8.90 ps and a failing 11.24 ps
        on two deframer inputs at 101bd03)
+
+Release 2.0: the compact derivative
+===================================
+
+Release 2.0 is 1.3's function, RTL, ports, clocks, modes and pin order in a die
+of at most 37,700 um\ :sup:`2` for a smaller slot at the level above. Its request
+was reviewed against the requirements, the locked limits, sign-off's rules for
+goals and release runs, the specification, the floorplan and grid settings,
+the own checks' self-tests and 1.3's sign-off report before work began (T).
+A reading of 1.3's records and of a clean-checkout release run of 81d378d gave
+the findings Z. The RTL did not change. The status column gives the result of
+the release run of 6b8e3e1, or of the run record that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 24 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - Z1
+     - medium
+     - The router times gate inputs on one net as switching together, the
+       sign-off timer each on its own, and 1.3's deframer input hold read up
+       to 11.55 ps apart at SS. The netlist held 5,339 gates with two inputs on
+       one net (5,408 from synthesis), spare cells left out.
+     - Synthesis writes each such gate again as the cell of its reduced
+       function, or as two cells with the net factored out (0 left, 0.65% more
+       cell area); the equivalence proof covers it. An own check compares the
+       router's two readings of every port check on the hand-off netlist.
+     - ``make equiv-synth``, sign-off's equiv; ``make check-port-readings``
+       and its self-test; run record joined_inputs.
+     - passes: 82 differences over 1 ps remain, each listed with its cause
+       (a register's output and its inverse on one gate), largest 8.36 ps
+       on a DFE output; the deframer inputs agree within 1 ps
+   * - Z2
+     - low
+     - The memory paths' margin on the typical-only view was 1.1's, at 889 ps.
+     - ``make report-memory-paths`` run on 1.3's and 2.0's final layouts.
+     - Run record memory_paths_13.
+     - done: setup at SS up to 2.212 (1.3) and 2.263 (2.0) times the typical
+       delays, writes hold at FF up to 1.754 and 1.671 times the typical
+       check, both on bank 0
+   * - Z3
+     - low
+     - The clock gating share was 1.1's, and 1.3 added 1,318 flops.
+     - Counted on 1.3 and 2.0.
+     - Run record clock_gating.
+     - done: 76.9% of flops on both (74.4% on 1.1)
+   * - Z4
+     - low
+     - The README said that the commits after 40d3444 change documents only,
+       while 81d378d rewrote the hold buffer report.
+     - The README lists what each commit after a release commit changes.
+     - README, Status.
+     - fixed
+   * - Z5
+     - low
+     - 687 output hold buffers of 1.3 were said to sit in front of the egress
+       multiplexers, untraced.
+     - Traced on 1.3's layout: 492 sit between the multiplexer and the port
+       buffer, and 195 in front of the multiplexers on the 17 to 45 ports of
+       slice 7 whose setup could not pay for padding at the port.
+     - Run record output_hold_side.
+     - done: 2.0 puts 47 between multiplexer and port buffer and 32 in front
+       of the multiplexers on 16 ports
+   * - Z6
+     - low
+     - Mutant survivor 98 was called unreachable on a proof that the
+       repository did not hold.
+     - ``make check-ingress-records``: k-induction on the ingress with free
+       inputs that no granted LTE record closes its group.
+     - The check and its self-test (two counterexamples, one undecided proof);
+       CI runs both.
+     - passes: depth 16, about 15 s
+   * - T1
+     - high
+     - The fallback outline could never meet a release that asks for SIGNOFF
+       PASS, a second goal on ``die_area_um2`` would share the locked goal's
+       item name, and "miss" and the fallback's steps were undefined.
+     - A goal on a figure of its own (``slot_die_area_um2``); a miss defined by
+       overflow after repair or routed slack below 0 after repair and ECO; the
+       fallback in 2% steps at 2:1 up to 44,375 um\ :sup:`2`, released as SIGNOFF
+       OPEN on that row alone.
+     - Sign-off's goals check.
+     - passes: the target outline closes, so no fallback was needed
+   * - T2
+     - medium
+     - The request's outline numbers contradicted each other (a 268 x 134 core
+       with 2.16 um margins does not fit 37,700 um\ :sup:`2` at 2:1, and the
+       macro row counted 1.3's spacing as macros).
+     - One outline on the grid: core 267.84 x 133.92 um, die 272.16 x 138.24 um
+       (37,623 um\ :sup:`2`); the row as 116.85 um of macros plus spacing that the
+       floorplan chooses.
+     - Specification, Floorplan; the floorplan check; sign-off's goals.
+     - passes
+   * - T3
+     - medium
+     - The narrower core holds fewer M9 supply pin straps, while the abstract's
+       and the integration top's self-tests expected 28 and 14 pin shapes by
+       typed number.
+     - The self-tests take the count from the abstract; the integration notes
+       give the new pins and restate the drop split for them.
+     - ``make checks-selftest``, ``make selftest-integration``.
+     - passes: 26 pins, 13 a net
+   * - T4
+     - medium
+     - The release commit must hold its own final DEF sha256 and record
+       figures, which only a build gives.
+     - A record run on a clean checkout of a candidate commit, a commit that
+       pins its final DEF sha256 and runs/signoff.csv, then the release run on
+       a clean checkout of that commit; later commits touch doc/, README.md
+       and runs/ only.
+     - Release notes, Release 2.0.
+     - passes
+   * - T5
+     - low
+     - Z5's buffers belong to 1.3's layout, Z1's count would sweep in the 385
+       tied-low spare gates, and no check measured the two readings' agreement.
+     - Z5 traced on 1.3's layout first, spares left out of Z1's count, and the
+       port readings check with its self-test.
+     - Run records output_hold_side and joined_inputs.
+     - passes

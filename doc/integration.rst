@@ -2,14 +2,18 @@
 Transmit IFFT and summation block: integration notes
 =====================================================
 
-``tx_ifft`` is handed over as a hard block of 295.596 x 150.120 um, routed flat
-on ASAP7 with six memories inside. Its function, ports and registers are in the
+``tx_ifft`` is handed over as a hard block of 272.16 x 138.24 um (release 2.0;
+295.596 x 150.120 um up to release 1.3), routed flat on ASAP7 with six memories
+inside. Its function, ports and registers are in the
 specification and the interface description. These notes give the level that
 places the block everything it needs in one place: the views and how they are
 made, the pins, clocks, resets and modes, the boundary constraints, the supply,
 the margins and the scan chains.
 
-The views are those of release 1.2: the respin layout of release 1.1, built
+Release 2.0 changes the outline, the pins' places and the supply pins; its
+section at the end gives them, and it replaces the earlier figures where they
+differ. The rest of these notes was written for releases 1.1 to 1.3. The views
+of those releases were those of release 1.2: the respin layout of release 1.1, built
 by ``make gds`` at commit 9cf120b, with the metal-only ECO of release 1.2 on
 it (eco_layout), which changes what the register port reports. Release 1.2
 is described in its own section below; everything else here holds for both
@@ -628,3 +632,74 @@ ports, outline, pins and pin order as 1.2. For the level above:
   0.97 ps pessimistic of the routed block on every compared check; the
   register port's inputs read 0.23 ps pessimistic (8.90 ps at 101bd03, 9.15
   ps in 1.2).
+
+Release 2.0
+===========
+
+Release 2.0 is release 1.3's function, ports, clocks, modes and pin order in
+the level above's smaller slot, laid out anew (commit 6b8e3e1). Its views
+replace 1.3's in every file; the boundary budgets keep their time. For the
+level above:
+
+* The die is 272.16 x 138.24 um (37,623 um\ :sup:`2`), origin 0 0, a whole number
+  of ``asap7sc7p5t`` sites (5,040 of 0.054 um across, 512 rows of 0.270 um).
+  It fits the slot of 37,700 um\ :sup:`2` at 2:1 with the long edge south.
+* The signal pins keep 1.3's order, edges, layers and fractions of each edge,
+  so they stand closer together on the shorter south edge:
+
+  ==========================  ======  =====  ======  ===============================  ==========
+  Group                       Edge    Layer  Pins    Span (pin centres, um)           Pitch (um)
+  ==========================  ======  =====  ======  ===============================  ==========
+  deframer stream             south   M5     259     x 29.148 to 141.228              0.434
+  DFE stream                  south   M5     262     x 152.364 to 264.444             0.429
+  clocks, resets, register    west    M4     116     y 6.348 to 46.188                0.346
+  port, scan
+  ==========================  ======  =====  ======  ===============================  ==========
+
+  pin_order.txt in the hand-off gives every pin's place.
+* The supply pins follow the narrower core: 13 ``VDD`` and 13 ``VSS`` shapes on
+  M9 (28 in 1.3), vertical, 1.6 um wide, from y 2.151 to 136.089 um, at a
+  pitch of 21.6 um with ``VSS`` at x 6.76 um and ``VDD`` at x 9.36 um first and
+  the last pair at x 265.96 and 268.56 um (left edges). M9 is open along the
+  tracks and blocked in the 14 columns between them, M1 to M8 blocked over
+  the whole die, as in 1.3. ``make check-lef`` and the integration top's
+  supply check take the number of shapes from the abstract.
+* Static drop: the block keeps its 1.30% of the 3% per rail, and the level
+  above keeps 1.70%, now to 13 pins a net. Sign-off reads 1.105% on ``VDD``
+  (7.73 mV) and 0.934% on ``VSS``; with the macros' power scaled to 800 ps the
+  own check reads 1.129% and 0.951%. The worst ``VDD`` node lies at the top of
+  the channel between banks 0 and 1 (69.5, 135.8 um). The block draws
+  67.7 mW at the workload (1.3: 68.1 mW), so each pin carries about 7% more
+  current than 1.3's 14, and the level above's drop to the pins must be held
+  to its 1.70% with that.
+* Port budgets keep their time from 1.3: deframer 355 ps, DFE 400 ps,
+  register port 5 ns, the scan pairs on ``clk`` 355.6 ps in the functional
+  mode; minimum output delay -45 ps; ``clk`` at 800 ps.
+* The block's netlist holds no gate with two inputs on one net, so the
+  router's two readings of the deframer inputs now agree within 1 ps (up to
+  11.55 ps apart in 1.3). 82 port hold checks still read 1 to 8.36 ps apart,
+  where one gate takes a register's output and its inverse; ``make
+  check-port-readings`` lists them with their cause. By the router's reading
+  the block's port slack is smaller than the models say, by up to:
+
+  ===================  ================  ================
+  Ports                SS hold           FF hold
+  ===================  ================  ================
+  deframer stream      under 1 ps        under 1 ps
+  DFE stream           8.36 ps           3.72 ps
+  ``s_axis_tready``    5.23 ps           2.51 ps
+  register port        4.78 ps           2.29 ps
+  ===================  ================  ================
+
+  Setup reads within 1 ps on every port. A level above whose timer counts
+  such inputs as switching together should keep that margin at these ports.
+* ``make check-handoff`` passes on the 2.0 views in both modes at SS and FF.
+  ``make integration``, with the integration top drawn for the new block and
+  its clock at 800 ps, places and routes the top, joins 26 of 26 supply pin
+  shapes (13 of 13 a net) and gives INTEGRATION PASS (release run of
+  6b8e3e1): every budget outside the block is met in both modes at SS and FF,
+  the least +7.8 ps on a scan input at FF (deframer inputs +9.0 ps; 1.3's least
+  was +4.5 ps on a deframer input), and the models are within 0.31 ps
+  optimistic (bound 1 ps) and 0.68 ps pessimistic (bound 10 ps) of the
+  routed block on every compared check; the register port's inputs read
+  0.42 ps pessimistic at SS.

@@ -6,10 +6,287 @@ tx_ifft release notes
 ASIC: eight 20 MHz antenna-carrier streams from the fronthaul deframer in, CRS
 zeroing, one memory-based IFFT engine with four radix-2 lanes, LTE and NR
 summed sample by sample with NR's phase compensation and each cyclic prefix,
-and 2,192- or 2,208-sample bursts out to the DFE. It is a hard block of
-295.596 x 150.120 um on ASAP7, routed flat with six SRAM macros, with its core
-clock at 800 ps (1.25 GHz) from release 1.3 on, 889 ps (1.125 GHz) up to
-release 1.2, at SS, and its register port at 100 MHz.
+and 2,192- or 2,208-sample bursts out to the DFE. It is a hard block on
+ASAP7, routed flat with six SRAM macros, of 272.16 x 138.24 um from release
+2.0 on and 295.596 x 150.120 um up to release 1.3, with its core clock at
+800 ps (1.25 GHz) from release 1.3 on, 889 ps (1.125 GHz) up to release 1.2,
+at SS, and its register port at 100 MHz.
+
+Release 2.0
+===========
+
+Version 2.0 is commit 6b8e3e1. It is the compact derivative of release 1.3
+for a slot at the level above that is 15% smaller: release 1.3's function,
+RTL, ports, clocks, modes and pin order at 800 ps, in a die of
+272.16 x 138.24 um (37,623 um\ :sup:`2`, within the slot's 37,700 um\ :sup:`2`),
+laid out anew on every layer. For 2.0 the outline replaces the
+specification's 46% start and the outline frozen at RTL freeze; release 1.3
+keeps both and is built from 40d3444.
+
+**2.0 is released.** On a clean checkout of 6b8e3e1 its sign-off passes with
+the release bars, and its own checks, ``make handoff`` and ``make
+integration`` pass. The target outline closed with the first floorplan that
+left no overflow, so no larger outline was needed, and the slot's goal passes.
+
+.. image:: ../runs/release20.png
+
+Outline and floorplan
+---------------------
+
+The core is 267.84 x 133.92 um (4,960 sites by 496 rows), the largest 2:1 core
+on the grid in the slot, with 1.3's margin of 2.16 um. 2.0's first
+scan-inserted netlist fills it to 56.39% at the start (ceiling 57%), and the
+routed block to 59.45% (1.3: 47.33% and 49.82%).
+
+The macro row keeps 1.3's order and orientations, since the data flow is the
+same. The spaces from the west edge are 10, 10, 15, 24 and 15 um, which leaves
+a strip of 75.7 um between bank 3 and the symbol buffer (99 um in 1.3) and a
+band of 49.9 um below the macros (61.8 um). The bank channels are 15 um, 3 um
+wider than 1.3's, taken from the gap between the pairs; global placement runs
+at a density of 0.70 in place of 0.60. The specification's Floorplan section
+gives the drawing and the reasons. Six floorplans were built to global route
+(floorplan_20):
+
+=====  ====================================  ===================  =============
+Trial  Settings                              Overflow after       Setup at
+                                             repair (edges)       global route
+=====  ====================================  ===================  =============
+A      1.3's spacing and density 0.60        1                    (+16.3 before
+                                                                  repair)
+B      compact row (gap 16 um, west 4 um)    3                    (+0.6)
+C      A with the input gates fenced at      68                   (+8.7)
+       their macro pins
+D      channels 15 um, gap 24 um             1                    (+3.0)
+E      A with density 0.70                   0                    +1.3
+F      D with density 0.70 (2.0)             0                    +24.8
+=====  ====================================  ===================  =============
+
+With 1.3's density the sequencer and read issue were pushed out of the
+denser band into the top corners of the macro row, beside the memories'
+address pins, and their wires crossed the row on M6 at its top, where one
+edge overflowed whatever the spacing. The wider channels took the near-full
+edges off the pin edges of banks 2 and 3 and gave 23 ps of setup.
+
+What changed and why
+--------------------
+
+* **Outline and floorplan** (d1b463f, 96f9784), as above. The configuration
+  holds the die to the slot by a goal of its own (``slot_die_area_um2``, at
+  most 37,700 um\ :sup:`2`, 95b8aa6), and the locked goal of 44,375 um\ :sup:`2`
+  stays.
+* **Gates with two inputs on one net** (b552863). 1.3's routed netlist held
+  5,339 of them outside the spare cells (the mapper takes a gate with joined
+  inputs as a cell of the smaller function, and an AO32x1 is smaller than an
+  AO22x1), and the router timed their inputs as switching together where
+  sign-off times each on its own. Synthesis now writes each such gate again
+  as the cell of its reduced function or as two cells, with no gate left and
+  0.65% more cell area, under the equivalence proof (joined_inputs).
+* **Port readings check** (e81a247, 723ecf0). ``make check-port-readings``
+  compares the router's two readings of every port check on the hand-off
+  netlist. On 2.0 the deframer inputs agree within 1 ps, and 82 hold checks
+  of the DFE outputs, ``s_axis_tready`` and the register port address read up
+  to 8.36 ps apart where a gate takes a register's output and its inverse;
+  each is listed with its cause (1.3: 268 checks, 11.56 ps).
+* **Supply pins** follow the narrower core: 13 M9 straps a net (26, 28 in
+  1.3), at 1.3's pitch and offset. The grid's layers, widths and pitches are
+  1.3's; sign-off's drop is 1.105%, within the block's 1.30%. The self-tests
+  of the abstract and of the integration top's supply check take the number
+  of pin shapes from the abstract (e15f497).
+* **Spare cells, clock tree and hold repair** keep 1.3's settings and follow
+  the new placement: 740 spare cells in 55 groups, a grid of 10 by 5 groups
+  below the memories and five groups beside the register port (6.0, 79.7 um),
+  the status counters (7.2, 88.8 um) and the sequencer (113.5, 28.7 um); the
+  tree's skew bound of 25 ps (21.9 ps in sign-off); the hold repair's 15 ps
+  aim and the memories' 1.5 times check (4,659 hold buffers at global route).
+  In 2.0 the register port sits in the strip west of the twiddle memory, beside
+  its write path, and its spare groups with it.
+* **Own checks**: the ingress record proof behind mutant survivor 98
+  (32bfd10, 634b404), and self-tests of the scan and cell-mix checks that no
+  longer depend on one netlist (ed41f15).
+
+The RTL and the bench are 1.3's. The review table has rows Z1 to Z6 for the
+reading of 1.3 and T1 to T5 for the request's own review.
+
+Release check
+-------------
+
+A clean checkout of 8341855 ran ``make signoff SIGNOFF_FLAGS=--record``:
+SIGNOFF PASS with 29 checks, and runs/signoff.csv written. Its own checks then
+stopped at the scan check's self-test, which expected 1.3's message for a flop
+whose scan enable is tied low; the self-test was made independent of the
+netlist in ed41f15. 6b8e3e1 pins the record run's runs/signoff.csv and its
+final DEF (sha256 00f805ce...) as the ECO stages' start. A clean checkout of
+6b8e3e1 with an empty build folder then ran, in turn::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make handoff
+  make integration
+
+``make signoff`` built the layout (final DEF sha256 00f805ce..., the same as
+the record run's) and gave **SIGNOFF PASS** with the release bars: 30 checks
+passed, lock, goals (6 of 6, the slot's die goal and the locked 44,375 um\ :sup:`2`
+among them), faults (20 of 20, planted on this configuration) and record
+among them; frozen, antenna, rebuilt and levels not applicable. With the
+layout and the own checks it took about 27 minutes on 15 cores. The own
+checks passed in the same run, and each failed on its bad input:
+
+=======================  =========================================================
+Check                    Result in the release run
+=======================  =========================================================
+check-scan               12,407 flops on 16 chains
+check-reset-x            no control output unknown after reset, RTL and netlist
+check-cell-mix           SLVT on 5.89% of the routed cells (limit 35%)
+check-clock-tree         register spread 16.1 ps at SS (25 ps)
+check-throughput         3,342 cycles a transform and read to write in 8 cycles
+                         at four lanes; 4,288 and 9 at three
+check-handoff            models against the routed netlist, both modes, SS and FF
+check-boundary-sdc       the six boundary SDCs are plain SDC
+check-lef                the abstract agrees with the DEF and GDS, 26 supply pins
+check-length-saturation  LENGTH_COUNT reaches 0xFFFF and stays there
+check-ir-scaled          1.129% with the macros at 800 ps power (limit 1.30%)
+check-ingress-records    no granted LTE record closes its group, depth 16, 14 s
+check-port-readings      82 port checks over 1 ps, all listed, largest 8.36 ps
+=======================  =========================================================
+
+``make handoff`` passed, and its views equal, by checksum, those from which
+the integration top below was first built in the working tree. ``make
+integration`` placed and routed the integration top drawn for the new block
+with its clock at 800 ps, joined all 26 supply pin shapes, and gave
+**INTEGRATION PASS**: every budget outside the block met in both modes at SS
+and FF (least +7.8 ps on a scan input at FF, +9.0 ps on a deframer input),
+and the models within 0.31 ps optimistic (bound 1 ps) and 0.68 ps pessimistic
+(bound 10 ps) of the routed block on every compared check.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 6b8e3e1 in
+452 s.
+
+Figures
+-------
+
+From the release run of 6b8e3e1 (the record run of 8341855 built the same
+final DEF and gave the same sign-off figures), beside 1.3's release run of
+40d3444. Slacks in ps.
+
+==================================  ==========================  ==========================
+Item                                1.3                         2.0
+==================================  ==========================  ==========================
+Die                                 295.596 x 150.120 um,       272.16 x 138.24 um,
+                                    44,375 um2                  37,623 um2
+Utilization, start / routed         47.33% / 49.82%             56.39% / 59.45%
+Setup, functional, SS / TT / FF     +33.2 / +147.6 / +199.5     +33.0 / +149.9 / +197.9
+Hold, both modes, SS / TT / FF      +32.8 / +21.7 / +14.0       +33.2 / +21.2 / +12.7
+Setup, shift mode at 100 MHz,       +4,140 / +4,576 / +4,669    +4,117 / +4,564 / +4,661
+SS / TT / FF
+Clock skew (sign-off)               17.8                        21.9
+Mean insertion, SS / FF             292.5 / 174.2               275.6 / 165.2
+Port registers off the mean clock   9.9                         13.6 (limit 40 on clk)
+Synthesized / placed cells          59,599 / 70,795             60,716 / 70,416
+Hold buffers at global route        5,612                       4,659
+SLVT share, routed                  6.86%                       5.89%
+Wire length                         630,630 um                  591,925 um
+Static IR drop (sign-off)           1.02%; 1.028% with the      1.105%; 1.129% with the
+                                    macros at 800 ps power      macros at 800 ps power
+Power at the workload               68.1 mW, 41.3 in SRAMs      67.7 mW, 41.3 in SRAMs
+Workload and its energy             159,353 ns, 10,853 nJ       159,353 ns, 10,793 nJ
+Memory paths, setup / hold scale    2.212 / 1.754 (bank 0)      2.263 / 1.671 (bank 0)
+Clock gating                        76.9% of flops              76.9% of flops
+DRC, LVS, router                    0 judged, passes, 0         0 judged, passes, 0
+Bench, mutants                      12 runs; 29/30, 19/20       12 runs; 29/30, 19/20
+Coverage, lines / branches          99.6% / 98.5%               99.6% / 98.5%
+Transform, window (cycles)          3,342, 56,139               3,342, 56,139
+==================================  ==========================  ==========================
+
+Power and energy rest on the SRAMs' typical-only view and sign-off's locked
+macro power, so both are estimates. The five worst setup paths at SS run
+inside the lanes' twiddle multipliers, from the partial product registers to
+the high product registers (+33.0 to +40.0 ps). The smaller core shortened the
+wires by 6% and cost no setup. Hold at FF lost 1.3 ps and the skew grew by
+4.1 ps, with the denser placement.
+
+Hold buffers by class at global route (``make report-hold-buffers``,
+hold_buffers_20), beside 1.3's:
+
+===============================  ======  ======  ==========================================
+Class                            1.3     2.0     Where 2.0 differs, and why
+===============================  ======  ======  ==========================================
+scan                             775     749
+memory, at the macro pin         1,019   1,035   the symbol buffer's own write branch is
+                                                 padded (417 to 612) in place of the split
+                                                 towards the banks; every buffer on its
+                                                 inputs counted, 862 to 824
+port, input                      583     592     stream data +25, register write data -12
+port, output                     483     493     DFE ports' own nets +58, register read
+                                                 data -51 (its path is 24 ps longer)
+functional                       2,743   1,783   the egress run 687 to 79, shared transpose
+                                                 runs -166, the twiddle rows +53
+mixed                            9       7
+total                            5,612   4,659
+===============================  ======  ======  ==========================================
+
+Of the egress run's 79 buffers, 47 sit between the multiplexer and the port
+buffer and 32 in front of the multiplexers on 16 ports (1.3: 492 and 195,
+output_hold_side), since slice 7's select path now has 111.6 ps of setup
+before the tree's repair (68.1 ps in 1.3).
+
+Supply and signal pins
+----------------------
+
+The signal pins keep 1.3's order, edges, layers and fractions of each edge:
+259 deframer pins on M5 at 0.434 um (x 29.148 to 141.228 um), 262 DFE pins
+on M5 at 0.429 um (x 152.364 to 264.444 um), 116 west pins on M4 at 0.346 um
+(y 6.348 to 46.188 um); 1.3's south pitch was 0.472 um. The supply pins are
+13 ``VDD`` and 13 ``VSS`` straps on M9 (28 in 1.3), 1.6 um wide, every
+21.6 um from ``VSS`` at x 6.76 um. The integration notes, section Release
+2.0, give the places and the drop split for them.
+
+Hand-off views
+--------------
+
+``make handoff`` wrote 2.0's views into build/handoff. Every view is new with
+the new layout; the abstract LEF and the pin-order file carry the new outline
+and pin places, the pin order itself is 1.3's. Each Liberty view is written in
+a session of its own corner.
+
+======================  ================================================================
+View                    sha256
+======================  ================================================================
+tx_ifft.gds             ec2357c0f1dd84ecb40d9cecb511789d896a3e5ca056024780e68fe0d800c06e
+tx_ifft.lef             f28818f016759c72aed017dd3ecf417baec06ca4a29bffd392269eebfa7793f4
+tx_ifft.v               d3608a4ec464085c13333d5e930f3c8bcdf3b0199beb989a12cc3c5302189897
+tx_ifft.spef            7b4626e078833eabe921b90df18d0effff5ec164edb109f89243ecb2fe9f411f
+tx_ifft_func_ss.sdc     2d6f6a1d6fd6e650733c4bdf7d56302bbc9d2c074f3bfa6d9dacd5cf87f9c638
+tx_ifft_func_tt.sdc     8da9dcd58a92ee7e9b94ece3a193c14a4450d0d05ac67d6b97b5c33035c83041
+tx_ifft_func_ff.sdc     aa02274d23dfc1959b8a0a09de34e50866ad10225b49a3726ae85e47116a5727
+tx_ifft_shift_ss.sdc    45689bd2de4426d676891cf61f096f2271ab2e56aec59bafc4972f0bcff125ca
+tx_ifft_shift_tt.sdc    59697bf994296a689986e3227aadf0354f0b2463036eb442db86025c8f34028e
+tx_ifft_shift_ff.sdc    441db28f0d9cb87ca983f9c70dc960623a0379d3db79403b60a096817e356786
+tx_ifft_ss.lib          9bd35991c67264ed3b003310037d0393dc78fefb066623cbbfb62b2652b02da8
+tx_ifft_ff.lib          b0de678288ed284c057f4172c4c848389e926641c18ce651d4551c74c135f02a
+tx_ifft_shift_ss.lib    fe180641839bad39e2c141a67f14a9f4f7f28795f3c2b845979041428a4951ba
+tx_ifft_shift_ff.lib    838fa03f37d26daef7b061cce7e1c526a669f6d2087aa5ec6664962da742672c
+tx_ifft_scan.txt        bf44e0cc716756fc3699efbdc2a6666720130cb722dc081525a6bd0642dc9dfe
+pin_order.txt           752d7217299d76aeba384008de42bf4f031fde60c157a5f523c74290426c0d9a
+======================  ================================================================
+
+Open
+----
+
+* 82 port hold checks read 1 to 8.36 ps apart between the router's two
+  timings, where one gate takes a register's output and its inverse; the
+  models carry sign-off's reading, and a level above whose timer counts such
+  inputs as switching together should keep that margin (integration notes,
+  Release 2.0).
+* Hold at FF is +12.7 ps and skew 21.9 ps of the tree builder's 25 ps; the
+  denser core took 1.3 ps of hold and 4.1 ps of skew from 1.3's.
+* The least budget left at the integration top is +7.8 ps, on a scan input at
+  FF.
+* The level above joins 13 supply pins a net instead of 14, each carrying
+  about 7% more current; its 1.70% share must hold with them.
+* Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them.
+* Power and the drop use the SRAMs' typical-only view; sign-off's drop counts
+  the locked full-rate macro power, and only the own check scales it.
+* The points listed for 1.3 and before still hold where they concern the
+  flow, the models and the bench.
 
 Release 1.3
 ===========
@@ -253,7 +530,11 @@ Open
   input at FF.
 * The output padding moved in front of the egress multiplexers; why the
   repair chose that side for these outputs was not traced further. The macro
-  inputs took 317 more buffers with the tree's new macro arrivals.
+  inputs took 317 more buffers with the tree's new macro arrivals. (Traced
+  after the release, output_hold_side: 492 of the 687 sit between the
+  multiplexer and the port buffer, on the port's own path, and 195 in front of
+  the multiplexers on the ports of slice 7, whose select path left too little
+  setup for padding at the port.)
 * Power and the drop use the SRAMs' typical-only view; sign-off's drop counts
   the locked full-rate macro power, and only the own check scales it.
 * The points listed for 1.2 and 1.1 below still hold where they concern the

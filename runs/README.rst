@@ -269,3 +269,64 @@ are in the file at commit c1c8f61.
      - -
      - 0
      - 21,157 (sign-off's cell and macro area)
+   * - `joined_inputs <joined_inputs.rst>`_
+     - b552863, e81a247
+     - synthesis of 1.3's RTL with gates on one net written again; the port
+       readings check on 1.3's views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19,137 (synthesis, +0.65%)
+   * - `memory_paths_13 <memory_paths_13.rst>`_
+     - 40d3444 and 6b8e3e1 final layouts
+     - memory paths' margin on the typical-only view: setup scale at SS
+       2.212 (1.3) and 2.263 (2.0), hold scale at FF 1.754 and 1.671
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `output_hold_side <output_hold_side.rst>`_
+     - 40d3444 layout, tree stage replayed; 6b8e3e1 global route
+     - why 1.3's repair padded DFE outputs in front of the egress
+       multiplexers (setup of slice 7's select path), and 2.0's share
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `floorplan_20 <floorplan_20.rst>`_
+     - d1b463f (trial settings), 96f9784 adopted
+     - six 2.0 floorplans to global route; A to D stop on overflow after
+       repair, E and F pass; F adopted
+     - +24.8 (F; E +1.3)
+     - 0
+     - +34.1 (FF +14.9)
+     - 1, 3, 68, 1, 0, 0
+     - -
+     - -
+   * - `hold_buffers_20 <hold_buffers_20.rst>`_
+     - 6b8e3e1 layout's global route, against 40d3444's
+     - hold buffers by class: 4,659 against 5,612, with the cause of each
+       class that grows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release20 <release20.rst>`_ (release notes, section Release 2.0)
+     - record run of 8341855, release run of 6b8e3e1
+     - 2.0 in a 37,623 um\ :sup:`2` die: SIGNOFF PASS with the release bars,
+       own checks, hand-off and INTEGRATION PASS (models within 0.31 ps
+       optimistic, 0.68 ps pessimistic)
+     - +33.0
+     - 0
+     - +33.2 (FF +12.7)
+     - 0
+     - 0
+     - 21,169 (sign-off's cell and macro area)

@@ -60,6 +60,13 @@ with the read pointer's copies for each 32-bit slice (147fde1); why the
 repair chose the entry side for these outputs was not traced further. The
 outputs' budget is unchanged (-45 ps minimum output delay).
 
+The trace that followed (output_hold_side) corrects this: 492 of the 687 sit
+between each multiplexer's output and the port buffer, on the port's own path,
+and count as functional only because their run ends at the port buffer's input.
+The other 195 sit in front of the multiplexers, on the ports of slice 7 whose
+setup at SS could not pay for padding at the port, because that slice's read
+select drives the slowest path of the nine.
+
 Memories
 ========
 

@@ -268,6 +268,18 @@ tx_ifft_scan.txt        bf44e0cc716756fc3699efbdc2a6666720130cb722dc081525a6bd06
 pin_order.txt           752d7217299d76aeba384008de42bf4f031fde60c157a5f523c74290426c0d9a
 ======================  ================================================================
 
+Commits after 6b8e3e1
+---------------------
+
+Each touches doc/, README.md and runs/ only, and none is an input of the
+layout or of sign-off:
+
+* 155a653: the release 2.0 records (README status and table, this section,
+  the integration notes' Release 2.0, the review rows Z1 to Z6 and T1 to T5,
+  the run table, runs/release20.rst and its picture, and the correction of
+  1.3's hold buffer record on the output padding).
+* The commit that adds this list.
+
 Open
 ----
 

@@ -46,7 +46,9 @@ integration` at its commit:
   records and documents only, and 81d378d the hold buffer report's script
   (flow/report_hold_buffers.tcl, with byte-equal output).
 * **2.0** from commit 6b8e3e1, views in build/handoff. The metal-only ECO
-  stages (`make eco-*`) start from 2.0's final DEF (sha256 00f805ce...).
+  stages (`make eco-*`) start from 2.0's final DEF (sha256 00f805ce...). The
+  commits after it change README.md, doc/ and runs/ only; the release notes
+  list them. CI passed on a clean clone of 6b8e3e1 in 452 s.
 
 A sign-off run at one of the old commits compares that commit's files with
 today's locked limits and bench, so its lock check fails there for that

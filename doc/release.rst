@@ -278,7 +278,8 @@ layout or of sign-off:
   the integration notes' Release 2.0, the review rows Z1 to Z6 and T1 to T5,
   the run table, runs/release20.rst and its picture, and the correction of
   1.3's hold buffer record on the output padding).
-* The commit that adds this list.
+* 0ae2386 and the commits after it: this list, and the README's note of it
+  and of CI's result.
 
 Open
 ----

@@ -295,7 +295,8 @@ Open
   FF.
 * The level above joins 13 supply pins a net instead of 14, each carrying
   about 7% more current; its 1.70% share must hold with them.
-* Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them.
+* Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them; three
+  more draws (seeds 2, 3 and 4) passed on 79 windows each (release20).
 * Power and the drop use the SRAMs' typical-only view; sign-off's drop counts
   the locked full-rate macro power, and only the own check scales it.
 * The points listed for 1.3 and before still hold where they concern the

@@ -164,7 +164,11 @@ input, the supply check with ``1 of 13 pin shapes of u_block under no strap``.
 Not run
 =======
 
-Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them. The
+Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them. Three
+more draws on the same final DEF in the working tree (``signoff run
+signoff/tx_ifft.toml --only drc --seed N`` for N = 2, 3 and 4) passed on 79
+windows each, with no marker judged; how many windows the four draws cover
+together was not counted. The
 integration top's own drop, DRC and LVS were not run. CI ran on a clean clone
 of 6b8e3e1 (``.ci/run``, empty HOME, 452 s), not on later commits, which change
 documents and run records only.

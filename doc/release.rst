@@ -278,8 +278,9 @@ layout or of sign-off:
   the integration notes' Release 2.0, the review rows Z1 to Z6 and T1 to T5,
   the run table, runs/release20.rst and its picture, and the correction of
   1.3's hold buffer record on the output padding).
-* 0ae2386 and the commits after it: this list, and the README's note of it
-  and of CI's result.
+* 0ae2386 and the commits after it: this list, the README's note of it and
+  of CI's result, and three more draws of sign-off's DRC windows in
+  runs/release20.rst.
 
 Open
 ----

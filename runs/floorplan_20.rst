@@ -68,7 +68,9 @@ The gates that drive each bank's inputs were fenced into the channel beside
 its pins through global placement (``pin_edge_units``), so that their outputs
 would not cross a macro. Their inputs then crossed bank 2 on M6 from the west
 instead, and 68 edges stayed over along bank 2's pin edge. The fence was taken
-out again.
+out again (96f9784), so flow/trials/pin_edge.tcl builds this trial only with the
+floorplan and placement scripts of d1b463f; with later scripts its setting is
+read by nothing and the trial is A.
 
 D: wider channels
 =================

@@ -279,8 +279,9 @@ layout or of sign-off:
   the run table, runs/release20.rst and its picture, and the correction of
   1.3's hold buffer record on the output padding).
 * 0ae2386 and the commits after it: this list, the README's note of it and
-  of CI's result, and three more draws of sign-off's DRC windows in
-  runs/release20.rst.
+  of CI's result, three more draws of sign-off's DRC windows in
+  runs/release20.rst, and a note in floorplan_20 on which scripts build the
+  fence trial.
 
 Open
 ----

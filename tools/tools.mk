@@ -14,23 +14,24 @@ HANDOFF_TIMING ?= tools/handoff_timing.tcl
 
 # Synthesis
 # LANES empty keeps the RTL's default. The netlist keeps the RTL's register names, flat,
-# with each cell named by the path of its unit.
+# with each cell named by the path of its unit. A third argument names other RTL files.
 SYNTH_SCRIPT := tools/synth.tcl
 
 define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
-	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(or $(2),-) $(THREADS) $(SDC_FUNC) $(RTL_FILES) \
+	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(or $(2),-) $(THREADS) $(SDC_FUNC) $(or $(3),$(RTL_FILES)) \
 	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
 	grep -h "FLOW-040\|ERROR" $(1)/synth.log || true
 	cat $(1)/reports/units.txt
 endef
 
 # Equivalence
+# A fifth argument names other RTL files.
 # The checker refuses links and inputs in its working folder, so it runs in the real build
 # folder with its inputs one level down.
 EQCHECK_SCRIPT := tools/eqcheck.sh
 
 define prove_equal
-	$(EQCHECK_SCRIPT) $(1) $(2) $(3) $(4) $(or $(LANES),-) $(THREADS) $(RTL_FILES)
+	$(EQCHECK_SCRIPT) $(1) $(2) $(3) $(4) $(or $(LANES),-) $(THREADS) $(or $(5),$(RTL_FILES))
 endef

@@ -1,10 +1,35 @@
-# Metal-only ECO on the routed layout, on spare cells
-# The change itself stands in eco/settings.tcl. Each ECO writes its own sign-off configuration
-# beside signoff/tx_ifft.toml, with the frozen layers and the goals of cells and rerouted nets
-# that fit it, as release 1.2's did (commit c1c8f61).
+# Release 2.1: the register map change as a metal-only ECO on release 2.0's routed layout
+# The RTL and bench changes stand as patches, applied to a copy under ECO_DIR, so that the
+# frozen sources still rebuild release 2.0. The change of the layout stands in eco/settings.tcl.
 
-ECO_DIR    := build/eco
-ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_DIR            := build/eco
+ECO_LAYOUT         := $(ECO_DIR)/layout
+ECO_SOURCE         := $(ECO_DIR)/source
+ECO_PATCHES        := eco/rtl.patch
+ECO_DESIGN         := $(ECO_DIR)/design.json
+ECO_SIGNOFF_CONFIG := signoff/tx_ifft_eco.toml
+ECO_RTL_FILES       = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))
+
+.PHONY: eco-source eco-synth
+
+# Patched copy of the RTL, bench and model
+eco-source: $(ECO_DESIGN)
+
+$(ECO_DIR)/source.inputs: eco/source.py $(ECO_PATCHES) design.json $(RTL_FILES) \
+    $(shell find tb model -type f -not -name '*.pyc') FORCE
+	$(call record_content,$@,$(filter-out FORCE,$^))
+
+$(ECO_DESIGN): $(ECO_DIR)/source.inputs
+	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
+
+# Synthesis of the patched RTL, with the frozen design's script and constraints
+eco-synth: $(ECO_DIR)/synth/$(TOP).v
+
+$(ECO_DIR)/synth/inputs: $(ECO_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+	$(call record_content,$@,$(ECO_RTL_FILES) $(filter-out FORCE,$^))
+
+$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs
+	$(call synthesize,$(ECO_DIR)/synth,,$(ECO_RTL_FILES))
 
 # Start database
 # The ECO patches only the layout whose final DEF has this sha256, so a rebuilt layout that

@@ -1,0 +1,1 @@
+# Review findings planted as faults on the patched copy

@@ -66,9 +66,13 @@ $(ECO_LAYOUT)/11_patch.inputs: eco/patch.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.ch
 $(ECO_LAYOUT)/11_patch.odb: $(ECO_LAYOUT)/11_patch.inputs
 	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/11_patch.log eco/patch.tcl > /dev/null
 
+# The branches that served lost pins are cut from the patched DEF; everything else stays.
+$(ECO_LAYOUT)/11_patch_cut.def: eco/prune.py $(ECO_LAYOUT)/11_patch.odb
+	python3 eco/prune.py --def $(ECO_LAYOUT)/11_patch.def --changes $(ECO_LAYOUT)/11_patch_changes.txt --out $@
+
 eco-route: $(ECO_LAYOUT)/11_route.def
 
-$(ECO_LAYOUT)/11_route.inputs: eco/route.tcl $(ECO_SETUP) $(ECO_LAYOUT)/11_patch.odb FORCE
+$(ECO_LAYOUT)/11_route.inputs: eco/route.tcl $(ECO_SETUP) $(ECO_LAYOUT)/11_patch_cut.def FORCE
 	$(call record_content,$@,$(filter-out FORCE,$^))
 
 $(ECO_LAYOUT)/11_route.def: $(ECO_LAYOUT)/11_route.inputs
@@ -77,9 +81,9 @@ $(ECO_LAYOUT)/11_route.def: $(ECO_LAYOUT)/11_route.inputs
 # Final layout, under the flow's names
 eco-layout: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png
 
-$(ECO_LAYOUT)/10_final.def: eco/splice.py $(ECO_LAYOUT)/11_route.def
-	python3 eco/splice.py --patched $(ECO_LAYOUT)/11_patch.def --routed $(ECO_LAYOUT)/11_route.def \
-	  --nets $(ECO_LAYOUT)/11_changed_nets.txt --out $@
+$(ECO_LAYOUT)/10_final.def: eco/splice.py eco/prune.py $(ECO_LAYOUT)/11_route.def
+	python3 eco/splice.py --patched $(ECO_LAYOUT)/11_patch_cut.def --routed $(ECO_LAYOUT)/11_route.def \
+	  --nets $(ECO_LAYOUT)/11_route_nets.txt --out $@
 
 $(ECO_LAYOUT)/10_final.odb: eco/finish.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_final.def
 	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/10_final.log eco/finish.tcl > /dev/null
@@ -92,10 +96,10 @@ $(ECO_LAYOUT)/final.png: flow/image.tcl $(ECO_LAYOUT)/10_final.odb
 	IMAGE_DEF=$(ECO_LAYOUT)/10_final.def IMAGE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD_EXE) -no_init -no_splash -exit flow/image.tcl
 
-# Equivalence of the ECO's routed netlist with the RTL
+# Equivalence of the ECO's routed netlist with the patched RTL
 .PHONY: eco-equiv
-eco-equiv: $(ECO_LAYOUT)/10_final.odb build/synth/$(TOP).v
-	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,build/synth/stages,yes)
+eco-equiv: $(ECO_LAYOUT)/10_final.odb $(ECO_DIR)/synth/$(TOP).v
+	$(call prove_equal,$(ECO_DIR)/equiv,$(ECO_LAYOUT)/10_final.v,$(ECO_DIR)/synth/stages,yes,$(ECO_RTL_FILES))
 
 # Wire shapes that the ECO changed, layer by layer
 .PHONY: eco-masks

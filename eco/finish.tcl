@@ -10,6 +10,14 @@ read_constraints
 check_placement -verbose
 check_antennas
 
+# The spliced wires against the rules, with every other wire as routed
+detailed_route -check_only -output_drc $::layout_dir/10_final_drc.rpt
+set violations [detailed_route_num_drvs]
+puts "ECO finish: $violations violations in the spliced layout"
+if {$violations > 0} {
+  error "ECO finish: $violations violations, see 10_final_drc.rpt"
+}
+
 write_db $::layout_dir/10_final.odb
 write_verilog $::layout_dir/10_final.v
 write_sdc $::layout_dir/10_final.sdc

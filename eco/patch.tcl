@@ -1,4 +1,4 @@
-# Connect the ECO's spare gates in the routed layout and unroute the nets they change
+# Connect the ECO's spare gates in the routed layout and list the connections that change
 # No cell is added, removed, moved or resized. The changed nets are listed for the route, and
 # the new paths are read at SS and FF on placement estimates before any routing.
 set stage_corners {slow fast}
@@ -31,8 +31,39 @@ proc find_iterm {name} {
   return [$inst findITerm $pin]
 }
 
+proc pin_shapes {file kind net iterm} {
+  set inst [$iterm getInst]
+  set transform [$inst getTransform]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      set box [$shape getBox]
+      $transform apply $box
+      puts $file [join [list $kind $net "[$inst getName]/[[$iterm getMTerm] getName]" \
+        [[$shape getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t]
+    }
+  }
+}
+
 set spares [lmap {spare inputs output} $eco_gates {set spare}]
-set changed {}
+
+# Each connection that the patch makes or breaks, by net: the route keeps every wire that still
+# serves a net, removes the branches of its lost pins, and routes its new pins alone.
+set gained [dict create]
+set lost [dict create]
+proc connect_pin {iterm net} {
+  global gained lost
+  set old [$iterm getNet]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$old ne "NULL"} {
+    if {$old eq $net} {
+      return
+    }
+    dict lappend lost [$old getName] $pin
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict lappend gained [$net getName] $pin
+}
 
 # Loads to move, taken before the new gates join the nets
 set net_moves {}
@@ -51,29 +82,29 @@ foreach {spare inputs output} $eco_gates {
   if {$inst eq "NULL" || ![string match spare_* $spare]} {
     error "ECO: $spare is no spare cell"
   }
+  regexp {^(spare_\d+)_} $spare -> group
   $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set tie [$iterm getNet]
-      if {![string match spare_*_low [$tie getName]]} {
-        error "ECO: $spare is in use already"
-      }
-      lappend changed $tie
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne "${group}_low"} {
+      error "ECO: $spare is in use already"
     }
   }
+  set nets {}
   foreach {pin name} $inputs {
-    set iterm [$inst findITerm $pin]
-    $iterm disconnect
-    set net [find_net $name]
-    $iterm connect $net
-    lappend changed $net
+    if {$name in $nets} {
+      error "ECO: $spare takes $name on two inputs"
+    }
+    lappend nets $name
+    if {$name eq "${group}_low"} {
+      continue
+    }
+    connect_pin [$inst findITerm $pin] [find_net $name]
   }
-  set net [find_net $output]
-  [$inst findITerm Y] connect $net
-  lappend changed $net
+  connect_pin [$inst findITerm Y] [find_net $output]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [string match spare_*_low [[$iterm getNet] getName]]} {
-      error "ECO: $spare/[[$iterm getMTerm] getName] is left tied"
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [[$iterm getNet] getName] eq "${group}_low" && $pin ni [dict keys $inputs]} {
+      error "ECO: $spare/$pin is left tied, and not named so"
     }
   }
   $inst setDoNotTouch 1
@@ -81,27 +112,42 @@ foreach {spare inputs output} $eco_gates {
 
 # Moved loads
 foreach {pin target} [concat $net_moves $eco_pin_moves] {
-  set iterm [find_iterm $pin]
-  lappend changed [$iterm getNet]
-  $iterm disconnect
-  set net [find_net $target]
-  $iterm connect $net
-  lappend changed $net
+  connect_pin [find_iterm $pin] [find_net $target]
 }
 
-# The changed nets lose their wires; the route stage draws them again.
-set changed [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $changed]
-set changed_names [lsort -unique [lmap net $changed {$net getName}]]
+# Changes by net, with the M1 shapes of every pin of a net that loses one, for the route stage
+set changed_names [lsort -unique [concat [dict keys $gained] [dict keys $lost]]]
 set file [open $::env(ECO_NETS) w]
 foreach name $changed_names {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   puts $file $name
 }
 close $file
-puts "ECO: [llength $spares] spare gates, [expr {([llength $net_moves] + [llength $eco_pin_moves]) / 2}] loads moved, [llength $changed_names] nets to route"
+set file [open $::env(ECO_PATCHED)_changes.txt w]
+foreach name $changed_names {
+  set net [$block findNet $name]
+  set new [expr {[$net getWire] eq "NULL"}]
+  set gains [expr {[dict exists $gained $name] ? [dict get $gained $name] : {}}]
+  set losses [expr {[dict exists $lost $name] ? [dict get $lost $name] : {}}]
+  puts $file [join [list net $name [expr {$new ? "new" : "routed"}]] \t]
+  foreach pin $gains {
+    puts $file [join [list gain $name $pin] \t]
+  }
+  foreach pin $losses {
+    puts $file [join [list lose $name $pin] \t]
+  }
+  if {$losses eq {}} {
+    continue
+  }
+  foreach pin_name $losses {
+    set iterm [find_iterm $pin_name]
+    pin_shapes $file lost $name $iterm
+  }
+  foreach iterm [$net getITerms] {
+    pin_shapes $file kept $name $iterm
+  }
+}
+close $file
+puts "ECO: [llength $spares] spare gates, [expr {([llength $net_moves] + [llength $eco_pin_moves]) / 2}] loads moved, [llength $changed_names] nets changed"
 
 # Gates and their distance to the pins they join
 foreach {spare inputs output} $eco_gates {

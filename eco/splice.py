@@ -1,26 +1,10 @@
 #!/usr/bin/env python3
-"""Put the routed wires of the ECO's changed nets into the patched DEF, which keeps every other net's wires."""
+"""Add the ECO route's new wires to the cut-back DEF, which keeps every other wire."""
 import argparse
 import re
 import sys
 
-
-def net_entries(lines):
-    """Start and end line of each net in the NETS section, by name without DEF escapes."""
-    entries = {}
-    start = lines.index(next(line for line in lines if line.startswith("NETS ")))
-    end = lines.index("END NETS\n", start)
-    index = start + 1
-    while index < end:
-        match = re.match(r"\s*- (\S+)", lines[index])
-        if not match:
-            sys.exit(f"eco splice: FAIL unparsed line {index + 1}: {lines[index].strip()}")
-        first = index
-        while not lines[index].rstrip().endswith(";"):
-            index += 1
-        entries[match.group(1).replace("\\", "")] = (first, index + 1)
-        index += 1
-    return entries
+from prune import net_entries, split_statements
 
 
 def supply_pins_last(lines, replacements):
@@ -63,12 +47,17 @@ def main():
     for name in changed:
         if name not in patched_entries or name not in routed_entries:
             sys.exit(f"eco splice: FAIL net {name} is missing from a DEF")
-        first, last = routed_entries[name]
-        entry = routed[first:last]
-        pins = len(re.findall(r"\( \S+ \S+ \)", "".join(entry).split("+")[0]))
-        if pins > 1 and not any("ROUTED" in line for line in entry):
-            sys.exit(f"eco splice: FAIL net {name} has {pins} pins and no wires after the route")
-        replacements[patched_entries[name][0]] = (patched_entries[name][1], entry)
+        first, last = patched_entries[name]
+        header, kept = split_statements(patched[first:last])
+        _, added = split_statements(routed[slice(*routed_entries[name])])
+        if not added:
+            sys.exit(f"eco splice: FAIL net {name} has no new wires after the route")
+        statements = [element.text.strip() for element in kept + added]
+        entry = [f"    {header[0]}\n"] + [f"      {text}\n" for text in header[1:]]
+        for number, statement in enumerate(statements):
+            entry.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {statement}\n")
+        entry[-1] = entry[-1].rstrip("\n") + " ;\n"
+        replacements[first] = (last, entry)
 
     # The supply pins go to the end of PINS. The database read from this DEF then lists the
     # block's pins in the routed layout's order, so the abstract comes out as the start's.

@@ -47,3 +47,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The nets that the patch changes, as its patch stage lists them: the six spare gates' inputs and
+# outputs, the nets that gain or lose a load, and the two spare groups' tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 17

@@ -12,9 +12,11 @@ CHECK_RTL_MODELS    := $(CHECK_MACRO_MODELS) tb/unit/ICGx1_ASAP7_75t_L.sv
 .PHONY: checks checks-selftest
 
 # Each check must fail on its broken input, with the message given
+# MAKE_KEEP passes make's -o options, which make does not hand down by itself, to these runs.
+MAKE_KEEP           ?=
 # $(call expect_check_failure,TARGET,CASE,MESSAGE,VARIABLES)
 define expect_check_failure
-	@if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(1) $(4) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
+	@if $(MAKE) $(MAKE_KEEP) -f $(TOP_MAKEFILE) --no-print-directory $(1) $(4) > $(SELFTEST_DIR)/$(2).log 2>&1; then \
 	  echo "$(1) passed $(2), which is broken"; exit 1; fi
 	@grep -q "$(3)" $(SELFTEST_DIR)/$(2).log || { echo "$(1) failed $(2) for another reason"; tail -5 $(SELFTEST_DIR)/$(2).log; exit 1; }
 	@echo "$(1) fails on $(2), as it must: $$(grep -m 1 "$(3)" $(SELFTEST_DIR)/$(2).log)"

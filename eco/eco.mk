@@ -114,17 +114,68 @@ $(ECO_LAYOUT)/masks.txt: eco/wire_shapes.tcl eco/masks.py $(ECO_LAYOUT)/start.ch
 .PHONY: eco-report
 eco-report: $(ECO_LAYOUT)/paths_start.txt $(ECO_LAYOUT)/paths_eco.txt
 
-$(ECO_LAYOUT)/paths_start.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.checked
-	$(LAYOUT_ENV) REPORT_DB=$(ECO_START_DB) REPORT_SPEF=$(ECO_START_DEF:.def=.spef) \
+$(ECO_LAYOUT)/paths_start.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/start.checked $(ECO_LAYOUT)/11_patch.odb
+	$(LAYOUT_ENV) ECO_NETS=$(ECO_LAYOUT)/11_changed_nets.txt REPORT_DB=$(ECO_START_DB) REPORT_SPEF=$(ECO_START_DEF:.def=.spef) \
 	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_start.log eco/report_paths.tcl > /dev/null
-	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_start.log > $@
+	grep "^Endpoints\|^Through\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_start.log > $@
 
 $(ECO_LAYOUT)/paths_eco.txt: eco/report_paths.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_final.odb
 	$(ECO_ENV) REPORT_DB=$(ECO_LAYOUT)/10_final.odb REPORT_SPEF=$(ECO_LAYOUT)/10_final.spef \
 	  $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/paths_eco.log eco/report_paths.tcl > /dev/null
-	grep "^Endpoints\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_eco.log > $@
+	grep "^Endpoints\|^Through\|^Clock\|^  memory\|^Corner " $(ECO_LAYOUT)/paths_eco.log > $@
 
 # Picture of the ECO's corner, with the changed nets and the spare gates highlighted
 $(ECO_LAYOUT)/eco.png: eco/image.tcl $(ECO_LAYOUT)/10_final.odb
 	IMAGE_DEF=$(ECO_LAYOUT)/10_final.def IMAGE_NETS=$(ECO_LAYOUT)/11_changed_nets.txt IMAGE_PNG=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD_EXE) -no_init -no_splash -exit eco/image.tcl
+
+# Hand-off, integration top, own checks and sign-off of release 2.1
+# These read the ECO's layout under the frozen flow's names, so a second make runs them with
+# the ECO's folders and takes the final database and GDS as built. Make hands its -o options
+# to no further make, so they also go down in MAKE_KEEP, for the self-tests' runs. Views
+# written from another layout are removed first. Release 2.0's targets stay reachable as
+# signoff-base, handoff-base and integration-base.
+ECO_HANDOFF      := $(ECO_DIR)/handoff
+ECO_KEEP          = -o $(ECO_LAYOUT)/10_final.odb -o $(ECO_LAYOUT)/10_final.gds -o $(ECO_LAYOUT)/10_final.def
+ECO_VARIABLES     = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRATION_DIR=$(ECO_DIR)/integration \
+  CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan MAKE_KEEP="$(ECO_KEEP)" $(ECO_KEEP)
+ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb \
+  CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v CHECK_SCAN_NETLIST=$(ECO_LAYOUT)/10_final.v \
+  CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb \
+  CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(ECO_LAYOUT)/10_final.def"
+
+.PHONY: handoff integration selftest-integration-eco signoff eco-checks
+
+ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
+handoff: $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/10_final.odb
+	@mkdir -p $(ECO_HANDOFF)
+	@sha256sum $(ECO_LAYOUT)/10_final.def | cmp -s - $(ECO_HANDOFF)/layout.sha256 \
+	  || { rm -rf $(ECO_HANDOFF) $(ECO_DIR)/integration $(ECO_DIR)/checks/handoff; mkdir -p $(ECO_HANDOFF); \
+	       sha256sum $(ECO_LAYOUT)/10_final.def > $(ECO_HANDOFF)/layout.sha256; }
+	$(MAKE) handoff-base $(ECO_VARIABLES)
+
+integration: handoff
+	$(MAKE) integration-base $(ECO_VARIABLES)
+
+selftest-integration-eco: integration
+	$(MAKE) selftest-integration $(ECO_VARIABLES)
+
+# The own checks and their self-tests on the ECO's netlist, layout and views, with the patched
+# RTL and bench. The cell mix's self-test breaks a copy of release 2.0's placed layout, which
+# the ECO keeps, so it runs on that layout.
+ECO_SELFTESTS := selftest-scan selftest-reset-x selftest-clock-tree selftest-throughput selftest-handoff \
+  selftest-boundary-sdc selftest-lef selftest-length-saturation selftest-ir-scaled selftest-port-readings \
+  selftest-ingress-records
+
+eco-checks: handoff $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v
+	$(MAKE) checks $(ECO_SELFTESTS) $(ECO_VARIABLES) $(ECO_CHECK_VARIABLES)
+	$(MAKE) selftest-cell-mix
+
+# SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
+# and the target fails if either does.
+signoff: $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
+	status=0; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	exit $$status
+endif

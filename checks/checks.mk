@@ -186,7 +186,7 @@ $(HANDOFF_CHECK_DIR)/wrapper.v: checks/handoff_wrapper.py $(HANDOFF_DIR)/tx_ifft
 
 # $(call handoff_check_rule,MODE,CORNER)
 define handoff_check_rule
-$(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl flow/settings.tcl $(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
+$(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl checks/liberty.tcl flow/settings.tcl $(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
     $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
 	HANDOFF_VIEW=netlist HANDOFF_CORNER=$(2) HANDOFF_SDC=$(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \

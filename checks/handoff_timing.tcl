@@ -5,27 +5,16 @@
 # set_min_delay sets the worst path's required time, else "check".
 # Environment: HANDOFF_VIEW (netlist or model), HANDOFF_CORNER (slow or fast), HANDOFF_SDC,
 # HANDOFF_NETLIST, HANDOFF_SPEF, HANDOFF_MODEL, HANDOFF_WRAPPER, HANDOFF_OUT
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] liberty.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set view $::env(HANDOFF_VIEW)
-set suffix [dict get $corner_libraries $::env(HANDOFF_CORNER)]
 
-# The cells' Liberty comes first in both views, so that time and capacitance units are the
-# kit's.
-foreach vt $cell_vts {
-  foreach group [list AO_*_${suffix}_nldm_211120.lib.gz INVBUF_*_${suffix}_nldm_220122.lib.gz \
-                   OA_*_${suffix}_nldm_211120.lib.gz SIMPLE_*_${suffix}_nldm_211120.lib.gz SEQ_*_${suffix}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
-  }
-}
 if {$view eq "netlist"} {
-  foreach macro $macro_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-  }
+  read_kit_liberty $::env(HANDOFF_CORNER) 1
   read_verilog $::env(HANDOFF_NETLIST)
   link_design tx_ifft
 } elseif {$view eq "model"} {
+  read_kit_liberty $::env(HANDOFF_CORNER) 0
   read_liberty $::env(HANDOFF_MODEL)
   read_verilog $::env(HANDOFF_WRAPPER)
   link_design handoff_top

@@ -17,7 +17,7 @@ checks-selftest: selftest-port-readings
 
 # $(call port_readings_rule,CORNER)
 define port_readings_rule
-$(PORT_READINGS_DIR)/$(1).txt: checks/port_readings.tcl flow/settings.tcl $(HANDOFF_TIMING) \
+$(PORT_READINGS_DIR)/$(1).txt: checks/port_readings.tcl checks/liberty.tcl flow/settings.tcl $(HANDOFF_TIMING) \
     $(PORT_READINGS_NETLIST) $(PORT_READINGS_SPEF) $(call boundary_sdc,$(PORT_READINGS_SDC_DIR),func,$(1))
 	mkdir -p $$(@D)
 	PORT_READINGS_CORNER=$(1) PORT_READINGS_NETLIST=$(PORT_READINGS_NETLIST) PORT_READINGS_SPEF=$(PORT_READINGS_SPEF) \

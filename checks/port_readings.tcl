@@ -1,18 +1,7 @@
 # Both readings of every port check of the hand-off netlist at one corner, functional mode
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] liberty.tcl]
 set_thread_count $::env(PORT_READINGS_THREADS)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set suffix [dict get $corner_libraries $::env(PORT_READINGS_CORNER)]
-
-foreach vt $cell_vts {
-  foreach group [list AO_*_${suffix}_nldm_211120.lib.gz INVBUF_*_${suffix}_nldm_220122.lib.gz \
-                   OA_*_${suffix}_nldm_211120.lib.gz SIMPLE_*_${suffix}_nldm_211120.lib.gz SEQ_*_${suffix}_nldm_220123.lib] {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
-  }
-}
-foreach macro $macro_masters {
-  read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
+read_kit_liberty $::env(PORT_READINGS_CORNER) 1
 read_verilog $::env(PORT_READINGS_NETLIST)
 link_design tx_ifft
 read_sdc $::env(PORT_READINGS_SDC)

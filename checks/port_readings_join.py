@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 # Broken netlist for the port readings check: two inputs of the first gate behind a port on one net
 import argparse
-import re
 import sys
 
-OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK"}
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+import netlist_instances
+from netlist_instances import OUTPUT_PINS
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--port", required=True)
@@ -15,17 +13,15 @@ parser.add_argument("out")
 args = parser.parse_args()
 
 text = open(args.netlist).read()
+try:
+    instances = [instance for instance in netlist_instances.read(text) if instance.master != netlist_instances.ASSIGN]
+except netlist_instances.NetlistError as error:
+    sys.exit(f"port_readings_join.py: {error}")
 readers = {}
-instances = []
-for match in INSTANCE.finditer(text):
-    cell, name, body = match.groups()
-    if cell in ("module", "input", "output", "wire"):
-        continue
-    pins = [(pin, net.strip()) for pin, net in PIN.findall(body)]
-    instances.append((match, cell, name, pins))
-    for pin, net in pins:
+for index, instance in enumerate(instances):
+    for pin, net in instance.connected():
         if pin not in OUTPUT_PINS:
-            readers.setdefault(net, []).append(len(instances) - 1)
+            readers.setdefault(net, []).append(index)
 
 # Through buffers and inverters to the first gate of two inputs or more
 net = args.port
@@ -34,24 +30,21 @@ for _ in range(32):
     gates = readers.get(net, [])
     if not gates:
         break
-    match, cell, name, pins = instances[gates[0]]
-    inputs = [(pin, pin_net) for pin, pin_net in pins if pin not in OUTPUT_PINS]
+    instance = instances[gates[0]]
+    inputs = [pin for pin, _ in instance.connected() if pin not in OUTPUT_PINS]
     if len(inputs) > 1:
-        target = gates[0]
+        target = instance
         break
-    outputs = [pin_net for pin, pin_net in pins if pin in OUTPUT_PINS]
+    outputs = [pin_net for pin, pin_net in instance.connected() if pin in OUTPUT_PINS]
     if len(outputs) != 1:
         break
     net = outputs[0]
 if target is None:
     sys.exit(f"port_readings_join.py: no gate of two inputs behind {args.port}")
 
-match, cell, name, pins = instances[target]
+pins = target.connected()
 path_pin = next(pin for pin, pin_net in pins if pin_net == net and pin not in OUTPUT_PINS)
 other_pin = next(pin for pin, pin_net in pins if pin_net != net and pin not in OUTPUT_PINS)
-escaped = net if not net.startswith("\\") else net + " "
-body = re.sub(r"\." + other_pin + r"\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", lambda _: f".{other_pin}({escaped})", match.group(3))
-start, end = match.span(3)
 with open(args.out, "w") as out:
-    out.write(text[:start] + body + text[end:])
-print(f"{name.strip()} ({cell}): {other_pin} joined to {path_pin} on {net}")
+    out.write(netlist_instances.set_pins(text, [(target, other_pin, net)]))
+print(f"{target.name} ({target.master}): {other_pin} joined to {path_pin} on {net}")

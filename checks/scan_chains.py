@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+import netlist_instances
+
 TOP = "tx_ifft"
 CHAINS = 16
 MARGIN = 40
@@ -20,34 +22,12 @@ class Failure(Exception):
 
 
 # Netlist
-# Instances of the flat netlist as (master, name, {pin: net}); a pin on a concatenation is kept
-# as None, which only the memories have. An assign of one net to another is kept as a buffer.
+# Instances of the flat netlist as (master, name, {pin: net})
 def read_instances(path):
-    with open(path) as netlist:
-        text = netlist.read()
-    body = text[text.index(");", text.index("module " + TOP)) + 2:text.rindex("endmodule")]
-    instances = []
-    statement = re.compile(r"\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S)
-    for part in re.split(r";\s*\n", body):
-        part = part.strip()
-        if not part or part.split()[0] in ("wire", "input", "output", "reg"):
-            continue
-        if part.startswith("assign"):
-            alias = re.fullmatch(r"assign\s+(\\\S+|[\w$\[\]]+)\s*=\s*(\\\S+|[\w$\[\]']+)\s*;?", part)
-            if not alias:
-                raise Failure("netlist: unparsed assign: " + part[:80])
-            instances.append(("BUF_ASSIGN", "assign " + alias.group(1), {"A": alias.group(2), "Y": alias.group(1)}))
-            continue
-        match = statement.match(part + ";")
-        if not match:
-            raise Failure("netlist: unparsed statement: " + part[:80])
-        master, name, pins_text = match.groups()
-        pins = {}
-        for pin in re.finditer(r"\.(\w+)\s*\(\s*(\{.*?\}|\\\S+\s|[^()\s]+|)\s*\)", pins_text, re.S):
-            net = pin.group(2).strip()
-            pins[pin.group(1)] = None if net.startswith("{") else net
-        instances.append((master, name.strip(), pins))
-    return instances
+    try:
+        return [(instance.master, instance.name, instance.pins) for instance in netlist_instances.read_file(path)]
+    except netlist_instances.NetlistError as error:
+        raise Failure(str(error))
 
 
 def trace(instances):

@@ -33,30 +33,43 @@ proc signal_root {net} {
 # Gates on a path with two inputs on one net ("net") or, through buffers and inverters, on
 # one signal ("signal"). The router reads either as switching together, which changes the
 # gate's delay and slew also from its other inputs.
+proc trace_gate {cell} {
+  set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] < 2} {
+    return {}
+  }
+  set by_net [dict create]
+  set by_signal [dict create]
+  foreach input $inputs {
+    set net [get_nets -quiet -of_objects $input]
+    if {![llength $net]} continue
+    set name [get_property $input lib_pin_name]
+    dict lappend by_net [get_full_name $net] $name
+    dict lappend by_signal [signal_root $net] $name
+  }
+  foreach {kind groups} [list net $by_net signal $by_signal] {
+    set shared [lmap {key pins} $groups { expr {[llength $pins] > 1 ? [join [lsort $pins] /] : [continue]} }]
+    if {[llength $shared]} {
+      return [list "$kind:[get_full_name $cell]([get_property $cell ref_name]:[join $shared ,])"]
+    }
+  }
+  return {}
+}
+
+# Both readings pass mostly the same gates, so each gate is traced once.
+set traced_gates [dict create]
 proc shared_inputs {path_end} {
+  global traced_gates
   set gates {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
     if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
     set cell [get_cells -of_objects $pin]
-    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] < 2} continue
-    set by_net [dict create]
-    set by_signal [dict create]
-    foreach input $inputs {
-      set net [get_nets -quiet -of_objects $input]
-      if {![llength $net]} continue
-      set name [get_property $input lib_pin_name]
-      dict lappend by_net [get_full_name $net] $name
-      dict lappend by_signal [signal_root $net] $name
+    set name [get_full_name $cell]
+    if {![dict exists $traced_gates $name]} {
+      dict set traced_gates $name [trace_gate $cell]
     }
-    foreach {kind groups} [list net $by_net signal $by_signal] {
-      set shared [lmap {key pins} $groups { expr {[llength $pins] > 1 ? [join [lsort $pins] /] : [continue]} }]
-      if {[llength $shared]} {
-        lappend gates "$kind:[get_full_name $cell]([get_property $cell ref_name]:[join $shared ,])"
-        break
-      }
-    }
+    lappend gates {*}[dict get $traced_gates $name]
   }
   return $gates
 }
@@ -100,4 +113,4 @@ dict for {name checks} $joint {
 }
 puts $out "end [dict size $joint] ports"
 close $out
-puts "Port readings: [dict size $joint] ports at $::env(PORT_READINGS_CORNER) written to $::env(PORT_READINGS_OUT)"
+puts "Port readings: [dict size $joint] ports at $::env(PORT_READINGS_CORNER), [dict size $traced_gates] gates traced, written to $::env(PORT_READINGS_OUT)"

@@ -6,6 +6,10 @@ import sys
 
 CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
+SOURCES = ("register", "memory", "port", "gate", "undriven")
+CAUSES = ("net",) + tuple(f"{source}-{relation}" for source in SOURCES for relation in ("inverse", "buffered"))
+GATE = re.compile(r"([a-z]+(?:-[a-z]+)?):([^\s():,]+)\(([^\s():,]+):([^\s()]+)\)")
+GATES = re.compile(r"-|%s(,%s)*" % (GATE.pattern, GATE.pattern))
 
 
 def fail(message):
@@ -49,6 +53,8 @@ def read_corner(corner, path):
         port, check = words[0], words[1]
         if (port, check) in readings:
             fail(f"{path}:{number}: {port} {check} is read twice")
+        if not GATES.fullmatch(words[4]) or any(match[0] not in CAUSES for match in GATE.findall(words[4])):
+            fail(f"{path}:{number}: unparsed gates {words[4]}")
         readings[(port, check)] = (slack(words[2], path, number), slack(words[3], path, number), words[4])
         ports.add(port)
     if end is None:
@@ -64,17 +70,41 @@ def read_list(path):
         text = line.split("#", 1)[0].strip()
         if not text:
             continue
-        words = text.split(None, 4)
-        if len(words) < 5 or words[1] not in CHECKS or words[2] not in CORNERS:
+        words = text.split(None, 5)
+        if len(words) < 6 or words[1] not in CHECKS or words[2] not in CORNERS:
             fail(f"{path}:{number}: unparsed line: {line}")
         try:
             limit = float(words[3])
         except ValueError:
             fail(f"{path}:{number}: limit {words[3]} is not a number")
+        causes = set(words[4].split("+"))
+        if not causes <= set(CAUSES):
+            fail(f"{path}:{number}: cause {words[4]} is not one of {', '.join(CAUSES)}, or several joined by +")
         pattern = re.compile(re.escape(words[0]).replace(r"\*", ".*") + "$")
         entries.append({"pattern": pattern, "port": words[0], "check": words[1], "corner": words[2], "limit": limit,
-                        "cause": words[4], "used": 0, "line": number})
+                        "causes": causes, "cause": words[4], "used": 0, "line": number})
     return entries
+
+
+# A listed difference passes only within the limit of a row that names the cause of every gate
+# with shared inputs on its path. The reason for a miss names the row it comes closest to.
+def judge(difference, gates, listed, list_path):
+    if not listed:
+        return f"no line of {list_path} names this port, check and corner"
+    causes = {match[0] for match in GATE.findall(gates)}
+    if not causes:
+        return "no gate on the path shares inputs, so no listed cause explains it"
+    explained = [entry for entry in listed if causes <= entry["causes"]]
+    if not explained:
+        lines = ", ".join(f"{list_path}:{entry['line']} for {entry['cause']}" for entry in listed)
+        return f"listed at {lines}, not for {'+'.join(sorted(causes))}"
+    within = [entry for entry in explained if difference <= entry["limit"]]
+    if not within:
+        widest = max(explained, key=lambda entry: entry["limit"])
+        return f"over the limit of {list_path}:{widest['line']} ({widest['limit']:g} ps)"
+    for entry in within:
+        entry["used"] += 1
+    return None
 
 
 def main():
@@ -115,11 +145,9 @@ def main():
                 continue
             listed = [entry for entry in entries if entry["corner"] == corner and entry["check"] == check
                       and entry["pattern"].match(port)]
-            if listed and difference <= max(entry["limit"] for entry in listed):
-                for entry in listed:
-                    entry["used"] += 1
-                continue
-            misses.append(rows[-1])
+            reason = judge(difference, gates, listed, args.list)
+            if reason:
+                misses.append(rows[-1] + (reason,))
 
     def show(value):
         return "none" if value is None else f"{value:.2f}"
@@ -135,13 +163,13 @@ def main():
             print(f"Note: {args.list}:{entry['line']} ({entry['port']} {entry['check']} {entry['corner']}) matches no difference")
     ports = len(corners["slow"][1])
     if misses:
-        for difference, corner, port, check, joint, own, gates in misses:
+        for difference, corner, port, check, joint, own, gates, reason in misses:
             print(f"PORT READINGS FAIL {corner} {port} {check}: {show(joint)} ps with inputs on one signal "
                   f"switching together, {show(own)} ps with each on its own, {difference:.2f} ps apart; "
-                  f"shared inputs on the path: {gates}")
+                  f"shared inputs on the path: {gates}; {reason}")
         worst = max(misses, key=lambda row: row[0])
-        fail(f"{len(misses)} port checks differ by over {args.bound:g} ps and are not listed in {args.list}, "
-             f"the largest {worst[0]:.2f} ps ({worst[2]} {worst[3]} at {worst[1]})")
+        fail(f"{len(misses)} port checks differ by over {args.bound:g} ps without a line of {args.list} for their "
+             f"cause and size, the largest {worst[0]:.2f} ps ({worst[2]} {worst[3]} at {worst[1]})")
     largest = rows[0] if rows else (0.0, "-", "-", "-")
     listed = sum(entry["used"] for entry in entries)
     print(f"PORT READINGS PASS: {ports} ports at {len(CORNERS)} corners, {listed} differences over "

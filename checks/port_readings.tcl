@@ -15,24 +15,51 @@ foreach port [concat [all_inputs] [all_outputs]] {
   }
 }
 
-# The signal behind a net, through buffers and inverters
+# The signal behind a net, through buffers and inverters, and the inverters on the way
 proc signal_root {net} {
+  set inversions 0
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} break
     set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} break
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
     set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
     if {[llength $input] != 1} break
-    set net [get_nets -quiet -of_objects $input]
-    if {![llength $net]} break
+    set input_net [get_nets -quiet -of_objects $input]
+    if {![llength $input_net]} break
+    set net $input_net
+    if {[regexp {^(INV|CKINV)} $master]} {
+      incr inversions
+    }
   }
-  return [get_full_name $net]
+  return [list $net $inversions]
 }
 
-# Gates on a path with two inputs on one net ("net") or, through buffers and inverters, on
-# one signal ("signal"). The router reads either as switching together, which changes the
-# gate's delay and slew also from its other inputs.
+# What drives a signal
+proc signal_source {net} {
+  set port [get_ports -quiet -of_objects $net]
+  if {[llength $port] && [get_property [lindex $port 0] direction] eq "input"} {
+    return port
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $driver]} {
+    return undriven
+  }
+  set cell [get_cells -of_objects [lindex $driver 0]]
+  if {[get_property [get_property $cell liberty_cell] is_memory]} {
+    return memory
+  }
+  if {[get_property $cell is_sequential]} {
+    return register
+  }
+  return gate
+}
+
+# Input groups of a gate that the router reads as switching together, which changes the gate's
+# delay and slew also from its other inputs: two inputs on one net ("net"), or one signal on
+# inputs of different nets, named by its source and by whether it reaches one of them inverted
+# ("register-inverse") or all through buffers ("gate-buffered").
 proc trace_gate {cell} {
   set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
   if {[llength $inputs] < 2} {
@@ -40,20 +67,39 @@ proc trace_gate {cell} {
   }
   set by_net [dict create]
   set by_signal [dict create]
+  set roots [dict create]
   foreach input $inputs {
     set net [get_nets -quiet -of_objects $input]
     if {![llength $net]} continue
-    set name [get_property $input lib_pin_name]
-    dict lappend by_net [get_full_name $net] $name
-    dict lappend by_signal [signal_root $net] $name
+    set pin [get_property $input lib_pin_name]
+    set net_name [get_full_name $net]
+    dict lappend by_net $net_name $pin
+    lassign [signal_root $net] root inversions
+    set root_name [get_full_name $root]
+    dict set roots $root_name $root
+    dict lappend by_signal $root_name [list $pin $net_name [expr {$inversions % 2}]]
   }
-  foreach {kind groups} [list net $by_net signal $by_signal] {
-    set shared [lmap {key pins} $groups { expr {[llength $pins] > 1 ? [join [lsort $pins] /] : [continue]} }]
-    if {[llength $shared]} {
-      return [list "$kind:[get_full_name $cell]([get_property $cell ref_name]:[join $shared ,])"]
+
+  set groups [dict create]
+  dict for {net_name pins} $by_net {
+    if {[llength $pins] > 1} {
+      dict lappend groups net [join [lsort $pins] /]
     }
   }
-  return {}
+  dict for {root_name members} $by_signal {
+    set nets [lsort -unique [lmap member $members {lindex $member 1}]]
+    if {[llength $nets] < 2} continue
+    set parities [lsort -unique [lmap member $members {lindex $member 2}]]
+    set relation [expr {[llength $parities] > 1 ? "inverse" : "buffered"}]
+    set pins [lsort [lmap member $members {lindex $member 0}]]
+    dict lappend groups [signal_source [dict get $roots $root_name]]-$relation [join $pins /]
+  }
+
+  set gates {}
+  dict for {kind shared} $groups {
+    lappend gates "$kind:[get_full_name $cell]([get_property $cell ref_name]:[join $shared ,])"
+  }
+  return $gates
 }
 
 # Both readings pass mostly the same gates, so each gate is traced once.

@@ -268,8 +268,7 @@ check-lef: checks/lef_check.py flow/settings.tcl $(CHECK_LEF) $(CHECK_LEF_INPUTS
 
 # The shapes of two neighbouring DFE pins exchanged, and M9 blocked over the whole die again,
 # supply pins included, when every supply pin shape of the abstract must be named
-LEF_SUPPLY_SHAPES = awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin || $$1 == "OBS" { pin = "" } $$1 == "LAYER" { layer = $$2 } \
-  $$1 == "RECT" && layer == "M9" && (pin == "VDD" || pin == "VSS") { shapes++ } END { print shapes + 0 }'
+LEF_SUPPLY_SHAPES = awk -v pins='VDD VSS' -v layer=M9 -f checks/lef_pin_shapes.awk
 
 selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	@mkdir -p $(SELFTEST_DIR)

@@ -120,7 +120,7 @@ $(INTEGRATION_DIR)/integration_top_supply.png: integration/gds_image.py $(INTEGR
 # Each check must fail on a broken input, with the message given
 # $(call integration_must_fail,CASE,MESSAGE,COMMAND)
 # VDD pin shapes of the block's abstract, which the supply check must name when one is moved
-LEF_VDD_SHAPES = awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin || $$1 == "OBS" { pin = "" } $$1 == "RECT" && pin == "VDD" { shapes++ } END { print shapes + 0 }'
+LEF_VDD_SHAPES = awk -v pins=VDD -f checks/lef_pin_shapes.awk
 
 define integration_must_fail
 	@if $(3) > $(INTEGRATION_DIR)/broken/$(1).log 2>&1; then echo "$(1): the check passed a broken input"; exit 1; fi

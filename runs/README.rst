@@ -330,3 +330,13 @@ are in the file at commit c1c8f61.
      - 0
      - 0
      - 21,169 (sign-off's cell and macro area)
+   * - `port_readings_causes <port_readings_causes.rst>`_
+     - f11d72f to 59abce3, on 6b8e3e1's layout
+     - port readings list by cause (82 differences, register-inverse and
+       gate-inverse); four clean-ups of the own checks, verdicts unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

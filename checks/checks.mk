@@ -188,7 +188,7 @@ $(HANDOFF_CHECK_DIR)/wrapper.v: checks/handoff_wrapper.py $(HANDOFF_DIR)/tx_ifft
 
 # $(call handoff_check_rule,MODE,CORNER)
 define handoff_check_rule
-$(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl flow/settings.tcl $(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
+$(HANDOFF_CHECK_DIR)/netlist_$(1)_$(2).txt: checks/handoff_timing.tcl checks/liberty.tcl flow/settings.tcl $(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
     $(HANDOFF_DIR)/tx_ifft.v $(HANDOFF_DIR)/tx_ifft.spef $(HANDOFF_TIMING)
 	@mkdir -p $$(@D)
 	HANDOFF_VIEW=netlist HANDOFF_CORNER=$(2) HANDOFF_SDC=$(call boundary_sdc,$(HANDOFF_DIR),$(1),$(2)) \
@@ -270,8 +270,7 @@ check-lef: checks/lef_check.py flow/settings.tcl $(CHECK_LEF) $(CHECK_LEF_INPUTS
 
 # The shapes of two neighbouring DFE pins exchanged, and M9 blocked over the whole die again,
 # supply pins included, when every supply pin shape of the abstract must be named
-LEF_SUPPLY_SHAPES = awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin || $$1 == "OBS" { pin = "" } $$1 == "LAYER" { layer = $$2 } \
-  $$1 == "RECT" && layer == "M9" && (pin == "VDD" || pin == "VSS") { shapes++ } END { print shapes + 0 }'
+LEF_SUPPLY_SHAPES = awk -v pins='VDD VSS' -v layer=M9 -f checks/lef_pin_shapes.awk
 
 selftest-lef: $(HANDOFF_DIR)/tx_ifft.lef $(CHECK_LEF_INPUTS)
 	@mkdir -p $(SELFTEST_DIR)

@@ -38,6 +38,34 @@ ECO_START_DEF    := $(LAYOUT_DIR)/10_final.def
 ECO_START_SHA256 := 00f805cecf8b7817d5bf426ea2b802ecabb2aabb6a5920f03be6cea2ba679e20
 ECO_START_DB      = $(ECO_START_DEF:.def=.odb)
 
+# Derivation of the patch: the changed registers and their terms on existing nets, and the
+# spare-gate list checked against the resynthesized patched RTL on three draws and with the
+# register port held in a read, where the read-data terms are exercised most
+ECO_DERIVE       = python3 eco/derive.py --routed $(ECO_START_DEF:.def=.v) --resynthesized $(ECO_DIR)/synth/$(TOP).v \
+  --bus reg_addr=0,4,8,12,16,20,32,64 --ignore 'scan_out*'
+ECO_DERIVE_READ := --hold 'u_reg_port.state*=0' --hold reg_req=1 --hold reg_we=0 --hold 'u_reg_clk_reset_sync.stage*=1'
+
+.PHONY: eco-derive check-eco-patch selftest-eco-patch
+
+eco-derive: $(ECO_LAYOUT)/start.checked $(ECO_DIR)/synth/$(TOP).v
+	$(ECO_DERIVE) $(ECO_DERIVE_READ) --scope u_reg_port
+
+check-eco-patch: eco/settings.tcl $(ECO_LAYOUT)/start.checked $(ECO_DIR)/synth/$(TOP).v
+	set -o pipefail; for seed in 1 2 3; do $(ECO_DERIVE) --patch $(ECO_PATCH_SETTINGS) --seed $$seed | tail -1 || exit 1; done
+	set -o pipefail; $(ECO_DERIVE) $(ECO_DERIVE_READ) --patch $(ECO_PATCH_SETTINGS) | tail -1
+
+# The INFO term of bit 5 on a constant 1 in place of the read
+ECO_PATCH_SETTINGS ?= eco/settings.tcl
+selftest-eco-patch: eco/settings.tcl $(ECO_LAYOUT)/start.checked $(ECO_DIR)/synth/$(TOP).v
+	@mkdir -p $(ECO_DIR)/selftest
+	sed 's/A2 u_reg_port._0189_/A2 eco_high/' eco/settings.tcl > $(ECO_DIR)/selftest/settings.tcl
+	@cmp -s eco/settings.tcl $(ECO_DIR)/selftest/settings.tcl && { echo "selftest-eco-patch: the settings were not broken"; exit 1; } || true
+	@if $(MAKE) --no-print-directory check-eco-patch ECO_PATCH_SETTINGS=$(ECO_DIR)/selftest/settings.tcl > $(ECO_DIR)/selftest/patch.log 2>&1; then \
+	  echo "check-eco-patch passed a patch whose bit 5 ignores the read"; exit 1; fi
+	@grep -q "eco derive: FAIL the patched netlist differs" $(ECO_DIR)/selftest/patch.log \
+	  || { echo "check-eco-patch failed for another reason"; tail -5 $(ECO_DIR)/selftest/patch.log; exit 1; }
+	@echo "check-eco-patch fails on the broken patch, as it must: $$(grep -m 1 'eco derive: FAIL' $(ECO_DIR)/selftest/patch.log)"
+
 ECO_SETUP := eco/settings.tcl $(LAYOUT_SETUP) $(LAYOUT_CONSTRAINTS)
 ECO_ENV    = $(LAYOUT_ENV) LAYOUT_DIR=$(ECO_LAYOUT) ECO_START=$(ECO_START_DB) \
   ECO_NETS=$(ECO_LAYOUT)/11_changed_nets.txt ECO_PATCHED=$(ECO_LAYOUT)/11_patch
@@ -141,7 +169,7 @@ ECO_VARIABLES     = LAYOUT_DIR=$(ECO_LAYOUT) HANDOFF_DIR=$(ECO_HANDOFF) INTEGRAT
   CHECKS_DIR=$(ECO_DIR)/checks SCAN_DESCRIPTION_DIR=$(ECO_DIR)/scan MAKE_KEEP="$(ECO_KEEP)" $(ECO_KEEP)
 ECO_CHECK_VARIABLES = CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb \
   CHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/$(TOP).v CHECK_SCAN_NETLIST=$(ECO_LAYOUT)/10_final.v \
-  CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb \
+  CHECK_CTS_DB=$(LAYOUT_DIR)/7_cts.odb CHECK_IR_SIGNOFF=build/signoff-eco SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
   CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(ECO_LAYOUT)/10_final.def"
 
 .PHONY: handoff integration selftest-integration-eco signoff eco-checks
@@ -169,7 +197,7 @@ ECO_SELFTESTS := selftest-scan selftest-reset-x selftest-clock-tree selftest-thr
 
 eco-checks: handoff $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v
 	$(MAKE) checks $(ECO_SELFTESTS) $(ECO_VARIABLES) $(ECO_CHECK_VARIABLES)
-	$(MAKE) selftest-cell-mix
+	$(MAKE) selftest-cell-mix check-eco-patch selftest-eco-patch
 
 # SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
 # and the target fails if either does.

@@ -27,6 +27,6 @@ set view {
     select -type Net -name $name -highlight 0
   }
   select -type Inst -name spare_*_* -highlight 1
-  save_image -area {0 20 100 110} -width 1000 $::env(IMAGE_PNG)
+  save_image -area {1 54 13 84} -width 600 $::env(IMAGE_PNG)
 }
 gui::show $view false

@@ -5,7 +5,7 @@
 ECO_DIR            := build/eco
 ECO_LAYOUT         := $(ECO_DIR)/layout
 ECO_SOURCE         := $(ECO_DIR)/source
-ECO_PATCHES        := eco/rtl.patch
+ECO_PATCHES        := eco/rtl.patch eco/bench.patch
 ECO_DESIGN         := $(ECO_DIR)/design.json
 ECO_SIGNOFF_CONFIG := signoff/tx_ifft_eco.toml
 ECO_RTL_FILES       = $(addprefix $(ECO_SOURCE)/,$(RTL_FILES))

@@ -22,6 +22,45 @@ $(ECO_DIR)/source.inputs: eco/source.py $(ECO_PATCHES) design.json $(RTL_FILES) 
 $(ECO_DESIGN): $(ECO_DIR)/source.inputs
 	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
 
+# Unit tests and the throughput check on the patched copy
+# The macro models stay the project's, since the copy holds no sim/models.
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+
+.PHONY: eco-bench-unit eco-bench-unit-reg-port eco-bench-unit-reg-port-faults eco-check-throughput
+
+eco-bench-unit: $(ECO_DESIGN)
+	mkdir -p $(ECO_UNIT_DIR)/ram
+	$(VERILATOR) $(BENCH_VFLAGS) --top-module ram_tb -Mdir $(ECO_UNIT_DIR)/ram \
+	  $(ECO_SOURCE)/tb/unit/ram_tb.sv $(ECO_SOURCE)/rtl/ram_256x128.sv $(ECO_SOURCE)/rtl/ram_256x256.sv \
+	  sim/models/fakeram_256x128.v sim/models/fakeram7_256x256.v
+	$(ECO_UNIT_DIR)/ram/Vram_tb | tee $(ECO_UNIT_DIR)/ram/ram_tb.log
+	grep -v '^- ' $(ECO_UNIT_DIR)/ram/ram_tb.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# The copy's file list names its files from the copy's root.
+eco-bench-unit-reg-port: $(ECO_DESIGN)
+	mkdir -p $(ECO_UNIT_DIR)/reg_port
+	sed -n 's|^\([^#]\)|$(ECO_SOURCE)/\1|p' $(ECO_SOURCE)/tb/unit/reg_port.f > $(ECO_UNIT_DIR)/reg_port/files.f
+	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module reg_port_tb -Mdir $(ECO_UNIT_DIR)/reg_port/obj -f $(ECO_UNIT_DIR)/reg_port/files.f \
+	  > $(ECO_UNIT_DIR)/reg_port/build.log 2>&1 || { tail -20 $(ECO_UNIT_DIR)/reg_port/build.log; exit 1; }
+	status=0; \
+	for seed in $(REG_PORT_SEEDS); do \
+	  log=$(ECO_UNIT_DIR)/reg_port/seed$$seed.log; \
+	  $(ECO_UNIT_DIR)/reg_port/obj/Vreg_port_tb +seed=$$seed > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -n 1); \
+	  printf 'seed %s  %s  %s\n' $$seed "$$(grep -m 1 ' checks, ' $$log)" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || { status=1; grep -m 5 '^MISS' $$log; }; \
+	done; \
+	exit $$status
+
+# The fault script builds in the copy, from the copy's files.
+eco-bench-unit-reg-port-faults: $(ECO_DESIGN)
+	python3 $(ECO_SOURCE)/tb/unit/reg_port_faults.py
+
+eco-check-throughput: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory check-throughput CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb \
+	  CHECK_BENCH_DIR=$(ECO_DIR)/checks/throughput
+
 # Synthesis of the patched RTL, with the frozen design's script and constraints
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 

@@ -104,11 +104,14 @@ others.
 Offset   Name               Access  Fields
 =======  =================  ======  =========================================================
 0x000    INFO               RO      3:0 LANES, the number of butterfly lanes,
-                                    7:4 REVISION of the register map (1)
+                                    7:4 REVISION of the register map (2 from release
+                                    2.1)
 0x004    CONTROL            RW      0 ENGINE_ENABLE, reset 0
 0x008    STATUS             RO      0 IDLE (engine disabled and drained), 1 CORE_READY
                                     (core out of reset with a snapshot), 2 ERROR (a bit
-                                    of ERRORS is set)
+                                    of ERRORS is set), 3 COMMIT_READY (from release
+                                    2.1: IDLE and CORE_READY read 1 and ENGINE_ENABLE
+                                    is 0)
 0x00C    ERRORS             W1C     0 DESCRIPTOR, 1 LENGTH, 2 COMMIT_REFUSED,
                                     3 CORE_IN_RESET; sticky, a write of 1 clears a bit
 0x010    DESCRIPTOR_COUNT   RO      15:0 descriptor errors, stopping at 0xFFFF; zero after
@@ -133,7 +136,16 @@ shift is taken modulo 6). Bits of a register that are not listed read 0.
 
 REVISION, ERROR and the counters' stop at 0xFFFF are new in release 1.2. In
 releases 1.0 and 1.1 INFO bits 7:4 and STATUS bit 2 read 0, and the counters
-wrapped from 0xFFFF to 0.
+wrapped from 0xFFFF to 0. COMMIT_READY is new in release 2.1, and REVISION reads
+2 from release 2.1 on. Releases 1.2 to 2.0 read REVISION as 1, and releases up
+to 2.0 read STATUS bit 3 as 0.
+
+COMMIT_READY comes from the same crossed status as IDLE and CORE_READY, in the
+same read, so it is a hint and not a reservation. A twiddle commit is still
+decided by the core when it arrives, and a CONTROL write or a core reset
+between the read and the commit still gets it refused or not carried out, as
+the table below gives (the specification's Commit readiness explains each
+case). Software reads ERRORS after each commit as before.
 
 The ERRORS bits DESCRIPTOR and LENGTH are set when the matching counter that
 the core reports changes. A counter at 0xFFFF counts 65,535 errors or more and
@@ -161,7 +173,30 @@ during the commit                      core. If the reset comes after the word w
                                        TWIDDLE_ADDRESS does not advance, so repeating
                                        the commit is harmless.
 Read of STATUS or a counter while the  Answered from the last status that crossed over.
-core is in reset                       CORE_READY reads 0.
+core is in reset                       CORE_READY reads 0, and so does COMMIT_READY,
+                                       while IDLE may still read 1. Both stay 0 after
+                                       the reset until CORE_READY rises again.
+Read of STATUS in the first cycles     STATUS reads 0, COMMIT_READY included, until the
+after a register reset                 first status has crossed. COMMIT_READY then reads
+                                       1 once IDLE and CORE_READY do.
+ENGINE_ENABLE written 1 and then 0     COMMIT_READY reads 0 from the write of 1 on,
+within one status crossing             although IDLE may still read 1, and follows IDLE
+                                       and CORE_READY again from the write of 0 on. If
+                                       the core took the short enable, IDLE may read 0
+                                       for a few cycles in between.
+Engine disabled and draining           IDLE and COMMIT_READY read 0 until the engine has
+                                       drained, then both read 1.
+Twiddle commit after a read of         Refused with COMMIT_REFUSED once the enable has
+COMMIT_READY at 1, with ENGINE_ENABLE  reached the core, which it has whenever one
+written 1 between                      access lies between the write and the commit. A
+                                       commit in the access right after the write can
+                                       meet the enable in the same ``clk`` cycle and is
+                                       then carried out, before the engine has read
+                                       the table.
+Twiddle commit after a read of         Not carried out, with CORE_IN_RESET, also when
+COMMIT_READY at 1, with a core reset   the reset ended before the commit: the core
+between                                takes no commit for 128 ``clk`` cycles after a
+                                       reset.
 Error that takes a counter from        The counter reads 0xFFFF, and its ERRORS bit and
 0xFFFE to 0xFFFF                       STATUS.ERROR are set.
 Error while a counter reads 0xFFFF     The counter stays at 0xFFFF, and its ERRORS bit is

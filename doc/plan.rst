@@ -160,7 +160,8 @@ any bit of ERRORS is set, so one read of STATUS tells software whether ERRORS
 needs reading. A core reset returns both counters to zero.
 
 From release 1.2 on, each counter stops at 0xFFFF, which reads as 65,535
-errors or more, and INFO.REVISION (bits 7:4) reads 1. In releases 1.0 and 1.1
+errors or more, and INFO.REVISION (bits 7:4) gives the register map's revision:
+1 in releases 1.2 to 2.0 and 2 from release 2.1 on. In releases 1.0 and 1.1
 the counters wrapped from 0xFFFF to 0, and INFO bits 7:4 and STATUS bit 2 read
 0. The rule for the ERRORS bits is the same in every release, which gives
 these cases at the limit:
@@ -182,6 +183,52 @@ A bit is never set again just because its counter reads 0xFFFF. With a status
 every three to four ``reg_clk`` cycles, such a rule would undo a write of 1 to
 ERRORS within about one register access, hold STATUS.ERROR at 1 until a core
 reset, and set a bit at the first status after a register reset.
+
+Commit readiness
+----------------
+
+A twiddle commit is only carried out while the engine is idle, and software
+used to read STATUS.IDLE, STATUS.CORE_READY and CONTROL before each commit.
+From release 2.1 on, STATUS.COMMIT_READY (bit 3) reads 1 when STATUS.IDLE and
+STATUS.CORE_READY read 1 and CONTROL.ENGINE_ENABLE is 0, and 0 otherwise. It is
+formed from the same status that IDLE and CORE_READY were read from, in the same
+access, and from the enable register as it stands. In releases up to 2.0,
+STATUS bit 3 reads 0 and INFO.REVISION reads 1.
+
+The bit is a hint. The commit is still decided by the core when the request
+arrives, as in every release, so an event between the read and the commit
+still gets the commit refused or not carried out. The cases at the limit are
+these:
+
+* After a register reset, STATUS reads 0 until the first status has crossed,
+  so COMMIT_READY reads 0 as well. It reads 1 once IDLE and CORE_READY are
+  back, and the reset has cleared ENGINE_ENABLE.
+* From the moment a core reset reaches the register port, CORE_READY reads 0
+  and so does COMMIT_READY, while IDLE still reads the last status from before
+  the reset. Both stay 0 after the reset until CORE_READY rises again, about
+  128 ``clk`` cycles after the reset ends.
+* A write of 1 to ENGINE_ENABLE clears the bit at once. A read in the next
+  access shows COMMIT_READY at 0 while IDLE still reads 1, since the enable has
+  yet to reach the core and its status to come back. A write of 0 within the
+  same status crossing makes the bit follow IDLE and CORE_READY again. The core
+  may or may not have taken the short enable, and if it has, a status in
+  between shows IDLE at 0 for a few cycles.
+* After a disable the engine drains, IDLE reads 0 and so does the bit, until
+  the last burst has gone out and IDLE rises.
+* A write of 1 to ENGINE_ENABLE between the read and the commit gets the commit
+  refused with COMMIT_REFUSED once the enable has reached the core, which it
+  has whenever one access lies between the write and the commit. A commit
+  raised in the access right after the write can meet the enable in the same
+  ``clk`` cycle and is then carried out. The engine has not yet read the
+  table then, since the enable starts only the ingress, which needs a whole
+  load before the first twiddle read.
+* A core reset between the read and the commit ends the commit with
+  CORE_IN_RESET and leaves the table and TWIDDLE_ADDRESS as they were. That
+  holds also for a reset that has ended before the commit, since the core
+  takes no commit for 128 ``clk`` cycles after it.
+
+Software therefore reads ERRORS after a commit as before, and COMMIT_READY
+saves it only the reads ahead of it.
 
 CRS zeroing
 -----------
@@ -709,7 +756,8 @@ arrays so that the RTL comparison pairs every register, and the assertions
 wait for a known reset so that four-state runs start quietly. From the freeze
 on, every RTL change needs a reason from a report, a review or a failing test.
 Release 1.2's change was made as a metal-only ECO with its own sign-off
-configuration. Release 1.3 folds that change into the RTL and is a new
+configuration, and so is release 2.1's change of the register map on release
+2.0's layout. Release 1.3 folds that change into the RTL and is a new
 implementation of every layer at 800 ps, with the frozen outline, ports, pin
 places and pin order; its RTL changes are the summation pipeline and the stream
 ports' reset gating above, each with the report that called for it in the

@@ -23,14 +23,18 @@ $(ECO_DESIGN): $(ECO_DIR)/source.inputs
 	python3 eco/source.py --out $(ECO_SOURCE) --design $@ $(ECO_PATCHES)
 
 # Unit tests and the throughput check on the patched copy
-# The macro models stay the project's, since the copy holds no sim/models.
-ECO_UNIT_DIR := $(ECO_DIR)/unit
+# The macro models stay the project's, since the copy holds no sim/models. The bench's flags
+# lose -Itb, which would take tx_ifft_runs.svh from the project's bench, and the runs take the
+# core clock's period from the design file, as sign-off's bench does.
+ECO_UNIT_DIR     := $(ECO_DIR)/unit
+ECO_BENCH_VFLAGS := $(filter-out -Itb,$(BENCH_VFLAGS))
+ECO_BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 .PHONY: eco-bench-unit eco-bench-unit-reg-port eco-bench-unit-reg-port-faults eco-check-throughput
 
 eco-bench-unit: $(ECO_DESIGN)
 	mkdir -p $(ECO_UNIT_DIR)/ram
-	$(VERILATOR) $(BENCH_VFLAGS) --top-module ram_tb -Mdir $(ECO_UNIT_DIR)/ram \
+	$(VERILATOR) $(ECO_BENCH_VFLAGS) --top-module ram_tb -Mdir $(ECO_UNIT_DIR)/ram \
 	  $(ECO_SOURCE)/tb/unit/ram_tb.sv $(ECO_SOURCE)/rtl/ram_256x128.sv $(ECO_SOURCE)/rtl/ram_256x256.sv \
 	  sim/models/fakeram_256x128.v sim/models/fakeram7_256x256.v
 	$(ECO_UNIT_DIR)/ram/Vram_tb | tee $(ECO_UNIT_DIR)/ram/ram_tb.log
@@ -60,6 +64,52 @@ eco-bench-unit-reg-port-faults: $(ECO_DESIGN)
 eco-check-throughput: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory check-throughput CHECK_RTL_FILES="$(ECO_RTL_FILES)" CHECK_TB=$(ECO_SOURCE)/tb \
 	  CHECK_BENCH_DIR=$(ECO_DIR)/checks/throughput
+
+# The patched bench on release 2.0's RTL, where every run must fail
+ECO_UNPATCHED := $(ECO_DIR)/unpatched
+
+.PHONY: eco-bench-unpatched
+
+eco-bench-unpatched: eco/source.py eco/bench.patch
+	python3 eco/source.py --out $(ECO_UNPATCHED)/source --design $(ECO_UNPATCHED)/design.json eco/bench.patch
+	mkdir -p $(ECO_UNPATCHED)/logs
+	$(VERILATOR) $(ECO_BENCH_VFLAGS) -I$(ECO_UNPATCHED)/source/tb --top-module tx_ifft_tb -Mdir $(ECO_UNPATCHED)/obj \
+	  $(addprefix $(ECO_UNPATCHED)/source/,$(RTL_FILES)) $(BENCH_MODELS) \
+	  $(addprefix $(ECO_UNPATCHED)/source/,$(BENCH_FILES)) $(ECO_UNPATCHED)/source/tb/tx_ifft_tb.sv \
+	  > $(ECO_UNPATCHED)/build.log 2>&1 || { tail -20 $(ECO_UNPATCHED)/build.log; exit 1; }
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(ECO_UNPATCHED)/logs/$$test-$$seed.log; \
+	  $(ECO_UNPATCHED)/obj/Vtx_ifft_tb +test=$$test +seed=$$seed +period_ns=$(ECO_BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log; then printf '%-16s PASSES\n' $$test-$$seed; status=1; \
+	  else printf '%-16s %s\n' $$test-$$seed "$$(grep -c 'BENCH FAIL' $$log) failures, first: $$(grep -m 1 'BENCH FAIL' $$log)"; fi; \
+	done; \
+	exit $$status
+
+# Faults of the new logic in a copy of the patched RTL. The checks that expect COMMIT_READY at 0
+# pass on release 2.0's RTL, which reads bit 3 as 0, so each is seen to fail on its own fault.
+# $(call eco_bench_fault,NAME,SED SCRIPT FOR reg_port.sv,RUN,MESSAGE)
+ECO_COMMA := ,
+
+define eco_bench_fault
+	@folder=$(ECO_DIR)/bench-faults/$(1); rm -rf $$folder; mkdir -p $$folder; cp -r $(ECO_SOURCE)/rtl $$folder/; \
+	sed '$(2)' $(ECO_SOURCE)/rtl/reg_port.sv > $$folder/rtl/reg_port.sv; \
+	if cmp -s $(ECO_SOURCE)/rtl/reg_port.sv $$folder/rtl/reg_port.sv; then echo "$(1): reg_port.sv unchanged"; exit 1; fi; \
+	$(VERILATOR) $(ECO_BENCH_VFLAGS) -I$(ECO_SOURCE)/tb --top-module tx_ifft_tb -Mdir $$folder/obj \
+	  $(addprefix $(ECO_DIR)/bench-faults/$(1)/,$(RTL_FILES)) $(BENCH_MODELS) $(addprefix $(ECO_SOURCE)/,$(BENCH_FILES)) \
+	  $(ECO_SOURCE)/tb/tx_ifft_tb.sv > $$folder/build.log 2>&1 || { echo "$(1): build failed"; exit 1; }; \
+	$$folder/obj/Vtx_ifft_tb +test=$(3) +seed=1 +period_ns=$(ECO_BENCH_PERIOD) > $$folder/run.log 2>&1; \
+	if grep -q 'BENCH FAIL' $$folder/run.log && grep -q '$(4)' $$folder/run.log; then \
+	  printf '%-14s fails as it must: %s\n' $(1) "$$(grep -m 1 '$(4)' $$folder/run.log)"; \
+	else echo "$(1) NOT CAUGHT"; exit 1; fi
+endef
+
+.PHONY: eco-bench-faults
+eco-bench-faults: $(ECO_DESIGN)
+	$(call eco_bench_fault,no_enable,/assign commit_ready/s/ \&\& !engine_enable;/;/,twiddle,after ENGINE_ENABLE is written 1$(ECO_COMMA) expected 0x00000003)
+	$(call eco_bench_fault,no_idle,/assign commit_ready/s/status.idle \&\& //,disable,drains after the disable inside a group$(ECO_COMMA) with COMMIT_READY set)
+	$(call eco_bench_fault,no_core_reset,/assign commit_ready/s/ core_ready / status.ready /,resets,in a core reset with the engine idle$(ECO_COMMA) expected 0x00000001)
+	$(call eco_bench_fault,first_status,/assign commit_ready/s/status.idle \&\& core_ready/(status.idle \&\& core_ready || !counters_known)/,saturation,in the first access after a register reset$(ECO_COMMA) expected 0)
 
 # Synthesis of the patched RTL, with the frozen design's script and constraints
 eco-synth: $(ECO_DIR)/synth/$(TOP).v

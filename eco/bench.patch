@@ -1,5 +1,36 @@
 Release 2.1 bench and model: STATUS.COMMIT_READY at its limits and INFO.REVISION = 2, in the existing runs, the model's tests and the register port's unit test and faults
 
+--- a/model/README.rst
++++ b/model/README.rst
+@@ -178,3 +178,28 @@ Test                                        Change
+ descriptor alone, 24 length errors a window, and starts the count 22 short of
+ the limit, because 2,731 windows of bursts take about a minute in the model.
+ 
++Release 2.1
++===========
++
++Release 2.1 adds STATUS.COMMIT_READY and raises INFO.REVISION to 2. Its model
++change stands as a patch in eco/ on release 2.0's model. The model reads bit 3
++as its IDLE and CORE_READY with CONTROL.ENGINE_ENABLE at 0. It has no status
++crossing, so it cannot show the first reads after a register reset, or a stale
++IDLE after a short enable, which the bench checks at the ports. Release 2.1
++amends these tests:
++
++===============================================================  ===========================================
++Test                                                             Change
++===============================================================  ===========================================
++``test_register_reset_values_and_masks``                         INFO reads 0x20 plus LANES, STATUS 0xB
++``test_commit_while_core_in_reset``                              STATUS 0xF, then 0xB once ERRORS is clear
++``test_commit_refused_until_the_open_group_is_closed``           COMMIT_READY 0 with IDLE while the group is
++                                                                 open, 1 with it once it has closed
++``test_register_reset_stops_the_engine_at_group_boundary``       STATUS 0xB after the reset
++``test_descriptor_counter_stops_at_limit``                       STATUS 0xB after the core reset
++===============================================================  ===========================================
++
++``test_commit_ready_follows_idle_ready_and_enable`` (the enable, a CONTROL
++write and a core reset between the read and the commit, and a register reset)
++and ``test_commit_ready_clear_while_draining`` are new.
++
 --- a/model/test_block.py
 +++ b/model/test_block.py
 @@ -61,9 +61,9 @@ def zero_burst(stream, length):
@@ -134,6 +165,50 @@ Release 2.1 bench and model: STATUS.COMMIT_READY at its limits and INFO.REVISION
          if addr == ERRORS:
              return self.errors
          if addr == DESCRIPTOR_COUNT:
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -319,6 +319,41 @@ every length error closes a part and the windows' bursts must go out. It has an
+ own check, ``make check-length-saturation`` (checks/length_saturation_tb.sv),
+ outside the bench, among the checks that ``make signoff`` runs.
+ 
++Release 2.1
++===========
++
++Release 2.1 adds STATUS.COMMIT_READY and raises INFO.REVISION to 2, as a
++metal-only ECO on release 2.0's layout. Its bench and model change stands as a
++patch in eco/ on release 2.0's bench, which ``make eco-source`` applies to a
++copy in build/eco/source.
++
++Every read of STATUS holds COMMIT_READY to IDLE, CORE_READY and ENGINE_ENABLE
++as the bench last wrote it, and bits 31:4 to 0. INFO must read REVISION = 2.
++Four runs check the cases at the limit:
++
++==========  ========================================================================
++Run         Cases
++==========  ========================================================================
++saturation  a read of STATUS raised during a register reset reads 0, before the
++            first status has crossed, and 0xB once IDLE is back
++resets      a core reset with the engine idle: 0xB before it, 0x1 in it, the bit at
++            0 until CORE_READY is back, then 0xB; a core reset of four cycles between
++            a read of the bit and a commit gives CORE_IN_RESET
++twiddle     ENGINE_ENABLE written 1 and 0 back to back, and with a read between that
++            gives 0x3; the bit is back at 1 and a commit is accepted. ENGINE_ENABLE
++            written 1 between a read of the bit and a commit: refused one access
++            later, refused or accepted right after the write
++disable     the bit reads 0 in every read while the engine drains after a disable
++            inside a group, and 1 when IDLE rises
++==========  ========================================================================
++
++The unit test (tb/unit) drives the port at its fastest over each phase of the
++configuration handshake for the enable pulse and the commit after an enable,
++and its fault script gains six faults: REVISION 1, no COMMIT_READY, and four
++that drop or change a term of the bit. The run
++record Release 2.1 ECO: function gives the amended checks, each new check's
++failure on release 2.0's RTL and the run times.
++
+ Readings of the specification
+ =============================
+ 
 --- a/tb/tx_ifft_bench.sv
 +++ b/tb/tx_ifft_bench.sv
 @@ -38,12 +38,13 @@ module tx_ifft_bench (

@@ -207,6 +207,15 @@ are in the file at commit c1c8f61.
      - -
      - -
      - -
+   * - `eco_function_21 <eco_function_21.rst>`_
+     - 2b95e54
+     - patched RTL, bench, coverage, mutants and faults of 2.1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - `eco_layout <eco_layout.rst>`_ (first patch)
      - 926c33e
      - ECO on 1.1's routed layout, layout groups of sign-off pass, integration

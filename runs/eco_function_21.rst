@@ -75,7 +75,7 @@ bench, every other read of STATUS         not checked beyond the bits    COMMIT_
 (``wait_status`` and the read in the      waited for                     read 0
 first cycle after a core reset)
 unit test, INFO                           0x10 plus LANES                0x20 plus LANES
-unit test, STATUS with the engine         0x3, and 0x7 with an ERRORS    0xB and 0xF (eight and three checks)
+unit test, STATUS with the engine         0x3, and 0x7 with an ERRORS    0xB and 0xF (nine and three checks)
 disabled and idle                         bit set
 unit test, every read of STATUS           not checked                    COMMIT_READY by its rule
 unit test fault ``no STATUS.ERROR``       replaces ``read_value[2:0]``   replaces the ERROR term of
@@ -101,8 +101,8 @@ runs at the design's 0.8 ns. Every run fails, first at the rule in
 
   BENCH FAIL workload: STATUS reads 0x00000003 while waiting for CORE_READY and IDLE after reset: COMMIT_READY is 0 with ENGINE_ENABLE 0, expected 1
 
-with 4 to 22 failures a run, and 221 in the twiddle run, whose wait for the
-bit after the enable pulses runs out. These new checks printed their own
+with 4 to 22 lines of BENCH FAIL a run, and 221 in the twiddle run, whose wait
+for the bit after the enable pulses runs out. These new checks printed their own
 messages there:
 
 ============================================  =================================================================================
@@ -178,8 +178,8 @@ carried out on each seed, and all six with one access between the write and
 the commit were refused. When the commit is raised in the access right after
 the write, and the configuration handshake loads the enable in the same
 ``reg_clk`` cycle as the commit request, both cross in the same ``clk`` cycle.
-The core then decides on the idle of the cycle before the snapshot arrives and
-writes the word. The unit test checks that such a write comes within two
+The core then decides on the idle that it registered before the snapshot took
+the enable, and writes the word. The unit test checks that such a write comes within two
 ``clk`` cycles of the snapshot. This is release 2.0's behaviour, which the
 comment in core_sync allows for, since the enable starts only the ingress; it
 is not new with the bit. The specification and the port description now state
@@ -313,7 +313,7 @@ Not covered here
   design, bench and coverage, and the copy's unit test, 120 s together here
   (release 2.0's CI took 452 s). Mutants, the planted faults, the unit test's
   faults, ``make eco-bench-unpatched`` and ``make eco-bench-faults`` stay out
-  of CI; together they take about 17 minutes.
+  of CI; together they took about 21 minutes here.
 * The checks of (c) and (e) on the commit's outcome were not seen to fail on
   a fault of their own. Their outcome is release 2.0's.
 * Sign-off's mutant draw has no mutant in the new logic.

@@ -14,7 +14,7 @@ tb/, model/ and tests/cases stay as release 2.0 signed them off, and
 
 The bench runs below were made at commit 70eec32 (the bench patch) and
 2b95e54 (coverage and mutants), the bench faults and the unit test's faults at
-ea928d5 and the planted faults at 25cecb4, all with -j 4 on a machine shared
+ea928d5 and the planted faults at 25cecb4, all with -j 4 on a machine busy
 with other runs. The notes that commit 54a9e9e adds to the patch change no
 check.
 

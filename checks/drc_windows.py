@@ -9,6 +9,7 @@ as its size allows, each at most ten microns (28 by 14 on a die of 272.16 by 138
 """
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -49,7 +50,14 @@ def def_units(def_path):
 
 
 def drawn_windows(run, grid):
+    """Windows of a run whose DRC passed; a run that failed, or has no report, stops the count."""
     columns, rows, pitch_x, pitch_y = grid
+    report = os.path.join(run, "report.json")
+    if not os.path.exists(report):
+        fail(f"{run} has no report.json")
+    checks = json.load(open(report)).get("checks", {})
+    if checks.get("drc", {}).get("status") != "pass":
+        fail(f"{run}: sign-off's drc did not pass there ({checks.get('drc', {}).get('status', 'not run')})")
     clips = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")),
                    key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
     if not clips:
@@ -118,7 +126,7 @@ def main():
         for clip, window in windows.items():
             union.setdefault(window, []).append(run)
         print(f"drc windows: {run}: {len(windows)} windows")
-    print(f"drc windows: {len(union)} of {columns * rows} windows drawn by the {len(args.runs)} runs together")
+    print(f"drc windows: {len(union)} of {columns * rows} windows drawn and passed by the {len(args.runs)} runs together")
 
     if args.changed:
         changed = changed_windows(*args.changed, grid, units)

@@ -202,6 +202,17 @@ $(ECO_LAYOUT)/10_final.def: eco/splice.py eco/prune.py $(ECO_LAYOUT)/11_route.de
 	python3 eco/splice.py --patched $(ECO_LAYOUT)/11_patch_cut.def --routed $(ECO_LAYOUT)/11_route.def \
 	  --nets $(ECO_LAYOUT)/11_route_nets.txt --out $@
 
+# The released ECO layout: once its record run has built it, its final DEF's sha256 is pinned
+# here, and a rebuild that comes out different stops the sign-off.
+ECO_FINAL_SHA256 :=
+
+.PHONY: eco-final-sha256
+eco-final-sha256: $(ECO_LAYOUT)/10_final.def
+	@if [ -z "$(ECO_FINAL_SHA256)" ]; then echo "eco-final: no sha256 pinned yet; $< has $$(sha256sum $< | cut -c1-64)"; \
+	else echo "$(ECO_FINAL_SHA256)  $<" | sha256sum --check --strict --quiet \
+	  || { echo "eco-final: FAIL $< does not have the pinned sha256 ($(ECO_FINAL_SHA256))"; exit 1; }; \
+	  echo "eco-final: $< matches ECO_FINAL_SHA256"; fi
+
 $(ECO_LAYOUT)/10_final.odb: eco/finish.tcl $(ECO_SETUP) $(ECO_LAYOUT)/10_final.def
 	$(ECO_ENV) $(PNR_EXE) -no_init -exit -log $(ECO_LAYOUT)/10_final.log eco/finish.tcl > /dev/null
 
@@ -290,7 +301,7 @@ eco-checks: handoff $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v
 
 # SIGNOFF_FLAGS=--release applies the release bars. The checks run even when sign-off fails,
 # and the target fails if either does.
-signoff: $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
+signoff: $(ECO_DESIGN) $(ECO_DIR)/synth/$(TOP).v eco-final-sha256 $(ECO_LAYOUT)/10_final.gds $(ECO_LAYOUT)/final.png handoff
 	status=0; \
 	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-eco || status=1; \
 	$(MAKE) eco-checks || status=1; \

@@ -14,14 +14,17 @@ HANDOFF_TIMING ?= tools/handoff_timing.tcl
 
 # Synthesis
 # LANES empty keeps the RTL's default. The netlist keeps the RTL's register names, flat,
-# with each cell named by the path of its unit. A third argument names other RTL files.
+# with each cell named by the path of its unit. A third argument names other RTL files. A run
+# that fails leaves no netlist, since the script writes it before its last checks.
 SYNTH_SCRIPT := tools/synth.tcl
+# Release 2.1's patched copy: 2.0's script with three more covers of joined inputs
+ECO_SYNTH_SCRIPT := tools/synth_eco.tcl
 
 define synthesize
 	rm -rf $(1)/stages
 	mkdir -p $(1)
 	$(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT) $(1) $(or $(2),-) $(THREADS) $(SDC_FUNC) $(or $(3),$(RTL_FILES)) \
-	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; rm -f $(1)/$(TOP).v; exit 1; }
 	grep -h "FLOW-040\|ERROR" $(1)/synth.log || true
 	cat $(1)/reports/units.txt
 endef

@@ -111,12 +111,14 @@ eco-bench-faults: $(ECO_DESIGN)
 	$(call eco_bench_fault,no_core_reset,/assign commit_ready/s/ core_ready / status.ready /,resets,in a core reset with the engine idle$(ECO_COMMA) expected 0x00000001)
 	$(call eco_bench_fault,first_status,/assign commit_ready/s/status.idle \&\& core_ready/(status.idle \&\& core_ready || !counters_known)/,saturation,in the first access after a register reset$(ECO_COMMA) expected 0)
 
-# Synthesis of the patched RTL, with the frozen design's script and constraints
+# Synthesis of the patched RTL, with the frozen design's script and constraints and three more
+# covers of joined inputs, which the patched RTL's mapping needs
 eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
-$(ECO_DIR)/synth/inputs: $(ECO_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) FORCE
+$(ECO_DIR)/synth/inputs: $(ECO_DESIGN) $(SDC_FILES) $(SYNTH_SCRIPT) $(ECO_SYNTH_SCRIPT) FORCE
 	$(call record_content,$@,$(ECO_RTL_FILES) $(filter-out FORCE,$^))
 
+$(ECO_DIR)/synth/$(TOP).v: SYNTH_SCRIPT = $(ECO_SYNTH_SCRIPT)
 $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs
 	$(call synthesize,$(ECO_DIR)/synth,,$(ECO_RTL_FILES))
 

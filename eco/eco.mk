@@ -206,7 +206,7 @@ $(ECO_LAYOUT)/10_final.def: eco/splice.py eco/prune.py $(ECO_LAYOUT)/11_route.de
 
 # The released ECO layout: once its record run has built it, its final DEF's sha256 is pinned
 # here, and a rebuild that comes out different stops the sign-off.
-ECO_FINAL_SHA256 :=
+ECO_FINAL_SHA256 := baf0f5d968a21b5d64c5b6955d077f787d5ba04a953db10433108a1697310203
 
 .PHONY: eco-final-sha256
 eco-final-sha256: $(ECO_LAYOUT)/10_final.def

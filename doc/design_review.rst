@@ -798,3 +798,174 @@ the release run of 6b8e3e1, or of the run record that it names.
        port readings check with its self-test.
      - Run records output_hold_side and joined_inputs.
      - passes
+
+Release 2.1: commit readiness in metal only
+===========================================
+
+Release 2.1 adds STATUS.COMMIT_READY and raises INFO.REVISION to 2, as a
+metal-only ECO on release 2.0's routed layout with its own sign-off
+configuration. The request was reviewed against the requirements, the
+register port's RTL, release 1.2's ECO, the make files, the spare cells, the
+faults and sign-off's rules for the frozen check and DRC before work began
+(P). A reading of release 2.0's records and of a clean-checkout release run
+of f0c6580 gave the findings Q. The status column gives the result of the
+release run of 98da44e, or of the run record that it names.
+
+The table below gives each case of the new bit at the limit with the tests
+that cover it. The bench runs on the patched copy of the RTL and bench, and
+each new check was seen to fail on release 2.0's RTL or on a fault of the new
+logic (run record "Release 2.1 ECO: function").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 42 8
+
+   * - No.
+     - Case
+     - Covered by
+     - Status
+   * - K1
+     - INFO.REVISION reads 2, and INFO bits 31:8 read 0.
+     - Every bench run; the register port's unit test; the model.
+     - passes
+   * - K2
+     - COMMIT_READY is IDLE and CORE_READY with ENGINE_ENABLE at 0, and STATUS
+       bits 31:4 read 0, in every read of STATUS.
+     - Every bench run, at every STATUS read; the unit test, at every STATUS
+       read; the model.
+     - passes
+   * - K3
+     - After a register reset, STATUS reads 0 until the first status has
+       crossed, and COMMIT_READY with it.
+     - Bench saturation run; the unit test's register reset rounds.
+     - passes
+   * - K4
+     - In a core reset COMMIT_READY reads 0 while IDLE still reads 1, and it
+       stays 0 after the reset until CORE_READY.
+     - Bench resets run; the unit test; the model.
+     - passes
+   * - K5
+     - ENGINE_ENABLE written 1 and then 0 within one status crossing.
+     - Bench twiddle run, two pulses; the unit test, 12 pulses over every
+       phase of the handshake.
+     - passes
+   * - K6
+     - While the engine drains after a disable, the bit reads 0 until IDLE.
+     - Bench disable run, 100 reads; the unit test; the model.
+     - passes
+   * - K7
+     - A CONTROL write between reading the bit at 1 and the commit gets the
+       commit refused once the enable has reached the core.
+     - Bench twiddle run; the unit test, 12 commits; the model.
+     - passes
+   * - K8
+     - A core reset between reading the bit at 1 and the commit ends the commit
+       with CORE_IN_RESET and leaves the table and TWIDDLE_ADDRESS as they were.
+     - Bench resets run; the model.
+     - passes
+   * - K9
+     - A commit raised in the access right after ENGINE_ENABLE is written 1 can
+       meet the enable in the same ``clk`` cycle and is then carried out, as in
+       every earlier release; the engine has not read the table yet then.
+     - Stated in the specification (Commit readiness) and the interface
+       description; the bench accepts either outcome for that commit, and the
+       unit test saw 2 of 6 such commits carried out on every seed.
+     - stated
+
+Findings of the request's review and of the reading of release 2.0
+-------------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 24 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - medium
+     - Clean-ups that share the Liberty list with flow/setup.tcl or rename
+       ``frozen_core`` in flow/settings.tcl change inputs of every layout
+       stage, so ``make signoff`` would rebuild 2.0 with a changed flow, with
+       the sha256 check as the only guard.
+     - Clean-ups limited to checks/ and integration/; the flow-side ones stay
+       open for the next layout that moves cells.
+     - ``make eco-start`` rebuilds 2.0's final DEF to its sha256 in the
+       release run.
+     - passes
+   * - P2
+     - high
+     - The review faults patch rtl/ and the models, while the ECO's bench runs
+       on a patched copy, so an included fault never reaches it; a fault that
+       shifts reg_port.sv's lines makes the RTL patch fail to apply, a crash
+       and no catch.
+     - The ECO's configuration plants the 20 faults with entries of its own
+       whose build remakes the patched copy; ``config_sent_on_write`` moves
+       reg_port.sv's lines, so its build plants the same patch in the copy.
+     - Sign-off's faults check on the ECO's configuration.
+     - passes: 20 of 20 caught
+   * - P3
+     - medium
+     - The spare groups have a tie-low cell only, so a gate used below its
+       width takes two inputs on one net, which gives an unlisted port readings
+       difference.
+     - Unused inputs stay on the tie-low net, one a gate; a constant 1 comes
+       from a spare inverter on it.
+     - The patch stage stops on a gate with one net on two inputs;
+       ``make check-port-readings`` on the 2.1 views.
+     - passes: 85 differences, each of a listed cause
+   * - P4
+     - medium
+     - Sign-off's DRC checks 79 of 392 windows in a draw, so the windows with
+       changed shapes, cut ends of kept wires among them, may never be checked.
+     - The record lists the five windows that hold changed shapes and the draw
+       that checked each.
+     - checks/drc_windows.py; run record eco_layout_21.
+     - 4 of 5: window (1, 8) drawn by none of 25 draws, its shapes in the
+       margin of (0, 8)'s clip
+   * - Q1
+     - medium
+     - The port readings list admits any difference on a listed port up to its
+       bound, whatever its cause.
+     - Each row names its cause, and a difference passes only where every gate
+       with shared inputs on its path has that cause; a self-test of another
+       cause on a listed port.
+     - ``make check-port-readings``, ``make selftest-port-readings``; run record
+       port_readings_causes.
+     - passes: 69 register-inverse and 13 gate-inverse on 2.0
+   * - Q2
+     - medium
+     - Hold at FF fell to +12.7 ps and skew rose to 21.9 ps in the denser
+       core; a change that adds clock loads or moves clock wires takes from
+       both.
+     - No spare flop and a frozen clock tree; both read before and after.
+     - Sign-off's slack and clocks checks; the frozen check's clock_tree item;
+       run record eco_layout_21.
+     - passes: hold at FF +12.7 ps and skew 21.9 ps before and after
+   * - Q3
+     - low
+     - Each of 2.0's six floorplan trials ran one seed at one thread count.
+     - Kept open for the next layout that moves cells; 2.1 moves none.
+     - README, open points.
+     - open
+   * - Q4
+     - low
+     - Scripts that a hand-off reader reads repeat themselves: the Liberty
+       reading, the supply pin count, a netlist parser, and the port readings
+       script traces each port twice.
+     - One Liberty reading for the checks, one pin shape count, one netlist
+       instance parser, each gate traced once; the flow's Liberty list and
+       ``frozen_core`` stay (P1).
+     - The checks and self-tests before and after, with the same verdicts; run
+       record port_readings_causes.
+     - passes
+   * - Q5
+     - low
+     - The 2.0 DRC record says four draws passed but not how many windows they
+       cover together.
+     - Count the union from sign-off's window clips.
+     - checks/drc_windows.py; the 2.0 release record.
+     - done: 178 of 392

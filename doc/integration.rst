@@ -11,8 +11,9 @@ made, the pins, clocks, resets and modes, the boundary constraints, the supply,
 the margins and the scan chains.
 
 Release 2.0 changes the outline, the pins' places and the supply pins; its
-section at the end gives them, and it replaces the earlier figures where they
-differ. The rest of these notes was written for releases 1.1 to 1.3. The views
+section near the end gives them, and it replaces the earlier figures where they
+differ. Release 2.1 is a metal-only change of 2.0 with the same outline, pins
+and pin order; its section at the end gives what differs for the level above. The rest of these notes was written for releases 1.1 to 1.3. The views
 of those releases were those of release 1.2: the respin layout of release 1.1, built
 by ``make gds`` at commit 9cf120b, with the metal-only ECO of release 1.2 on
 it (eco_layout), which changes what the register port reports. Release 1.2
@@ -703,3 +704,36 @@ level above:
   optimistic (bound 1 ps) and 0.68 ps pessimistic (bound 10 ps) of the
   routed block on every compared check; the register port's inputs read
   0.42 ps pessimistic at SS.
+
+Release 2.1
+===========
+
+Release 2.1 changes what the register port reports (STATUS.COMMIT_READY,
+INFO.REVISION 2) by a metal-only ECO on 2.0's routed layout. ``make handoff``
+at the 2.1 commit writes the views into build/eco/handoff from the ECO's
+database (build/eco/layout/10_final); 2.0's views stay reachable with ``make
+handoff-base``. For the level above:
+
+* The abstract LEF (sha256 f28818f0...), the pin-order file (752d7217...) and
+  the scan description (bf44e0cc...) are byte-equal to 2.0's, so a level above
+  that has placed and joined 2.0 keeps its floorplan, pin access, supply grid
+  and scan stitching. The netlist, parasitics, timing models, boundary SDCs and
+  GDS are new, since six spare gates are connected and 17 nets rerouted on M2
+  and M3; the release notes give their checksums.
+* The boundary SDCs' budgets and the minimum output delay are 2.0's. The
+  block's clock tree is unchanged, so the mean clock arrival that the budgets
+  count from is the same to 0.1 ps.
+* The register port's worst paths are up to 35 ps longer at SS (``reg_addr[5]``
+  setup 4,528.9 to 4,493.6 ps of slack by the router's reading), far inside
+  the 5 ns budget, and its hold checks are unchanged or longer.
+* 85 port hold checks read 1 to 8.36 ps apart between the router's two
+  readings (82 on 2.0); the three new ones are register port address hold
+  checks at gates that take a decode and its inverse (gate-inverse), the
+  largest 4.78 ps at SS. ``make check-port-readings`` passes them by their
+  listed cause.
+* ``make check-handoff`` passes on the 2.1 views in both modes at SS and FF.
+  ``make integration`` on them gives INTEGRATION PASS in both modes at SS and
+  FF (release run of 98da44e; the working tree's run on the same views gave
+  the same reports): 26 of 26 supply pin shapes joined, the least budget left
+  +7.8 ps on a scan input at FF, and the models within 0.32 ps optimistic
+  (bound 1 ps) and 0.68 ps pessimistic (bound 10 ps) of the routed block.

@@ -12,6 +12,282 @@ ASAP7, routed flat with six SRAM macros, of 272.16 x 138.24 um from release
 800 ps (1.25 GHz) from release 1.3 on, 889 ps (1.125 GHz) up to release 1.2,
 at SS, and its register port at 100 MHz.
 
+Release 2.1
+===========
+
+Version 2.1 is commit 98da44e. It is release 2.0 with one more status bit
+and a new register map revision, made as a metal-only ECO on 2.0's routed
+database, the block's second after release 1.2's. Release 2.0 stays buildable
+from 6b8e3e1, and at 98da44e as ``make signoff-base``, ``make handoff-base``
+and ``make integration-base``; its notes below stand as written.
+
+**2.1 is released.** On a clean checkout of 98da44e, ``make signoff``
+rebuilds release 2.0, shows by its final DEF's sha256 that it is 2.0's,
+applies the ECO and signs off the ECO's configuration with the release bars;
+the own checks, ``make handoff`` and ``make integration`` pass there.
+
+.. image:: ../runs/eco_layout_21.png
+
+The change in function
+----------------------
+
+Software that loads the twiddle table had to read STATUS and CONTROL and
+combine three bits to know whether a commit would be taken. From 2.1 on:
+
+* STATUS bit 3, COMMIT_READY, reads 1 when STATUS.IDLE and STATUS.CORE_READY
+  read 1 and CONTROL.ENGINE_ENABLE is 0, and 0 otherwise. It is formed from the
+  same crossed status as IDLE and CORE_READY, so it is a hint: a CONTROL write
+  or a core reset between the read and the commit still gets the commit
+  refused or not carried out. Releases up to 2.0 read STATUS bit 3 as 0.
+* INFO bits 7:4, REVISION, read 2 (1 in releases 1.2 to 2.0); LANES stays in
+  bits 3:0.
+
+The specification (Commit readiness) and the interface description give the
+cases at the limit, and the review table has rows K1 to K9 for them with the
+tests that cover them. One case is 2.0's behaviour and stays so: a commit
+raised in the access right after ENGINE_ENABLE is written 1 can meet the
+enable in the core in the same ``clk`` cycle and is then carried out (K9).
+
+The RTL change is eco/rtl.patch and the bench, model and unit test change is
+eco/bench.patch; ``make eco-source`` applies both to a copy in
+build/eco/source, and rtl/, tb/, model/ and tests/cases stay as 2.0 signed
+them off. The bench gained checks of both points and of each case in its
+existing runs (12 runs, 19.6 s in sign-off's bench), and the amended checks,
+each new check's failure on 2.0's RTL or on a fault of the new logic,
+coverage, mutants and the planted faults are in eco_function_21.
+
+The ECO
+-------
+
+=======================  =========================================================
+Item                     2.1
+=======================  =========================================================
+Start                    2.0's final DEF as make rebuilds it, sha256 00f805ce...,
+                         checked before anything is patched
+Spare cells              six of the two groups beside the register port: two
+                         NAND2, one OAI22 (group 50, at 8.0 to 9.3, 79.7 to
+                         80.2 um); two INV, one OAI22 (group 51, at 7.9 to 9.6,
+                         79.9 to 80.2 um); 10 to 26 um from their pins (1.2: 45
+                         to 70 um); no spare flop
+Existing logic reused    the read data of bits 0 and 1 at the STATUS decode
+                         (IDLE and CORE_READY), the STATUS and INFO decodes, the
+                         read qualifier, the engine enable's QN, and bit 3's and
+                         bit 5's AND terms
+Loads moved              ``reg_rdata[3]``'s D pin, bit 4's OA21 input (to a
+                         constant 1 from a spare inverter on the tie-low net),
+                         and bit 5's AND4 input C
+Nets rerouted            17, the patch's own count (goal: at most 17); 1.2: 44
+Wires                    every wire that still serves kept; the branches of
+                         lost pins cut; 154 um of new wire on M2 and M3, every
+                         other wire held
+Masks changed            five: M1 (V1 landings), V1, M2, V2, M3; 1.2: nine
+                         (M1 to M5, V1 to V4)
+Frozen figures           cells added, removed, moved, resized: 0, 0, 0, 0; base
+                         layers, ports, pins, pin order, outline, clock tree and
+                         V3 to M9 unchanged (18 of 18 items)
+Derivation               eco/derive.py on 2.0's netlist and the resynthesized
+                         patched RTL (``make eco-derive``), the steps in
+                         eco_layout_21, ``make check-eco-patch`` with its
+                         self-test, and sign-off's equiv and rtl
+=======================  =========================================================
+
+Timing before and after
+-----------------------
+
+Sign-off on 2.0's layout (release run of 6b8e3e1) and on 2.1's (release run
+of 98da44e):
+
+=================================  ========================  ========================
+Figure                             2.0                       2.1
+=================================  ========================  ========================
+Setup at SS / TT / FF              +33.0 / +149.9 / +197.9   +33.0 / +149.9 / +197.9
+Hold at SS / TT / FF               +33.2 / +21.2 / +12.7     +33.2 / +21.2 / +12.7
+Shift setup at SS                  +4.117 ns                 +4.119 ns
+Clock skew                         21.9 ps                   21.9 ps
+Port registers, mean arrival       13.6 ps                   13.6 ps
+Static drop                        1.105%                    1.105%
+Power at the workload              67.7 mW                   67.7 mW
+=================================  ========================  ========================
+
+The changed read-data paths lost up to 52 ps of their 4.4 ns of setup slack at
+SS and kept at least +43.9 ps of hold at FF (eco_layout_21, on the flow's
+extraction), and the clock arrivals are the same to 0.1 ps.
+
+Hold at FF and skew, which 2.0 had left at +12.7 ps and 21.9 ps of the tree
+builder's 25 ps, are the same after the ECO to 0.1 ps: no clock wire or clock
+cell changed, and the new paths end at register port flops with more than
+40 ps of hold at FF.
+
+Release check
+-------------
+
+A first record run on a clean checkout of 53a3ab9 stopped in the synthesis of
+the patched copy: the patched RTL maps to three patterns of joined inputs that
+2.0's script does not cover. In the working tree the same failure had written
+its netlist first and make had taken it as built, so the working tree's
+derivation and sign-off had run on the netlist before the rewrite of joined
+inputs (the same function). 7e796d6 adds the three covers for the patched copy
+alone (tools/synth_eco.tcl), leaves 2.0's script as it is, and has a failed
+synthesis leave no netlist. The derivation checks and the equivalence proof
+passed again on the complete netlist.
+
+A clean checkout of 6697506 then ran ``make signoff SIGNOFF_FLAGS=--record``:
+it rebuilt 2.0 to its final DEF sha256 (00f805ce...), built the ECO's final
+DEF (baf0f5d9..., the same as the working tree's), gave SIGNOFF PASS with 30
+checks and wrote the ECO configuration's rows of runs/signoff.csv; its own
+checks and their self-tests passed. 98da44e pins those rows and the ECO's
+final DEF sha256. A clean checkout of 98da44e with an empty build folder then
+ran, in turn::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make handoff
+  make integration
+
+``make signoff`` rebuilt release 2.0 to its final DEF sha256 (00f805ce...),
+built the ECO's final DEF to its pinned sha256 (baf0f5d9...), and gave
+**SIGNOFF PASS** with the release bars: 31 checks passed, lock, frozen (18 of
+18 items), goals (11 of 11: 2.0's period, drop and slot goals, the cell goals
+and nets rerouted at most 17), faults (20 of 20, planted on the ECO's
+configuration and reaching the patched copy) and record among them; antenna,
+rebuilt and levels not applicable. With both layouts, the sign-off and the
+own checks it took 36 minutes on 15 cores, beside other runs. The own checks
+passed in the same run on the ECO's netlist, layout and views, with the
+patched RTL and bench, and each of their 31 self-test cases failed on its bad
+input:
+
+=======================  =========================================================
+Check                    Result in the release run
+=======================  =========================================================
+check-scan               12,407 flops on 16 chains of the ECO's netlist
+check-reset-x            no control output unknown after reset, patched RTL and
+                         its netlist
+check-cell-mix           SLVT on 5.89% of the routed cells (limit 35%)
+check-clock-tree         2.0's tree, which the ECO keeps (frozen clock_tree item)
+check-throughput         3,342 cycles a transform and read to write in 8 cycles
+                         at four lanes; 4,288 and 9 at three, patched RTL and
+                         bench
+check-handoff            the 2.1 models against the routed netlist, both modes,
+                         SS and FF
+check-boundary-sdc       the six boundary SDCs are plain SDC
+check-lef                the abstract agrees with the ECO's DEF and GDS
+check-length-saturation  LENGTH_COUNT reaches 0xFFFF and stays there, patched RTL
+check-ir-scaled          1.129% with the macros at 800 ps power (limit 1.30%)
+check-ingress-records    no granted LTE record closes its group, depth 16
+check-port-readings      85 port checks over 1 ps, each of a listed cause,
+                         largest 8.36 ps
+check-eco-patch          the spare-gate list agrees with the resynthesized patched
+                         RTL on every register and output, three draws and a held
+                         read
+=======================  =========================================================
+
+``make handoff`` then had nothing to do, since ``make signoff`` had written
+the views, and they equal the working tree's by checksum. ``make
+integration`` placed and routed the integration top from the 2.1 views,
+joined all 26 supply pin shapes, and gave **INTEGRATION PASS**: every budget
+outside the block met in both modes at SS and FF (least +7.8 ps on a scan
+input at FF, +9.0 ps on a deframer input), and the models within 0.32 ps
+optimistic (bound 1 ps) and 0.68 ps pessimistic (bound 10 ps) of the routed
+block on every compared check; the register port's inputs read 0.42 ps
+pessimistic at SS, as on 2.0. It took 52 minutes, beside the sign-off run.
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 98da44e in
+552 s.
+
+Views
+-----
+
+``make handoff`` wrote 2.1's views into build/eco/handoff. The abstract LEF,
+the pin-order file and the scan description are byte-equal to 2.0's, and so
+are the six boundary SDCs, since the clock tree and the ports' budgets are
+2.0's. The GDS, netlist, parasitics and timing models are new.
+
+======================  ================================================================
+View                    sha256
+======================  ================================================================
+tx_ifft.gds             1ed2d02e459e5a5d9f633036615e72e9d6311134b6157fca56ce8900924310ae
+tx_ifft.lef             f28818f016759c72aed017dd3ecf417baec06ca4a29bffd392269eebfa7793f4
+tx_ifft.v               82da258896e84ce2935d7516fa03bc2dd44e5279dcdbb26aef9ed677076f1154
+tx_ifft.spef            6993d1f68e3f78c4a1a55f173a2059bc9beb54c2576f12cbd292f4408f53f806
+tx_ifft_func_ss.sdc     2d6f6a1d6fd6e650733c4bdf7d56302bbc9d2c074f3bfa6d9dacd5cf87f9c638
+tx_ifft_func_tt.sdc     8da9dcd58a92ee7e9b94ece3a193c14a4450d0d05ac67d6b97b5c33035c83041
+tx_ifft_func_ff.sdc     aa02274d23dfc1959b8a0a09de34e50866ad10225b49a3726ae85e47116a5727
+tx_ifft_shift_ss.sdc    45689bd2de4426d676891cf61f096f2271ab2e56aec59bafc4972f0bcff125ca
+tx_ifft_shift_tt.sdc    59697bf994296a689986e3227aadf0354f0b2463036eb442db86025c8f34028e
+tx_ifft_shift_ff.sdc    441db28f0d9cb87ca983f9c70dc960623a0379d3db79403b60a096817e356786
+tx_ifft_ss.lib          7dccf7d74ab03b2242d0e20c8cca8de9696a983a66ad9d546bcabc288c250eea
+tx_ifft_ff.lib          5e39c834c0ab62088b9ea46918ac7df0ffea82a8c20ce2b94c3972f11e142ca8
+tx_ifft_shift_ss.lib    88c3f59ecf28a27405b797d6caf42ee0ad28d001cf65929d26745c2cdc4cd673
+tx_ifft_shift_ff.lib    09cd7db0aefc41c5cd032e4519e25bdfae7fedf71b3b1723cd092ae7062fa845
+tx_ifft_scan.txt        bf44e0cc716756fc3699efbdc2a6666720130cb722dc081525a6bd0642dc9dfe
+pin_order.txt           752d7217299d76aeba384008de42bf4f031fde60c157a5f523c74290426c0d9a
+======================  ================================================================
+
+The reading of 2.0 (Q1 to Q5)
+-----------------------------
+
+* Q1: each row of checks/port_readings_list.txt names its cause, and the
+  check passes a difference only where every gate with shared inputs on the
+  path has that cause; a self-test puts the ready gate's two inputs on one
+  net, a listed port with another cause, which fails at both corners
+  (port_readings_causes).
+* Q2: hold at FF and skew before and after are in the table above.
+* Q3: 2.0's floorplan trials ran one seed at one thread count; 2.1 moves no
+  cell, so this stays open for the next layout that moves cells.
+* Q4: one reading of the Liberty groups for the checks (checks/liberty.tcl),
+  one count of supply pin shapes for both self-tests
+  (checks/lef_pin_shapes.awk), one netlist instance parser in checks/
+  (checks/netlist_instances.py), and each gate traced once in the port
+  readings script, each with the checks' verdicts unchanged on 2.0. flow/
+  stays as it builds 2.0, so its own Liberty list and ``frozen_core`` stay
+  open.
+* Q5: 2.0's four draws of sign-off's DRC cover 178 of the 392 windows
+  together, counted from sign-off's window clips (added to release20).
+
+Release 1.2's reading (W1 to W6)
+--------------------------------
+
+* W1: the ECO keeps every wire that still serves and routes only the new
+  connections, so five masks change where 1.2 changed nine.
+* W2: the spare groups beside the register port carry the patch, 10 to
+  26 um from their pins.
+* W3: the ECO's configuration plants the 20 faults (P2).
+* W4: the derivation is kept as ``make eco-derive`` and ``make
+  check-eco-patch`` with the steps in eco_layout_21.
+* W5: 1.2's notes said that no more than 45 changed nets were rerouted, while
+  its goal and record gave 44; 44 is right. 2.1's goal and record give 17.
+* W6: the models read the register port's inputs within 0.42 ps of the routed
+  block on 2.0 and within 0.42 ps on 2.1 (bound 10 ps).
+
+Commits after 98da44e
+---------------------
+
+Each touches doc/, README.md and runs/ only, and none is an input of the
+layout or of sign-off: COMMITSAFTER
+
+Open
+----
+
+* Four of the five windows that hold changed shapes were checked clean by
+  draws of sign-off's DRC on the ECO's layout (25 draws, 291 of the 392
+  windows together). Window (1, 8), mostly over the twiddle memory, was drawn
+  by none; its changed shapes lie within 0.37 um of its west edge, in the
+  margin of the clip of window (0, 8), which four draws passed (eco_layout_21).
+* A net that gains a pin is routed from its pin nearest to the new one, not
+  from the nearest point of its kept wire; the longest new branch is 20.7 um.
+* COMMIT_READY is a hint, and a commit raised in the access right after
+  ENGINE_ENABLE is written 1 can still be carried out (K9), as in every
+  earlier release.
+* 85 port hold checks read 1 to 8.36 ps apart between the router's two
+  timings (82 on 2.0), each at a gate of its listed cause.
+* Hold at FF is +12.7 ps and skew 21.9 ps of the tree builder's 25 ps, as on
+  2.0.
+* Sign-off's mutant draw holds no mutant in the new logic; four bench faults
+  and six unit-test faults of it stand in (eco_function_21).
+* For the next layout that moves cells: 2.0's floorplan trials' seeds and
+  thread counts (Q3), the flow's own Liberty list and ``frozen_core`` (Q4).
+* The points listed for 2.0 and before still hold where they concern the
+  flow, the models and the bench.
+
 Release 2.0
 ===========
 

@@ -216,6 +216,16 @@ are in the file at commit c1c8f61.
      - -
      - -
      - -
+   * - `eco_layout_21 <eco_layout_21.rst>`_
+     - 3e41268, working-tree sign-off at 53a3ab9
+     - ECO on 2.0's routed layout: 6 spare gates, 17 nets rerouted on M2 and
+       M3, five masks; frozen check passes with V3 to M9 held
+     - +33.0
+     - 0
+     - +33.2 (FF +12.7)
+     - -
+     - 0
+     - 21,169
    * - `eco_layout <eco_layout.rst>`_ (first patch)
      - 926c33e
      - ECO on 1.1's routed layout, layout groups of sign-off pass, integration
@@ -333,6 +343,17 @@ are in the file at commit c1c8f61.
      - 2.0 in a 37,623 um\ :sup:`2` die: SIGNOFF PASS with the release bars,
        own checks, hand-off and INTEGRATION PASS (models within 0.31 ps
        optimistic, 0.68 ps pessimistic)
+     - +33.0
+     - 0
+     - +33.2 (FF +12.7)
+     - 0
+     - 0
+     - 21,169 (sign-off's cell and macro area)
+   * - `release21 <release21.rst>`_ (release notes, section Release 2.1)
+     - record run of 6697506, release run of 98da44e
+     - 2.1, the ECO on 2.0: SIGNOFF PASS with the release bars (frozen check,
+       17 nets rerouted, five masks), own checks, hand-off and INTEGRATION PASS
+       (models within 0.32 ps optimistic, 0.68 ps pessimistic)
      - +33.0
      - 0
      - +33.2 (FF +12.7)

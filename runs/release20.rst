@@ -168,7 +168,11 @@ Sign-off's DRC ran on 79 of the die's 392 windows, as it draws them. Three
 more draws on the same final DEF in the working tree (``signoff run
 signoff/tx_ifft.toml --only drc --seed N`` for N = 2, 3 and 4) passed on 79
 windows each, with no marker judged; how many windows the four draws cover
-together was not counted. The
+together was not counted then. Counted later with checks/drc_windows.py from
+sign-off's window clips, the four draws cover 178 of the 392 windows
+together. The count was made on release 2.1's layout with the same seeds,
+since the draw follows the seed and not the layout: the default draw took the
+same 79 windows on 2.0's final DEF and on 2.1's. The
 integration top's own drop, DRC and LVS were not run. CI ran on a clean clone
 of 6b8e3e1 (``.ci/run``, empty HOME, 452 s), not on later commits, which change
 documents and run records only.

@@ -262,7 +262,14 @@ Commits after 98da44e
 ---------------------
 
 Each touches doc/, README.md and runs/ only, and none is an input of the
-layout or of sign-off: COMMITSAFTER
+layout or of sign-off:
+
+* fcea1e0: the release 2.1 records (README status and table, this section,
+  the integration notes' Release 2.1, the review rows K1 to K9, P1 to P4 and
+  Q1 to Q5, runs/eco_layout_21.rst with its picture and DRC windows,
+  runs/release21.rst and its picture, the run table, and the union of 2.0's
+  four DRC draws in runs/release20.rst).
+* The commit after it: this list and the README's note of CI's result.
 
 Open
 ----
@@ -285,6 +292,11 @@ Open
   and six unit-test faults of it stand in (eco_function_21).
 * For the next layout that moves cells: 2.0's floorplan trials' seeds and
   thread counts (Q3), the flow's own Liberty list and ``frozen_core`` (Q4).
+* checks/README.rst does not list checks/drc_windows.py, which the 2.1
+  records use; its use is in its own docstring and in eco_layout_21.
+* In the ECO's second make, flow/flow.mk and eco/eco.mk both give rules for the
+  ECO's final database, GDS and picture, and make warns that it takes
+  eco/eco.mk's; the ``-o`` options keep both from running there.
 * The points listed for 2.0 and before still hold where they concern the
   flow, the models and the bench.
 

@@ -924,8 +924,7 @@ Findings of the request's review and of the reading of release 2.0
      - The record lists the five windows that hold changed shapes and the draw
        that checked each.
      - checks/drc_windows.py; run record eco_layout_21.
-     - 4 of 5: window (1, 8) drawn by none of 25 draws, its shapes in the
-       margin of (0, 8)'s clip
+     - passes: 5 of 5 windows, 30 draws
    * - Q1
      - medium
      - The port readings list admits any difference on a listed port up to its

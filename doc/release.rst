@@ -89,6 +89,11 @@ Derivation               eco/derive.py on 2.0's netlist and the resynthesized
                          patched RTL (``make eco-derive``), the steps in
                          eco_layout_21, ``make check-eco-patch`` with its
                          self-test, and sign-off's equiv and rtl
+DRC windows              the five 10 um windows that hold changed shapes, each
+                         checked clean by draws of sign-off's DRC on the ECO's
+                         layout (30 draws, default and seeds 2 to 30, 298 of
+                         the 392 windows together; window (1, 8) by seed 30
+                         alone)
 =======================  =========================================================
 
 Timing before and after
@@ -269,16 +274,14 @@ layout or of sign-off:
   Q1 to Q5, runs/eco_layout_21.rst with its picture and DRC windows,
   runs/release21.rst and its picture, the run table, and the union of 2.0's
   four DRC draws in runs/release20.rst).
-* The commit after it: this list and the README's note of CI's result.
+* d80ea71: this list and the README's note of CI's result.
+* The commit after it: five more draws of sign-off's DRC on the ECO's layout
+  (seeds 26 to 30), of which seed 30 took window (1, 8), so that each of the
+  five windows with changed shapes is checked clean.
 
 Open
 ----
 
-* Four of the five windows that hold changed shapes were checked clean by
-  draws of sign-off's DRC on the ECO's layout (25 draws, 291 of the 392
-  windows together). Window (1, 8), mostly over the twiddle memory, was drawn
-  by none; its changed shapes lie within 0.37 um of its west edge, in the
-  margin of the clip of window (0, 8), which four draws passed (eco_layout_21).
 * A net that gains a pin is routed from its pin nearest to the new one, not
   from the nearest point of its kept wire; the longest new branch is 20.7 um.
 * COMMIT_READY is a hint, and a commit raised in the access right after

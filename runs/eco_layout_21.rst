@@ -161,30 +161,30 @@ window from sign-off's clip of it (the die is cut into 28 by 14 windows of
 the windows that hold a changed shape. The same seed draws the same windows on
 2.0's and 2.1's layouts (79 of 79 alike for the default draw). Each draw was
 ``signoff run signoff/tx_ifft_eco.toml --only drc -j N --seed S`` on the ECO's
-layout, with its own ``--out``; every one of the 25 draws (the default and
-seeds 2 to 25) passed, and together they drew 291 of the 392 windows.
+layout, with its own ``--out``; every one of the 30 draws (the default and
+seeds 2 to 30) passed, and together they drew 298 of the 392 windows.
 Five windows hold changed shapes:
 
 ==========  ==================  =====================  ==============================
 Window      Place (um)          Changed layers         Drawn and passed by
 ==========  ==================  =====================  ==============================
-(0, 6)      x 0, y 59.25        M2, M3, V1, V2         seeds 3, 8, 10, 11, 13, 14, 16, 18, 20, 22, 24, 25
-(0, 7)      x 0, y 69.12        M2, M3, V1, V2         seeds 8, 9, 11, 13, 16, 17, 18, 21, 23, 25
-(0, 8)      x 0, y 78.99        M2, M3, V1, V2         default draw, seeds 5, 10, 11
+(0, 6)      x 0, y 59.25        M2, M3, V1, V2         seeds 3, 8, 10, 11, 13, 14, 16, 18, 20, 22, 24 to 26, 28, 29
+(0, 7)      x 0, y 69.12        M2, M3, V1, V2         seeds 8, 9, 11, 13, 16 to 18, 21, 23, 25, 28 to 30
+(0, 8)      x 0, y 78.99        M2, M3, V1, V2         default draw, seeds 5, 10, 11, 27
 (1, 7)      x 9.72, y 69.12     M2, M3, V2             seed 3
-(1, 8)      x 9.72, y 78.99     M2, M3, V1, V2         none of the 25
+(1, 8)      x 9.72, y 78.99     M2, M3, V1, V2         seed 30
 ==========  ==================  =====================  ==============================
 
 The draws weight the windows by their standard cells: the windows over the
-macro row (columns 1 to 15, rows 6 to 13) were drawn 0 to 4 times in the 25
-draws, those of the band below the memories 1 to 17 times. Window (1, 8) lies mostly over the twiddle memory, and no draw took
-it. Its changed shapes, 24 wire pieces and vias of the spare group 51's
-connections, all lie within 0.37 um of its west edge, so they are inside the
-0.6 um margin of the clip of window (0, 8), which four draws checked clean.
-Each draw took 13 to 30 minutes at two to four threads, and the draws were
-stopped at 25 with this window open.
-Whether sign-off judges markers in a clip's margin is not stated, so (1, 8)
-stays listed as not checked by a draw of its own.
+macro row (columns 1 to 15, rows 6 to 13) were drawn 0 to 4 times in the first
+25 draws, those of the band below the memories 1 to 17 times. Window (1, 8)
+lies mostly over the twiddle memory, and only the 30th draw took it; its
+changed shapes, 24 wire pieces and vias of spare group 51's connections, lie
+within 0.37 um of its west edge. Each draw took 13 to 30 minutes at two to
+four threads. ``checks/drc_windows.py`` over the 30 run folders ends with::
+
+  drc windows: 298 of 392 windows drawn and passed by the 30 runs together
+  drc windows: 5 of 5 windows with changed shapes drawn
 
 Timing before and after
 =======================
@@ -231,9 +231,6 @@ What was not done or stays weak
   areas between a net's kept wires, which are special in that session, and
   its pins that the session takes off it. The spliced layout checks clean in
   the router, and sign-off's DRC passes on every drawn window.
-* Window (1, 8), which holds changed shapes within 0.37 um of its west edge,
-  was drawn by none of 25 draws of sign-off's DRC; its shapes lie in the
-  margin of window (0, 8)'s clip, which passed four draws.
 * The window count rests on the clips' extents, since sign-off writes no list
   of the windows it draws.
 * The first synthesis of the patched copy stopped on three patterns of joined

@@ -126,12 +126,17 @@ DRC windows
 
 The release run's own draw is the default one, 79 windows, which holds
 window (0, 8) of the five with changed shapes. The draws of sign-off's DRC on
-the ECO's layout in the working tree (eco_layout_21) cover four of the five;
-``checks/drc_windows.py`` over the 25 run folders ends with::
+the ECO's layout in the working tree (eco_layout_21) cover all five;
+``checks/drc_windows.py`` over the first 25 run folders ended with::
 
   drc windows: 291 of 392 windows drawn and passed by the 25 runs together
   drc windows: 4 of 5 windows with changed shapes drawn
   drc windows: not drawn yet: (1, 8)
+
+Five more draws (seeds 26 to 30) followed, and seed 30 took window (1, 8)::
+
+  drc windows: 298 of 392 windows drawn and passed by the 30 runs together
+  drc windows: 5 of 5 windows with changed shapes drawn
 
 Not run
 =======

@@ -99,7 +99,7 @@ and a goal of its own holds the die to the slot.
 | Clock gating | none set | 76.9% of flops behind a clock gate, as on 2.0 | [clock_gating](runs/clock_gating.rst) |
 | Static IR drop | 1.30% per rail in the block, 1.70% left to the level above | 1.105% (sign-off, locked full-rate macro power); 1.129% with the macros at 800 ps power (own check) | release run of 98da44e |
 | Signal layers | M1 to M7 | no signal wire above M7; M8 and M9 carry the supply mesh, M9 its 26 pins | release run of 98da44e |
-| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes; 4 of the 5 windows that hold changed shapes checked clean by draws of sign-off's DRC on the ECO's layout (25 draws, 291 of 392 windows); window (1, 8) drawn by none, see below | release run of 98da44e, [eco_layout_21](runs/eco_layout_21.rst) |
+| DRC, LVS, routing | no marker beyond a stock block's | 0 router violations, 0 DRC markers judged, LVS passes; each of the 5 windows that hold changed shapes checked clean by draws of sign-off's DRC on the ECO's layout (30 draws, 298 of 392 windows) | release run of 98da44e, [eco_layout_21](runs/eco_layout_21.rst) |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs on the patched copy; 99.6% lines, 98.5% branches; 29 of 30 and 19 of 20 | release run of 98da44e, [eco_function_21](runs/eco_function_21.rst) |
 | Planted faults (review findings) | each caught | 20 of 20, planted on the ECO's configuration and reaching the patched copy | release run of 98da44e, [design_review](doc/design_review.rst) |
 | Clock skew and insertion | skew within the tree builder's 25 ps bound | 21.9 ps at worst, as 2.0; mean insertion 275.6 ps at SS, 165.2 ps at FF | release run of 98da44e |
@@ -124,12 +124,10 @@ Open and weak points (release run of 98da44e unless named):
   one, not from the nearest point of its kept wire, so some new branches are
   longer than they need to be (20.7 um on the engine enable's QN).
 * Sign-off's DRC draws a fifth of the die's windows, weighted by their
-  standard cells. Window (1, 8), which holds changed shapes of the ECO within
-  0.37 um of its west edge and lies mostly over the twiddle memory, was drawn
-  by none of 25 draws; its shapes lie in the margin of the clip of window
-  (0, 8), which four draws passed. The window count rests on the extents of
-  sign-off's window clips, since sign-off writes no list of the windows it
-  draws.
+  standard cells, so a change over the memories is rarely drawn: window
+  (1, 8), which holds changed shapes of the ECO, was drawn only by the 30th
+  draw. The window count rests on the extents of sign-off's window clips,
+  since sign-off writes no list of the windows it draws.
 * The router counts gate inputs on one signal as switching together, the
   sign-off timer each on its own. 85 port hold checks read 1 to 8.36 ps apart
   on 2.1 (82 on 2.0), where a gate takes a register's output and its inverse

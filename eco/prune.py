@@ -94,6 +94,30 @@ def split_statements(lines):
     return header, [Element(statement) for statement in statements]
 
 
+def net_entry(header, statements):
+    """A net's lines of the NETS section from its header lines and routing statements."""
+    entry = [f"    {header[0]}\n"] + [f"      {text}\n" for text in header[1:]]
+    for number, statement in enumerate(statements):
+        entry.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {statement}\n")
+    entry[-1] = entry[-1].rstrip("\n") + " ;\n"
+    return entry
+
+
+def replace_entries(lines, replacements):
+    """The lines with each {first line: (end, new lines)} put in place of lines first to end."""
+    out = []
+    index = 0
+    while index < len(lines):
+        if index in replacements:
+            end, entry = replacements[index]
+            out.extend(entry)
+            index = end
+        else:
+            out.append(lines[index])
+            index += 1
+    return out
+
+
 def prune(elements, lost_shapes, kept_shapes, kept_pins):
     """Drop the elements, or parts of wires, on the branches of the lost pins."""
     # Nodes of each layer: wire ends, vias and patches. Wires are split wherever a node lies on
@@ -241,24 +265,10 @@ def main():
         statements, changes = prune(elements, lost[name], kept[name], kept_pins[name])
         if not changes:
             fail(f"net {name}: no wire of its lost pins was found")
-        entry = [f"    {header[0]}\n"] + [f"      {text}\n" for text in header[1:]]
-        for number, statement in enumerate(statements):
-            entry.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {statement}\n")
-        entry[-1] = entry[-1].rstrip("\n") + " ;\n"
-        replacements[first] = (last, entry)
+        replacements[first] = (last, net_entry(header, statements))
         print(f"eco prune: {name}: " + ", ".join(f"{count} {what}" for what, count in sorted(changes.items())))
 
-    out = []
-    index = 0
-    while index < len(lines):
-        if index in replacements:
-            last, entry = replacements[index]
-            out.extend(entry)
-            index = last
-        else:
-            out.append(lines[index])
-            index += 1
-    open(args.out, "w").writelines(out)
+    open(args.out, "w").writelines(replace_entries(lines, replacements))
     print(f"eco prune: {len(replacements)} nets cut back in {args.out}")
 
 

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-from prune import net_entries, split_statements
+from prune import net_entries, net_entry, replace_entries, split_statements
 
 
 def supply_pins_last(lines, replacements):
@@ -52,28 +52,13 @@ def main():
         _, added = split_statements(routed[slice(*routed_entries[name])])
         if not added:
             sys.exit(f"eco splice: FAIL net {name} has no new wires after the route")
-        statements = [element.text.strip() for element in kept + added]
-        entry = [f"    {header[0]}\n"] + [f"      {text}\n" for text in header[1:]]
-        for number, statement in enumerate(statements):
-            entry.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {statement}\n")
-        entry[-1] = entry[-1].rstrip("\n") + " ;\n"
-        replacements[first] = (last, entry)
+        replacements[first] = (last, net_entry(header, [element.text.strip() for element in kept + added]))
 
     # The supply pins go to the end of PINS. The database read from this DEF then lists the
     # block's pins in the routed layout's order, so the abstract comes out as the start's.
     patched = supply_pins_last(patched, replacements)
 
-    out = []
-    index = 0
-    while index < len(patched):
-        if index in replacements:
-            end, entry = replacements[index]
-            out.extend(entry)
-            index = end
-        else:
-            out.append(patched[index])
-            index += 1
-    open(args.out, "w").writelines(out)
+    open(args.out, "w").writelines(replace_entries(patched, replacements))
     print(f"eco splice: {len(replacements)} nets with new wires in {args.out}")
 
 

@@ -19,12 +19,13 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "checks"))
+import netlist_instances
+
 LIBRARY_DIR = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lib", "NLDM")
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE"]
 VECTORS = 16384
 MASK = (1 << VECTORS) - 1
-INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
-CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]*)\s*\)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -64,18 +65,18 @@ def cell_functions():
 
 class Netlist:
     def __init__(self, path):
-        text = open(path).read()
         self.instances = {}
         self.driver = {}
         self.assigns = {}
-        for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
-            self.assigns[match.group(1)] = match.group(2)
-        for match in INSTANCE.finditer(text):
-            cell, name, body = match.group(1), match.group(2).strip(), match.group(3)
-            if cell in ("module", "input", "output", "wire", "inout", "assign"):
-                continue
-            pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
-            self.instances[name] = [cell, pins]
+        try:
+            instances = netlist_instances.read_file(path)
+        except netlist_instances.NetlistError as error:
+            fail(f"{path}: {error}")
+        for instance in instances:
+            if instance.master == netlist_instances.ASSIGN:
+                self.assigns[instance.pins["Y"]] = instance.pins["A"]
+            else:
+                self.instances[instance.name] = [instance.master, dict(instance.connected())]
         self.index()
 
     def index(self):

@@ -266,8 +266,8 @@ Release 1.2's reading (W1 to W6)
 Commits after 98da44e
 ---------------------
 
-Each touches doc/, README.md and runs/ only, and none is an input of the
-layout or of sign-off:
+All but two touch doc/, README.md and runs/ only, and none is an input of the
+layout or of sign-off; the two change ECO scripts with the same results:
 
 * fcea1e0: the release 2.1 records (README status and table, this section,
   the integration notes' Release 2.1, the review rows K1 to K9, P1 to P4 and
@@ -278,6 +278,14 @@ layout or of sign-off:
 * The commit after it: five more draws of sign-off's DRC on the ECO's layout
   (seeds 26 to 30), of which seed 30 took window (1, 8), so that each of the
   five windows with changed shapes is checked clean.
+* 27c21dd: eco/prune.py and eco/splice.py share one writer of a net's DEF
+  lines and one replacement of net entries; the cut-back DEF and the final
+  DEF come out byte-equal (sha256 baf0f5d9..., the release's, which make
+  signoff checks).
+* 3904e40: eco/derive.py reads its netlists with the checks' instance parser
+  (checks/netlist_instances.py); the derivation's terms are the same, and
+  check-eco-patch and its self-test give the same verdicts.
+* The commit after them: this list and the README's note of it.
 
 Open
 ----

@@ -61,7 +61,8 @@ integration` at its commit:
   views. The views are in build/eco/handoff. Release 2.0 stays reachable at
   this commit as `make signoff-base`, `make handoff-base` and `make
   integration-base`. The commits after 98da44e change README.md, doc/ and
-  runs/ only; the release notes list them. CI passed on a clean clone of
+  runs/, but for 27c21dd and 3904e40, which share code between ECO scripts
+  with byte-equal results; the release notes list them all. CI passed on a clean clone of
   98da44e in 552 s.
 
 A sign-off run at one of the old commits compares that commit's files with

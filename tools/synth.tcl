@@ -78,13 +78,16 @@ set joined_covers {
   AO331:A2/A3            {{AND2x2 A B1 B B2} {AO221x1 A1 A1 A2 A2 B1 B3 B2 - C C}}
   AO331:A1/B1            {{AO22x1 A1 A2 A2 A3 B1 B2 B2 B3} {AO21x1 A1 A1 A2 - B C}}
   AO331:A1/B1,A2/A3      {{AO21x1 A1 B2 A2 B3 B A2} {AO21x1 A1 A1 A2 - B C}}
+  AO331:A1/A2/A3         {{AO31x2 A1 B1 A2 B2 A3 B3 B C} {OR2x2 A A1 B -}}
   AO332:A2/A3            {{AO322x2 A1 B1 A2 B2 A3 B3 B1 A1 B2 A2 C1 C1 C2 C2}}
   AO332:A2/A3,B2/B3      {{AO222x2 A1 A1 A2 A2 B1 B1 B2 B2 C1 C1 C2 C2}}
   AO332:A1/C1            {{AO21x1 A1 A2 A2 A3 B C2} {AO32x1 A1 B1 A2 B2 A3 B3 B1 A1 B2 -}}
   AO332:A1/C1,A2/A3      {{OR2x2 A A2 B C2} {AO32x1 A1 B1 A2 B2 A3 B3 B1 A1 B2 -}}
   AO332:A1/B1,A2/A3      {{AO21x1 A1 B2 A2 B3 B A2} {AO22x1 A1 A1 A2 - B1 C1 B2 C2}}
   AO332:A1/B1,A2/A3,B2/B3 {{OA21x2 A1 A2 A2 B2 B A1} {AO21x1 A1 C1 A2 C2 B -}}
+  AO332:A1/B1/C1         {{AO221x1 A1 A2 A2 A3 B1 B2 B2 B3 C C2} {AND2x2 A A1 B -}}
   AO332:A1/B1/C1,A2/A3   {{AO21x1 A1 B2 A2 B3 B A2} {OA21x2 A1 - A2 C2 B A1}}
+  AOI221:A1/B1           {{OR2x2 A A2 B B2} {AOI21x1 A1 A1 A2 - B C}}
   OA33:A2/A3             {{OR3x1 A B1 B B2 C B3} {OA21x2 A1 A1 A2 A2 B -}}
   OA33:A1/A2/A3          {{OR3x1 A B1 B B2 C B3} {AND2x2 A A1 B -}}
   OA33:A1/B1             {{OA22x2 A1 A2 A2 A3 B1 B2 B2 B3} {OR2x2 A A1 B -}}
@@ -100,6 +103,7 @@ set joined_covers {
   OA332:A1/B1,A2/A3      {{OA21x2 A1 B2 A2 B3 B A2} {OA22x2 A1 A1 A2 - B1 C1 B2 C2}}
   OA332:A1/B1,A2/A3,B2/B3 {{AO21x1 A1 A2 A2 B2 B A1} {OA21x2 A1 C1 A2 C2 B -}}
   OA332:A1/B1/C1,A2/A3   {{OA21x2 A1 B2 A2 B3 B A2} {AO21x1 A1 C2 A2 - B A1}}
+  OA332:A1/B1/C1,A2/A3,B2/B3 {{AND3x1 A A2 B B2 C C2} {OR2x2 A A1 B -}}
   OA332:A1/C1,A2/A3      {{AO21x1 A1 A2 A2 C2 B A1} {OA31x2 A1 B1 A2 B2 A3 B3 B1 -}}
 }
 
@@ -202,7 +206,8 @@ for {set i 0} {$i < $count} {incr i} {
   dict incr rewritten_gates $key
 }
 if {[llength $unknown]} {
-  error "synth.tcl: [llength $unknown] gates have inputs on one net in a way that the table of covers does not list, such as [lindex $unknown 0]"
+  set patterns [lsort -unique [lmap gate $unknown {lindex $gate 2}]]
+  error "synth.tcl: [llength $unknown] gates have inputs on one net in a way that the table of covers does not list ([join $patterns {, }]), such as [lindex $unknown 0]"
 }
 
 set netlist [open $out_dir/tx_ifft.v w]

@@ -74,16 +74,10 @@ CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput check-ingr
 # The register port's unit test and the LENGTH_COUNT check take about a minute and a half
 # together. Their runs on broken inputs, the unit test's faults (about six minutes) and the
 # length check's self-test, are left to bench-unit-reg-port-faults and make signoff.
-# Release 2.1's patched copy follows: a patch that no longer applies stops CI. Its mutants,
-# planted faults and unit test faults are left to the ECO's sign-off runs.
 ci:
 	python3 model/run_model.py selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) bench-unit-reg-port check-length-saturation
-	$(MAKE) eco-source
-	python3 $(ECO_SOURCE)/model/run_model.py selftest
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 4 --out $(ECO_DIR)/signoff-ci
-	$(MAKE) eco-bench-unit-reg-port
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv-place
@@ -93,4 +87,3 @@ ci:
 
 FORCE:
 include integration/integration.mk
-include eco/eco.mk

@@ -177,14 +177,14 @@ $(LAYOUT_DIR)/10_final.gds: $(LAYOUT_DIR)/10_final.gds.inputs
 
 include flow/handoff.mk
 
-.PHONY: signoff-base
-# Whole sign-off of release 2.0's routed layout, rebuilt from the netlist up as needed, then the
+.PHONY: signoff
+# Whole sign-off of the routed layout, rebuilt from the netlist up as needed, then the
 # own checks on the routed netlist and layout. SIGNOFF_FLAGS=--release applies the release bars.
 # The checks run even when sign-off fails, and the target fails if either does.
 ROUTED_CHECKS = CHECK_SCAN_NETLIST=$(LAYOUT_DIR)/10_final.v \
   CHECK_LAYOUTS="$(LAYOUT_DIR)/3_scan.def $(LAYOUT_DIR)/6_place.def $(LAYOUT_DIR)/10_final.def"
 
-signoff-base: $(LAYOUT_DIR)/10_final.gds
+signoff: $(LAYOUT_DIR)/10_final.gds
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) checks checks-selftest $(ROUTED_CHECKS) || status=1; \

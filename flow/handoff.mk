@@ -16,8 +16,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,tx_ifft.gds tx_ifft.lef tx_ifft.v tx
   $(BOUNDARY_SDC_FILES)
 HANDOFF_ENV = $(LAYOUT_ENV) LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TIMING=$(HANDOFF_TIMING)
 
-.PHONY: handoff-base
-handoff-base: $(HANDOFF_VIEWS)
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
 
 # Boundary constraints, one file a mode and corner
 # The timer writes the mode's constraints as it holds them on the routed block, and the mean

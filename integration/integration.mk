@@ -12,10 +12,10 @@ INTEGRATION_VIEWS = $(addprefix $(INTEGRATION_HANDOFF)/,tx_ifft.lef tx_ifft.v tx
     $(call boundary_sdc,$(INTEGRATION_HANDOFF),$(mode),$(corner))))
 STA_EXE ?= sta
 
-.PHONY: integration-base integration-views integration-layout integration-supply integration-timing integration-gds \
+.PHONY: integration integration-views integration-layout integration-supply integration-timing integration-gds \
   selftest-integration
 
-integration-base: handoff-base $(INTEGRATION_DIR)/supply.log $(INTEGRATION_DIR)/integration_top.gds \
+integration: handoff $(INTEGRATION_DIR)/supply.log $(INTEGRATION_DIR)/integration_top.gds \
     $(INTEGRATION_DIR)/integration_top.png $(INTEGRATION_DIR)/integration_top_supply.png \
     $(foreach mode,$(INTEGRATION_MODES),$(foreach corner,$(INTEGRATION_CORNERS),\
       $(INTEGRATION_TIMING)/top_$(mode)_$(corner)_nominal.txt $(INTEGRATION_TIMING)/block_$(mode)_$(corner)_nominal.txt))

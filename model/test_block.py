@@ -61,9 +61,9 @@ def zero_burst(stream, length):
 def test_register_reset_values_and_masks():
     for lanes in (3, 4):
         block = Block(lanes)
-        assert block.read(INFO) == 0x10 | lanes
+        assert block.read(INFO) == 0x20 | lanes
         assert block.read(CONTROL) == 0
-        assert block.read(STATUS) == 3
+        assert block.read(STATUS) == 0xB
         assert block.read(ERRORS) == 0
         for stream in range(8):
             assert block.read(STREAM0 + 4 * stream) == 1
@@ -117,9 +117,9 @@ def test_commit_refused_until_the_open_group_is_closed():
     block.write(CONTROL, 0)
     block.write(TWIDDLE_COMMIT, 1)
     assert block.read(ERRORS) == 4
-    assert block.read(STATUS) & 1 == 0
+    assert block.read(STATUS) & 9 == 0
     block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[10:])
-    assert block.read(STATUS) & 1 == 1
+    assert block.read(STATUS) & 9 == 9
     block.write(TWIDDLE_COMMIT, 1)
     assert block.read(TWIDDLE_ADDRESS) == 1
 
@@ -133,9 +133,63 @@ def test_commit_while_core_in_reset():
     assert block.read(STATUS) & 6 == 4
     assert block.read(TWIDDLE_ADDRESS) == 0
     block.core_release()
-    assert block.read(STATUS) == 7
+    assert block.read(STATUS) == 0xF
     block.write(ERRORS, 8)
-    assert block.read(STATUS) == 3
+    assert block.read(STATUS) == 0xB
+
+
+def test_commit_ready_follows_idle_ready_and_enable():
+    block = Block()
+    assert block.read(STATUS) == 0xB
+
+    # ENGINE_ENABLE clears it at once, and a write of 0 brings it back with IDLE
+    block.write(CONTROL, 1)
+    assert block.read(STATUS) & 8 == 0
+    block.write(CONTROL, 0)
+    assert block.read(STATUS) == 0xB
+
+    # a CONTROL write between the read and the commit gets the commit refused
+    assert block.read(STATUS) & 8 == 8
+    block.write(TWIDDLE_ADDRESS, 3)
+    block.write(TWIDDLE_DATA0, 0xBEEF)
+    block.write(CONTROL, 1)
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(ERRORS) == 4
+    assert block.read(TWIDDLE_ADDRESS) == 3
+    assert block.table == twiddle_table()
+    block.write(CONTROL, 0)
+    block.write(ERRORS, 4)
+    assert block.read(STATUS) == 0xB
+
+    # a core reset between the read and the commit: IDLE from the last status, the commit
+    # not carried out, and the bit back with CORE_READY
+    assert block.read(STATUS) & 8 == 8
+    block.core_reset(hold=True)
+    assert block.read(STATUS) == 1
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(ERRORS) == 8
+    assert block.read(STATUS) == 5
+    block.core_release()
+    assert block.read(STATUS) == 0xF
+    block.write(ERRORS, 8)
+    assert block.read(STATUS) == 0xB
+    assert block.read(TWIDDLE_ADDRESS) == 3
+    assert block.table == twiddle_table()
+
+    # a register reset leaves it set once the engine is idle
+    block.register_reset()
+    assert block.read(STATUS) == 0xB
+
+
+def test_commit_ready_clear_while_draining():
+    block = running_block()
+    block.feed(window(0, streams=range(1)))
+    assert block.read(STATUS) & 9 == 0
+    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[:10])
+    block.write(CONTROL, 0)
+    assert block.read(STATUS) == 2
+    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[10:])
+    assert block.read(STATUS) == 0xB
 
 
 def test_full_window_bit_exact():
@@ -404,7 +458,7 @@ def test_register_reset_stops_the_engine_at_group_boundary():
     assert block.read(CONTROL) == 0
     assert block.read(STREAM0 + 4) == 1
     assert [dest for dest, _ in block.bursts] == [0, 2, 3]
-    assert block.read(STATUS) == 3
+    assert block.read(STATUS) == 0xB
     block.feed(group(3, 3)[1:] + window(3, streams=range(4, 8)) + window(4))
     assert len(block.bursts) == 3
 
@@ -452,7 +506,7 @@ def test_descriptor_counter_stops_at_limit():
     block.core_reset()
     assert block.read(DESCRIPTOR_COUNT) == 0
     assert block.read(ERRORS) == 0
-    assert block.read(STATUS) == 3
+    assert block.read(STATUS) == 0xB
 
 
 def test_length_counter_stops_at_limit():

@@ -38,12 +38,13 @@ module tx_ifft_bench (
   localparam logic [31:0] IDLE = 32'h1;
   localparam logic [31:0] CORE_READY = 32'h2;
   localparam logic [31:0] STATUS_ERROR = 32'h4;
+  localparam logic [31:0] COMMIT_READY = 32'h8;
   localparam logic [31:0] DESCRIPTOR_ERROR = 32'h1;
   localparam logic [31:0] LENGTH_ERROR = 32'h2;
   localparam logic [31:0] COMMIT_REFUSED = 32'h4;
   localparam logic [31:0] CORE_IN_RESET = 32'h8;
   localparam logic [31:0] STREAM_RESET = 32'h1;
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   localparam string CASES = "tests/cases/";
   localparam real REG_PERIOD_NS = 10.0;
@@ -59,6 +60,7 @@ module tx_ifft_bench (
   int lanes;
   logic [31:0] streams [8];
   logic [127:0] twiddles [256];
+  logic enable_written;
 
   assign scan_en = 0;
   assign scan_in = '0;
@@ -113,6 +115,7 @@ module tx_ifft_bench (
     cycle = 0;
     errors = 0;
     lanes = 0;
+    enable_written = 0;
     watchdog_cycles = 200000;
     for (int i = 0; i < 8; i++) begin
       streams[i] = STREAM_RESET;
@@ -188,9 +191,19 @@ module tx_ifft_bench (
   endtask
 
   // Register access
+  // ENGINE_ENABLE as last written, for STATUS.COMMIT_READY. A register reset clears it once
+  // the port leaves reset, since an access that the port answers in the first cycles of
+  // the reset still sees the old value.
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     regs.write(address, data);
+    if (address[11:2] == CONTROL[11:2]) begin
+      enable_written = data[0];
+    end
   endtask
+
+  always @(posedge reg_rst_n) begin
+    enable_written = 0;
+  end
 
   task automatic read_register(input logic [11:0] address, output logic [31:0] data);
     regs.read(address, data);
@@ -205,13 +218,27 @@ module tx_ifft_bench (
     end
   endtask
 
+  // STATUS.COMMIT_READY is IDLE and CORE_READY with ENGINE_ENABLE at 0, in every read
+  function automatic void check_status(input logic [31:0] data, input string what);
+    logic ready;
+    ready = data[0] && data[1] && !enable_written;
+    check(data[3] === ready, $sformatf("STATUS reads 0x%08h %s: COMMIT_READY is %b with ENGINE_ENABLE %b, expected %b",
+                                       data, what, data[3], enable_written, ready));
+    check(data[31:4] == 0, $sformatf("STATUS reads 0x%08h %s, with bits above COMMIT_READY set", data, what));
+  endfunction
+
+  task automatic read_status(output logic [31:0] data, input string what);
+    regs.read(STATUS, data);
+    check_status(data, what);
+  endtask
+
   // Poll STATUS until the masked bits match, or fail
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what);
     logic [31:0] data;
     int polls;
     polls = 0;
     do begin
-      regs.read(STATUS, data);
+      read_status(data, {"while waiting for ", what});
       polls++;
     end while ((data & mask) !== (value & mask) && polls < STATUS_POLLS);
     if ((data & mask) !== (value & mask)) begin
@@ -248,9 +275,8 @@ module tx_ifft_bench (
   task automatic expect_errors(input logic [31:0] value, input string what);
     logic [31:0] data;
     expect_register(ERRORS, 32'hffff_ffff, value, {"ERRORS ", what});
-    regs.read(STATUS, data);
+    read_status(data, what);
     check(data[2] == (value != 0), $sformatf("STATUS.ERROR is %b %s, expected %b", data[2], what, value != 0));
-    check(data[31:3] == 0, $sformatf("STATUS reads 0x%08h %s, with bits above ERROR set", data, what));
   endtask
 
   // Twiddle table: 256 commits from address 0

@@ -277,7 +277,7 @@ task automatic run_resets();
   @(negedge clk);
   rst_n = 1;
   check(deframer.tvalid === 1'b1, "no stream beat offered as the core reset ends");
-  read_register(STATUS, data);
+  read_status(data, "in the first cycle after the core reset");
   check(dfe.dropped_bursts <= 1, "more than one open burst at the core reset");
 
   // The next full window is bit-exact; the rest of the cut one is consumed without effect
@@ -362,6 +362,9 @@ task automatic run_resets();
         || data[3:0] == 0 && ending_address == 10, "commit cut by a core reset");
   write_register(ERRORS, CORE_IN_RESET);
   wait_status(CORE_READY, CORE_READY, "CORE_READY after the core reset");
+  expect_errors(0, "after clearing");
+  commit_ready_core_reset();
+  commit_after_core_reset(11);
 
   // Back to work with the same table: a bit-exact window
   set_streams("streams_mixed");
@@ -406,6 +409,34 @@ task automatic run_resets();
   send("flush", packet);
   base = dfe.bursts_done;
   queue("absent_all", packet, entry, bursts);
+  release_all();
+  wait_bursts(base + bursts, QUIET);
+  check_all_taken();
+  expect_counters(0, 0);
+
+  // Core resets of 4 to 8 cycles, the least that the specification allows and
+  // up to the pass pipeline's length, in the first transform's passes. The
+  // reads in flight are dropped with the reset, no assertion fires, and the
+  // next full piece is bit-exact.
+  for (int hold = 4; hold <= 8; hold++) begin
+    send("groups15", packet);
+    release_all();
+    while (deframer.packet_index < packet + 1) begin
+      @(posedge clk);
+    end
+    wait_cycles(150 * hold);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (hold) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    wait_packets(deframer.count, QUIET);
+  end
+  $display("resets: five short core resets in the passes, held 4 to 8 cycles");
+  wait_status(CORE_READY, CORE_READY, "CORE_READY after the short core resets");
+  base = dfe.bursts_done;
+  queue("groups15", packet, entry, bursts);
+  dfe.expect_from(entry);
   release_all();
   wait_bursts(base + bursts, QUIET);
   check_all_taken();
@@ -468,6 +499,13 @@ task automatic run_twiddle();
   send("flush", packet);
   play('{"twiddle_window"});
   check_all_taken();
+
+  // COMMIT_READY at the enable's limits, from an idle engine
+  disable_engine();
+  commit_ready_enable_pulse(0, 20);
+  commit_ready_enable_pulse(1, 21);
+  commit_after_enable(1, 22);
+  commit_after_enable(0, 23);
 endtask
 
 // Engine disable with the deframer stopped inside a group
@@ -492,8 +530,10 @@ task automatic run_disable();
 
   // The open group closes, its burst is sent and IDLE rises
   write_register(CONTROL, 0);
-  wait_bursts(base + bursts, QUIET);
-  wait_status(IDLE, IDLE, "IDLE after the disable");
+  fork
+    wait_bursts(base + bursts, QUIET);
+    expect_drain("after the disable inside a group");
+  join
 
   // The rest of the window is taken and dropped
   send("disable_tail", tail);
@@ -545,6 +585,45 @@ task automatic run_disable();
   check(dfe.bursts_done == base + bursts + 24, "bursts while no window was open");
   check_all_taken();
   expect_counters(0, 0);
+
+  // Disable with the deframer stopped inside a packet of an open group, 40
+  // beats into the third group's NR packet. The open group closes, its burst
+  // is sent, IDLE rises and nothing is counted. The part that was cut is
+  // checked for framing only. The rest of the window is then taken and
+  // dropped, and the engine works again after an enable.
+  disable_engine();
+  enable_engine();
+  send("flush", packet);
+  base = dfe.bursts_done;
+  queue("disable_head", packet, entry, bursts);
+  send("disable_tail", tail);
+  release_all();
+  while (deframer.packet_index < tail || deframer.beat_index < 40) begin
+    @(posedge clk);
+  end
+  deframer.stop_at = tail;
+  wait_bursts(base + bursts - 1, QUIET);
+  wait_cycles(1000);
+  check(dfe.bursts_done == base + bursts - 1, "the open group sent its burst before the disable");
+  dfe.mode = COMPARE_TOLERANT;
+  write_register(CONTROL, 0);
+  wait_status(IDLE, IDLE, "IDLE after a disable with the deframer stopped inside a packet");
+  wait_bursts(base + bursts, QUIET);
+  dfe.mode = COMPARE_EXACT;
+  for (int j = 0; j < bursts - 1; j++) begin
+    check(!dfe.burst_differs[base + j], $sformatf("burst %0d before the disable differs", j));
+  end
+  check(dfe.open_beats == 0, "a burst is open after the disable");
+  release_all();
+  wait_packets(deframer.count, QUIET);
+  wait_cycles(2000);
+  check(dfe.bursts_done == base + bursts, "a burst came while the engine was disabled");
+  expect_counters(0, 0);
+  enable_engine();
+  send("flush", packet);
+  play('{"groups15"});
+  check_all_taken();
+  expect_counters(0, 0);
 endtask
 
 
@@ -593,6 +672,7 @@ endtask
 
 task automatic run_saturation();
   int packet;
+  logic [31:0] status;
   watchdog_cycles = 600000;
   start("streams_mixed");
   play('{"absent_all"});
@@ -623,13 +703,13 @@ task automatic run_saturation();
   // A register reset keeps the count. The first status after it only gives the
   // baseline, and later errors leave the count and ERRORS as they are.
   $display("saturation: register reset at cycle %0d, deframer at %0d of %0d", cycle, deframer.packet_index, deframer.count);
-  @(negedge reg_clk);
-  reg_rst_n = 0;
-  wait_reg_cycles(6);
-  reg_rst_n = 1;
+  register_reset_status();
   expect_counters(COUNT_LIMIT, 0);
   expect_errors_held(0, "after a register reset at 0xFFFF");
   wait_status(IDLE, IDLE, "IDLE after the register reset");
+  read_status(status, "after the register reset");
+  check(status[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h once IDLE is back after the register reset, expected 0x0000000b", status));
   resume_tracking();
   send_malformed(5);
   expect_counters(COUNT_LIMIT, 0);
@@ -652,4 +732,213 @@ task automatic run_saturation();
   expect_counters(1, 0);
   expect_errors(DESCRIPTOR_ERROR, "after the first error past the core reset");
   check_all_taken();
+endtask
+
+
+// STATUS.COMMIT_READY at its limits
+
+// Register reset with a read of STATUS raised while it is asserted. The read is the port's
+// first access after the reset, before the first status has crossed, so STATUS reads 0.
+task automatic register_reset_status();
+  logic [31:0] data;
+  @(negedge reg_clk);
+  reg_rst_n = 0;
+  fork
+    begin
+      wait_reg_cycles(4);
+      read_status(data, "in the first access after a register reset");
+    end
+    begin
+      wait_reg_cycles(6);
+      reg_rst_n = 1;
+    end
+  join
+  check(data == 0, $sformatf("STATUS reads 0x%08h in the first access after a register reset, expected 0 before the first status has crossed", data));
+endtask
+
+// Core reset with the engine disabled and idle. COMMIT_READY falls with CORE_READY while
+// IDLE still reads 1 from the last status, stays 0 after the reset until CORE_READY is
+// back, and then reads 1.
+task automatic commit_ready_core_reset();
+  logic [31:0] data;
+  int polls;
+  int held;
+  int after;
+
+  read_status(data, "before a core reset with the engine idle");
+  check(data[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h before a core reset with the engine idle, expected 0x0000000b", data));
+
+  @(negedge clk);
+  rst_n = 0;
+  polls = 0;
+  do begin
+    read_status(data, "as the core enters reset");
+    polls++;
+  end while (data[1] && polls < 20);
+  check(!data[1], "CORE_READY never fell in a core reset");
+
+  held = 0;
+  repeat (3) begin
+    read_status(data, "in a core reset with the engine idle");
+    check(data[3:0] == IDLE,
+          $sformatf("STATUS reads 0x%08h in a core reset with the engine idle, expected 0x00000001 (COMMIT_READY 0)", data));
+    held++;
+  end
+  @(negedge clk);
+  rst_n = 1;
+
+  after = 0;
+  polls = 0;
+  do begin
+    read_status(data, "after a core reset, until CORE_READY");
+    if (!data[1]) begin
+      check(!data[3], $sformatf("STATUS reads 0x%08h after a core reset before CORE_READY, with COMMIT_READY set", data));
+      after++;
+    end
+    polls++;
+  end while (!data[1] && polls < STATUS_POLLS);
+  check(after > 0, "CORE_READY read 1 in the first read after the core reset ended");
+  check(data[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h once CORE_READY is back after a core reset, expected 0x0000000b", data));
+  $display("resets: STATUS read %0d times in a core reset and %0d times after it before CORE_READY, COMMIT_READY %b at the end",
+           held, after, data[3]);
+endtask
+
+// Core reset of four clk cycles between a read of COMMIT_READY and the commit. The core
+// still holds off commits after the reset, so the commit is not carried out.
+task automatic commit_after_core_reset(input int address);
+  logic [31:0] data;
+  logic [31:0] errors_read;
+  logic [31:0] address_read;
+
+  write_register(TWIDDLE_ADDRESS, 32'(address));
+  for (int i = 0; i < 4; i++) begin
+    write_register(TWIDDLE_DATA0 + 12'(4 * i), twiddles[address][32*i +: 32]);
+  end
+  read_status(data, "before a commit that a core reset meets");
+  check(data[3], $sformatf("STATUS reads 0x%08h before a commit that a core reset meets, expected COMMIT_READY", data));
+
+  @(negedge clk);
+  rst_n = 0;
+  wait_cycles(4);
+  @(negedge clk);
+  rst_n = 1;
+  write_register(TWIDDLE_COMMIT, 32'h1);
+  read_register(ERRORS, errors_read);
+  read_register(TWIDDLE_ADDRESS, address_read);
+  check(errors_read == CORE_IN_RESET && address_read == 32'(address),
+        $sformatf("commit after COMMIT_READY and a core reset gives ERRORS 0x%0h and TWIDDLE_ADDRESS %0d, expected CORE_IN_RESET and %0d",
+                  errors_read, address_read, address));
+  wait_status(CORE_READY, CORE_READY, "CORE_READY after a core reset before a commit");
+  write_register(ERRORS, CORE_IN_RESET);
+  expect_errors(0, "after clearing");
+endtask
+
+// ENGINE_ENABLE written 1 and then 0 within one status crossing, from an idle engine, with
+// or without a read of STATUS between. COMMIT_READY falls with the write of 1, while IDLE
+// still reads 1, and is IDLE and CORE_READY again from the write of 0 on. Once it has read
+// 1 over a few status crossings, a commit is accepted.
+task automatic commit_ready_enable_pulse(input bit read_between, input int address);
+  logic [31:0] data;
+  logic [31:0] errors_read;
+  logic [31:0] address_read;
+  int polls;
+
+  write_register(TWIDDLE_ADDRESS, 32'(address));
+  for (int i = 0; i < 4; i++) begin
+    write_register(TWIDDLE_DATA0 + 12'(4 * i), twiddles[address][32*i +: 32]);
+  end
+  read_status(data, "before an enable pulse");
+  check(data[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h before an enable pulse, expected 0x0000000b", data));
+
+  write_register(CONTROL, 1);
+  if (read_between) begin
+    read_status(data, "after ENGINE_ENABLE is written 1");
+    check(data[3:0] == (CORE_READY | IDLE),
+          $sformatf("STATUS reads 0x%08h after ENGINE_ENABLE is written 1, expected 0x00000003 (IDLE from the last status, COMMIT_READY 0)", data));
+  end
+  write_register(CONTROL, 0);
+
+  polls = 0;
+  do begin
+    read_status(data, "after ENGINE_ENABLE is written 1 and 0");
+    polls++;
+  end while (!data[3] && polls < 100);
+  wait_reg_cycles(8);
+  read_status(data, "after an enable pulse");
+  check(data[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h over the status crossings after an enable pulse, expected 0x0000000b", data));
+  $display("twiddle: enable pulse, %0s, COMMIT_READY back in read %0d", read_between ? "with a read between" : "back to back", polls);
+
+  write_register(TWIDDLE_COMMIT, 32'h1);
+  read_register(ERRORS, errors_read);
+  read_register(TWIDDLE_ADDRESS, address_read);
+  check(errors_read == 0 && address_read == 32'(address + 1),
+        $sformatf("commit after an enable pulse gives ERRORS 0x%0h and TWIDDLE_ADDRESS %0d, expected 0 and %0d",
+                  errors_read, address_read, address + 1));
+endtask
+
+// ENGINE_ENABLE written 1 between a read of COMMIT_READY and the commit. With an access
+// between the write and the commit the enable reaches the core first, and the commit is
+// refused. A commit right after the write can meet the enable in the same core cycle and is
+// then carried out, before the engine has started, so either outcome is taken there.
+task automatic commit_after_enable(input bit read_between, input int address);
+  logic [31:0] data;
+  logic [31:0] errors_read;
+  logic [31:0] address_read;
+  bit refused;
+
+  write_register(TWIDDLE_ADDRESS, 32'(address));
+  for (int i = 0; i < 4; i++) begin
+    write_register(TWIDDLE_DATA0 + 12'(4 * i), twiddles[address][32*i +: 32]);
+  end
+  read_status(data, "before a commit that an enable meets");
+  check(data[3], $sformatf("STATUS reads 0x%08h before a commit that an enable meets, expected COMMIT_READY", data));
+  write_register(CONTROL, 1);
+  if (read_between) begin
+    read_status(data, "between the enable and the commit");
+  end
+  write_register(TWIDDLE_COMMIT, 32'h1);
+  read_register(ERRORS, errors_read);
+  read_register(TWIDDLE_ADDRESS, address_read);
+  refused = errors_read == COMMIT_REFUSED && address_read == 32'(address);
+  $display("twiddle: commit %0s after the enable: ERRORS 0x%0h, TWIDDLE_ADDRESS %0d",
+           read_between ? "one access" : "right", errors_read, address_read);
+  if (read_between) begin
+    check(refused, $sformatf("commit one access after COMMIT_READY and an enable gives ERRORS 0x%0h and TWIDDLE_ADDRESS %0d, expected COMMIT_REFUSED and %0d",
+                             errors_read, address_read, address));
+  end else begin
+    check(refused || errors_read == 0 && address_read == 32'(address + 1),
+          $sformatf("commit right after COMMIT_READY and an enable gives ERRORS 0x%0h and TWIDDLE_ADDRESS %0d",
+                    errors_read, address_read));
+  end
+  disable_engine();
+  write_register(ERRORS, COMMIT_REFUSED);
+  expect_errors(0, "after clearing");
+endtask
+
+// After a disable, COMMIT_READY stays 0 while the engine drains and rises with IDLE
+task automatic expect_drain(input string what);
+  logic [31:0] data;
+  int draining;
+  int polls;
+  draining = 0;
+  polls = 0;
+  do begin
+    read_status(data, {"while the engine drains ", what});
+    if (!data[0]) begin
+      check(!data[3], $sformatf("STATUS reads 0x%08h while the engine drains %s, with COMMIT_READY set", data, what));
+      draining++;
+    end
+    polls++;
+  end while (!data[0] && polls < STATUS_POLLS);
+  if (!data[0]) begin
+    abort($sformatf("STATUS 0x%08h never showed IDLE %s", data, what));
+  end
+  check(draining > 1, $sformatf("the engine was idle within %0d reads %s", draining, what));
+  check(data[3:0] == (COMMIT_READY | CORE_READY | IDLE),
+        $sformatf("STATUS reads 0x%08h when IDLE rises %s, expected 0x0000000b", data, what));
+  $display("disable: STATUS read %0d times while the engine drained %s", draining, what);
 endtask

@@ -25,7 +25,8 @@ ERROR_COMMIT_REFUSED = 1 << 2
 ERROR_CORE_IN_RESET = 1 << 3
 
 STATUS_ERROR = 1 << 2
-REVISION = 1
+STATUS_COMMIT_READY = 1 << 3
+REVISION = 2
 COUNT_LIMIT = 0xFFFF
 
 STREAM_RESET = 0x01
@@ -146,7 +147,10 @@ class Block:
         if addr == CONTROL:
             return self.control
         if addr == STATUS:
-            return int(idle) | int(ready) << 1 | (STATUS_ERROR if self.errors else 0)
+            # COMMIT_READY is only a hint: the commit itself is still refused or dropped by the core.
+            commit_ready = idle and ready and not self.control & 1
+            return (int(idle) | int(ready) << 1 | (STATUS_ERROR if self.errors else 0)
+                    | (STATUS_COMMIT_READY if commit_ready else 0))
         if addr == ERRORS:
             return self.errors
         if addr == DESCRIPTOR_COUNT:

@@ -21,8 +21,14 @@ faults = [
   ('core_sync', "if (descriptor_error && !(&descriptor_errors)) begin", "if (descriptor_error) begin", 'descriptor count wraps'),
   ('core_sync', "if (length_error && !(&length_errors)) begin", "if (length_error) begin", 'length count wraps'),
   ('reg_port', "error_set[ERROR_LENGTH] = status_captured && length_count_changed;", "error_set[ERROR_LENGTH] = status_captured && (length_count_changed || &status.length_errors);", 'bit set again at the limit'),
-  ('reg_port', "ADDRESS_STATUS: read_value[2:0] = {|errors, ", "ADDRESS_STATUS: read_value[2:0] = {1'b0, ", 'no STATUS.ERROR'),
+  ('reg_port', "ADDRESS_STATUS: read_value[3:0] = {commit_ready, |errors, ", "ADDRESS_STATUS: read_value[3:0] = {commit_ready, 1'b0, ", 'no STATUS.ERROR'),
   ('reg_port', "ADDRESS_INFO: read_value[7:0] = {REVISION, 4'(LANES)};", "ADDRESS_INFO: read_value[7:0] = {4'd0, 4'(LANES)};", 'REVISION 0'),
+  ('reg_port', "localparam logic [3:0] REVISION = 4'd2;", "localparam logic [3:0] REVISION = 4'd1;", 'REVISION 1'),
+  ('reg_port', "ADDRESS_STATUS: read_value[3:0] = {commit_ready, ", "ADDRESS_STATUS: read_value[3:0] = {1'b0, ", 'no STATUS.COMMIT_READY'),
+  ('reg_port', "assign commit_ready = status.idle && core_ready && !engine_enable;", "assign commit_ready = status.idle && core_ready;", 'COMMIT_READY ignores ENGINE_ENABLE'),
+  ('reg_port', "assign commit_ready = status.idle && core_ready && !engine_enable;", "assign commit_ready = core_ready && !engine_enable;", 'COMMIT_READY ignores IDLE'),
+  ('reg_port', "assign commit_ready = status.idle && core_ready && !engine_enable;", "assign commit_ready = status.idle && status.ready && !engine_enable;", 'COMMIT_READY ignores the core reset'),
+  ('reg_port', "assign commit_ready = status.idle && core_ready && !engine_enable;", "assign commit_ready = (status.idle && core_ready || !counters_known) && !engine_enable;", 'COMMIT_READY before the first status'),
 ]
 selected = sys.argv[1:]
 missed = 0

@@ -5,7 +5,7 @@ module reg_port_tb;
   import tx_ifft_pkg::*;
 
   localparam int LANES = 4;
-  localparam logic [31:0] INFO_VALUE = {24'h0, 4'd1, 4'(LANES)};
+  localparam logic [31:0] INFO_VALUE = {24'h0, 4'd2, 4'(LANES)};
   localparam int REG_PERIOD = 10000;
 
   // word offsets
@@ -228,10 +228,34 @@ module reg_port_tb;
     last_snapshot = config_snapshot;
   end
 
+  // snapshots that enable the engine
+  int  enable_snapshots = 0;
+  time enable_time = 0;
+
+  always @(posedge config_snapshot.engine_enable) begin
+    enable_snapshots++;
+    enable_time = $time;
+  end
+
   // reg_ack low in reset
   always @(negedge reg_clk) begin
     if (reg_clk_rst_n === 1'b0) begin
       check(reg_ack === 1'b0, "reg_ack high in register reset");
+    end
+  end
+
+  // every read of STATUS: COMMIT_READY is IDLE and CORE_READY with ENGINE_ENABLE at 0
+  logic status_read = 1'b0;
+
+  always @(posedge reg_clk) begin
+    status_read <= reg_req && !reg_we && reg_addr[11:2] == STATUS[11:2];
+  end
+
+  always @(negedge reg_clk) begin
+    if (reg_ack === 1'b1 && status_read) begin
+      check(reg_rdata[3] === (reg_rdata[0] && reg_rdata[1] && !registers.engine_enable),
+            $sformatf("STATUS %h has COMMIT_READY %b with ENGINE_ENABLE %b", reg_rdata, reg_rdata[3],
+                      registers.engine_enable));
     end
   end
 
@@ -295,6 +319,28 @@ module reg_port_tb;
     logic [31:0] data;
     read_register(address, data);
     check(data === expected, $sformatf("read %h gave %h, expected %h", address, data, expected));
+  endtask
+
+  // An access at the port's fastest, raised at this falling edge, two cycles after the last
+  task automatic quick_access(input logic we, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    if (we && address == CONTROL) begin
+      registers.engine_enable = data[0];
+      allowed.push_back(registers);
+    end
+    reg_req = 1'b1;
+    reg_we = we;
+    reg_addr = address;
+    reg_wdata = data;
+    last_cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      last_cycles++;
+    end while (reg_ack !== 1'b1 && last_cycles < 20);
+    check(reg_ack === 1'b1, $sformatf("no ack for address %h", address));
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    @(negedge reg_clk);
   endtask
 
   // commit with its outcome
@@ -367,7 +413,7 @@ module reg_port_tb;
     end
     expect_register(TWIDDLE_COMMIT, 32'h0);
     wait_settled();
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
     expect_register(DESCRIPTOR_COUNT, 32'h0);
     expect_register(LENGTH_COUNT, 32'h0);
     check(config_valid === 1'b1, "no snapshot after reset");
@@ -411,7 +457,7 @@ module reg_port_tb;
     wait_settled();
     expect_register(DESCRIPTOR_COUNT, 32'h0);
     expect_register(LENGTH_COUNT, 32'h0);
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
 
     // unmapped addresses read 0 and are acknowledged
     foreach (unmapped[i]) begin
@@ -457,15 +503,15 @@ module reg_port_tb;
     expect_register(DESCRIPTOR_COUNT, 32'd3);
     expect_register(LENGTH_COUNT, 32'd5);
     expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
-    expect_register(STATUS, 32'h7);
+    expect_register(STATUS, 32'hF);
     write_register(ERRORS, 32'h0);
     expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
     write_register(ERRORS, 32'(ERROR_DESCRIPTOR));
     expect_register(ERRORS, 32'(ERROR_LENGTH));
-    expect_register(STATUS, 32'h7);
+    expect_register(STATUS, 32'hF);
     write_register(ERRORS, 32'hFFFF_FFFF);
     expect_register(ERRORS, 32'h0);
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
     wait_settled();
     expect_register(ERRORS, 32'h0);
     pulse_errors(0, 1);
@@ -504,14 +550,14 @@ module reg_port_tb;
       summation_busy = i == 2;
       egress_busy = i == 3;
       wait_settled();
-      expect_register(STATUS, i == 4 ? 32'h3 : 32'h2);
+      expect_register(STATUS, i == 4 ? 32'hB : 32'h2);
     end
     write_register(CONTROL, 32'h1);
     wait_settled();
     expect_register(STATUS, 32'h2);
     write_register(CONTROL, 32'h0);
     wait_settled();
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
 
     // Both counters stop at 0xFFFF. The error that reaches it sets the bit once,
     // and later ones leave a cleared bit clear.
@@ -522,20 +568,20 @@ module reg_port_tb;
     expect_register(DESCRIPTOR_COUNT, 32'hFFFE);
     expect_register(LENGTH_COUNT, 32'hFFFE);
     write_register(ERRORS, 32'hF);
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
     pulse_errors(1, 1);
     wait_settled();
     expect_register(DESCRIPTOR_COUNT, 32'hFFFF);
     expect_register(LENGTH_COUNT, 32'hFFFF);
     expect_register(ERRORS, 32'(ERROR_DESCRIPTOR | ERROR_LENGTH));
-    expect_register(STATUS, 32'h7);
+    expect_register(STATUS, 32'hF);
     write_register(ERRORS, 32'hF);
     pulse_errors(3, 2);
     wait_settled();
     expect_register(DESCRIPTOR_COUNT, 32'hFFFF);
     expect_register(LENGTH_COUNT, 32'hFFFF);
     expect_register(ERRORS, 32'h0);
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
     wait_settled();
     expect_register(ERRORS, 32'h0);
     write_register(ERRORS, 32'hF);
@@ -643,7 +689,7 @@ module reg_port_tb;
     expect_register(ERRORS, 32'h0);
     write_register(CONTROL, 32'h0);
     wait_settled();
-    expect_register(STATUS, 32'h3);
+    expect_register(STATUS, 32'hB);
 
     // an error right after the reset is not lost in the first status
     fork
@@ -826,7 +872,7 @@ module reg_port_tb;
       wait_settled();
       check(config_snapshot == RESET_CONFIG, "snapshot did not take the reset values");
       expect_register(ERRORS, 32'h0);
-      expect_register(STATUS, 32'h3);
+      expect_register(STATUS, 32'hB);
     end
   endtask
 
@@ -835,7 +881,7 @@ module reg_port_tb;
     logic [31:0] value;
     int          cycles;
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       write_register(STREAM0, 32'h3E);
       wait_settled();
       @(negedge reg_clk);
@@ -852,6 +898,12 @@ module reg_port_tb;
           expect_register(CONTROL, 32'h1);
           write_register(CONTROL, 32'h0);
         end
+        // before the first status has crossed, and once it has
+        3: begin
+          expect_register(STATUS, 32'h0);
+          wait_settled();
+          expect_register(STATUS, 32'hB);
+        end
         default: begin
           commit(cycles);
           read_register(ERRORS, value);
@@ -861,6 +913,117 @@ module reg_port_tb;
       wait_settled();
       check(config_snapshot == registers, "snapshot after a register reset");
     end
+  endtask
+
+  // STATUS.COMMIT_READY at its limits
+  task automatic test_commit_ready;
+    logic [31:0]  value;
+    logic [127:0] word;
+    int           cycles;
+    int           writes;
+    int           polls;
+    int           snapshots;
+    int           taken = 0;
+    int           refused = 0;
+    int           accepted = 0;
+
+    // ENGINE_ENABLE clears it at once, while IDLE still reads 1 from the last status
+    expect_register(STATUS, 32'hB);
+    write_register(CONTROL, 32'h1);
+    expect_register(STATUS, 32'h3);
+    wait_settled();
+    expect_register(STATUS, 32'h2);
+    write_register(CONTROL, 32'h0);
+    expect_register(STATUS, 32'h2);
+    wait_settled();
+    expect_register(STATUS, 32'hB);
+
+    // ENGINE_ENABLE written 1 and then 0 within one status crossing, at each phase of the
+    // configuration handshake. The core may or may not take the 1; either way the bit is back
+    // with IDLE, and a commit after it is accepted.
+    for (int round = 0; round < 12; round++) begin
+      word = random_word();
+      stage_word(8'(100 + round), word);
+      @(config_request);
+      wait_reg(1 + round % 3);
+      snapshots = enable_snapshots;
+      quick_access(1'b1, CONTROL, 32'h1, value);
+      if (round >= 6) begin
+        quick_access(1'b0, STATUS, 32'h0, value);
+        check(value === 32'h3, $sformatf("STATUS %h right after ENGINE_ENABLE is written 1", value));
+      end
+      quick_access(1'b1, CONTROL, 32'h0, value);
+      polls = 0;
+      do begin
+        read_register(STATUS, value);
+        polls++;
+      end while (value !== 32'hB && polls < 20);
+      check(value === 32'hB, $sformatf("STATUS %h after an enable pulse", value));
+      wait_settled();
+      expect_register(STATUS, 32'hB);
+      taken += enable_snapshots != snapshots;
+      writes = table_writes;
+      commit(cycles);
+      check(table_writes == writes + 1 && table_words[100 + round] === word, "commit after an enable pulse");
+      expect_register(ERRORS, 32'h0);
+    end
+    $display("enable pulses: %0d of 12 taken by the core", taken);
+    check(taken > 0 && taken < 12, $sformatf("the core took %0d of 12 enable pulses", taken));
+
+    // ENGINE_ENABLE written 1 between the read and the commit. With an access between the
+    // write and the commit the enable has reached the core first, and the commit is refused.
+    // A commit raised right after the write can meet the enable in the same core cycle and is
+    // then carried out, before the engine has started.
+    for (int round = 0; round < 12; round++) begin
+      word = random_word();
+      stage_word(8'd120, word);
+      expect_register(STATUS, 32'hB);
+      @(config_request);
+      wait_reg(1 + round % 3);
+      writes = table_writes;
+      quick_access(1'b1, CONTROL, 32'h1, value);
+      if (round >= 6) begin
+        quick_access(1'b0, CONTROL, 32'h0, value);
+      end
+      quick_access(1'b1, TWIDDLE_COMMIT, 32'h1, value);
+      read_register(ERRORS, value);
+      if (value == 32'(ERROR_COMMIT_REFUSED)) begin
+        refused++;
+        check(table_writes == writes, "commit refused after an enable wrote a word");
+        expect_register(TWIDDLE_ADDRESS, 32'd120);
+      end else begin
+        accepted++;
+        check(round < 6, "commit accepted with an access between the enable and the commit");
+        check(value == 0 && table_writes == writes + 1 && table_words[120] === word,
+              $sformatf("commit after an enable gave errors %h", value));
+        check(last_write_time < enable_time + 2 * 889, "commit accepted after the enable had reached the core");
+        expect_register(TWIDDLE_ADDRESS, 32'd121);
+      end
+      write_register(CONTROL, 32'h0);
+      wait_settled();
+      write_register(ERRORS, 32'hF);
+      expect_register(STATUS, 32'hB);
+    end
+    $display("commit after an enable: %0d refused, %0d accepted", refused, accepted);
+    check(accepted > 0 && refused > 6, $sformatf("commits after an enable: %0d refused, %0d accepted", refused, accepted));
+
+    // Core reset with the engine idle: IDLE from the last status, CORE_READY and the bit 0,
+    // until CORE_READY is back
+    rst_n = 1'b0;
+    wait_reg(4);
+    for (int i = 0; i < 4; i++) begin
+      expect_register(STATUS, 32'h1);
+    end
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      read_register(STATUS, value);
+      check(value === 32'h1 || value === 32'hB, $sformatf("STATUS %h after a core reset with the engine idle", value));
+      polls++;
+    end while (value !== 32'hB && polls < 40);
+    check(polls > 1, "CORE_READY in the first read after a core reset");
+    wait_settled();
+    expect_register(STATUS, 32'hB);
   endtask
 
   // watchdog
@@ -882,6 +1045,7 @@ module reg_port_tb;
     test_status();
     test_commit();
     test_core_reset();
+    test_commit_ready();
     test_commit_core_reset_sweep();
     test_register_reset_sweep();
     test_register_reset_first_cycle();

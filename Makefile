@@ -18,6 +18,7 @@ SIGNOFF_CONFIG := signoff/tx_ifft.toml
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
+include tb/unit/periphery.mk
 include tools/bench.mk
 include checks/checks.mk
 include checks/port_readings.mk
@@ -72,12 +73,12 @@ CI_CHECKS := check-scan check-reset-x check-cell-mix check-throughput check-ingr
              selftest-scan selftest-reset-x selftest-cell-mix selftest-throughput selftest-ingress-records
 
 # The register port's unit test and the LENGTH_COUNT check take about a minute and a half
-# together. Their runs on broken inputs, the unit test's faults (about six minutes) and the
+# together, the ingress, CRS mask and summation unit tests about a minute. Their runs on broken inputs, the unit test's faults (about six minutes) and the
 # length check's self-test, are left to bench-unit-reg-port-faults and make signoff.
 ci:
 	python3 model/run_model.py selftest
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-ci
-	$(MAKE) bench-unit-reg-port check-length-saturation
+	$(MAKE) bench-unit-reg-port check-length-saturation unit-periphery
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv-place

@@ -163,12 +163,17 @@ Findings
      - passes
    * - C5
      - medium
-     - A disable never completes if the deframer stops inside a group, since the
-       core takes a snapshot only at a group boundary.
-     - The engine enable is also taken while the ingress waits between packets;
-       the open group closes with its missing parts as zero, and the engine
-       drains and reports idle.
-     - Bench disable run with the deframer stopped inside a group.
+     - A disable never completes if the deframer stops inside a group, between
+       packets or inside a packet, since the core takes a snapshot only at a
+       group boundary.
+     - The engine enable is taken in every state in which the ingress waits on
+       the deframer. A packet cut by the disable counts its part as zero, the
+       open group closes with its missing parts as zero, and the engine drains
+       and reports idle. No error is counted.
+     - Bench disable run, with the deframer stopped between packets of an open
+       group and 40 beats into a packet of an open group. Model tests of a
+       disable inside a loaded part, a zero part, a length overrun, a disabled
+       stream's part and outside a group. Ingress unit test's disable cases.
      - ``disable_waits_for_group_end``
      - passes
 
@@ -282,8 +287,8 @@ test printed when the check was run at commit 735b244.
      - Model self-test: the test of a disabled stream consumed silently fails.
    * - ``disable_waits_for_group_end``
      - C5
-     - The engine enable is taken only at a group boundary, so a disable waits
-       for the rest of the open group.
+     - The engine enable reads 1 while a group is open, so a disable waits for
+       the rest of the open group.
      - Bench disable run: two bursts of three, then 40,000 quiet cycles.
 
 The check plants all 20 faults in 466 s of wall-clock time with

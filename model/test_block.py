@@ -113,15 +113,23 @@ def test_commit_refused_while_enabled():
 def test_commit_refused_until_the_open_group_is_closed():
     block = running_block()
     block.feed(window(0, streams=range(1)))
-    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[:10])
-    block.write(CONTROL, 0)
+    beats = packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))
+    block.feed(beats[:10])
     block.write(TWIDDLE_COMMIT, 1)
     assert block.read(ERRORS) == 4
     assert block.read(STATUS) & 9 == 0
-    block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[10:])
+    assert block.read(TWIDDLE_ADDRESS) == 0
+    block.write(ERRORS, 4)
+
+    # the disable closes the group at once, its cut LTE part as zero
+    block.write(CONTROL, 0)
+    assert block.bursts[1:] == [zero_burst(1, 2208)]
     assert block.read(STATUS) & 9 == 9
     block.write(TWIDDLE_COMMIT, 1)
     assert block.read(TWIDDLE_ADDRESS) == 1
+    assert block.read(ERRORS) == 0
+    block.feed(beats[10:])
+    assert len(block.bursts) == 2
 
 
 def test_commit_while_core_in_reset():
@@ -181,13 +189,14 @@ def test_commit_ready_follows_idle_ready_and_enable():
     assert block.read(STATUS) == 0xB
 
 
-def test_commit_ready_clear_while_draining():
+def test_commit_ready_clear_while_the_engine_runs():
     block = running_block()
     block.feed(window(0, streams=range(1)))
     assert block.read(STATUS) & 9 == 0
     block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[:10])
-    block.write(CONTROL, 0)
     assert block.read(STATUS) == 2
+    block.write(CONTROL, 0)
+    assert block.read(STATUS) == 0xB
     block.feed(packet(1, 0, 0, 0, 0, 0, 0, samples=tone(2048, [3]))[10:])
     assert block.read(STATUS) == 0xB
 
@@ -399,6 +408,163 @@ def test_disable_inside_a_group_closes_it():
     block.feed(group(2, 3, skip=(0,)) + window(3, streams=range(3, 8)) + window(4))
     assert len(block.bursts) == 3
     assert block.read(DESCRIPTOR_COUNT) == 0
+
+
+def commit(block, address, word):
+    block.write(TWIDDLE_ADDRESS, address)
+    for k in range(4):
+        block.write(TWIDDLE_DATA0 + 4 * k, (word >> (32 * k)) & 0xFFFFFFFF)
+    block.write(TWIDDLE_COMMIT, 1)
+
+
+def counters(block):
+    return block.read(DESCRIPTOR_COUNT), block.read(LENGTH_COUNT), block.read(ERRORS)
+
+
+def test_disable_inside_a_loaded_part_closes_the_group():
+    block = Block()
+    block.register_reset()
+    block.core_reset()
+    assert block.table == twiddle_table()
+    assert [block.read(STREAM0 + 4 * stream) for stream in range(8)] == [1] * 8
+    block.write(CONTROL, 1)
+    block.feed(group(7, 13)[:1])
+
+    lte = [tone(2048, [1, 600, 1448]), tone(2048, [5, 1400])]
+    nr = [tone(2048, [2, 601, 1500]), tone(2048, [9, 700])]
+    first = group(0, 2, data={0: lte[0], 1: nr[0]})
+    second = group(1, 2, data={0: lte[1], 1: nr[1]})
+    cut = 257 + 1 + 40
+    block.feed(first + second[:cut])
+    assert [dest for dest, _ in block.bursts] == [0]
+    block.write(CONTROL, 0)
+    assert [dest for dest, _ in block.bursts] == [0, 1]
+    assert block.bursts[0][1] == group_burst(lte[0], [nr[0]], [PHASE], 2, 0, 0, ports_code=0)
+    assert block.bursts[1][1] == group_burst(lte[1], [None], [PHASE], 2, 0, 0, ports_code=0)
+    assert block.read(STATUS) == 0xB
+    assert counters(block) == (0, 0, 0)
+
+    changed = block.table[5] ^ 1
+    commit(block, 5, changed)
+    assert block.table[5] == changed
+    assert block.read(TWIDDLE_ADDRESS) == 6
+    commit(block, 5, twiddle_table()[5])
+    assert block.table == twiddle_table()
+    assert block.read(ERRORS) == 0
+
+    # the rest of the packet and a later window are dropped
+    block.feed(second[cut:] + window(3, data={0: {0: lte[0]}}))
+    assert len(block.bursts) == 2
+    assert counters(block) == (0, 0, 0)
+
+    block.write(CONTROL, 1)
+    block.feed(group(7, 13)[:1])
+    data = {0: {0: lte[0], 1: nr[0]}, 1: {1: nr[1]}, 4: {0: lte[1]}, 7: {0: lte[1], 1: nr[0]}}
+    block.feed(window(4, data=data))
+    assert [dest for dest, _ in block.bursts[2:]] == list(range(8))
+    for stream, (_, beats) in enumerate(block.bursts[2:]):
+        parts = data.get(stream, {})
+        assert beats == group_burst(parts.get(0), [parts.get(1)], [PHASE], 4, 0, 0,
+                                    ports_code=0)
+    assert counters(block) == (0, 0, 0)
+
+
+def test_disable_inside_a_zero_part_closes_the_group():
+    lte = tone(2048, [5])
+    nr = tone(2048, [6])
+    nr30 = tone(1024, [7])
+    cases = [
+        # NR packets of stream 1, descriptor errors, stream 1's burst
+        ("mismatch", packet(1, 1, 0, 0, 3, 0, 1, *PHASE, samples=nr30), 1,
+         group_burst(lte, [None, None], [PHASE, PHASE], 2, 0, 1)),
+        ("malformed", packet(1, 1, 0, 0, 2, 0, 0, *PHASE, reserved=1 << 20, samples=nr), 1,
+         group_burst(lte, [None], [PHASE], 2, 0, 0)),
+        ("absent with elements", packet(1, 1, 0, 1, 2, 0, 0, *PHASE, samples=nr), 0,
+         group_burst(lte, [None], [PHASE], 2, 0, 0)),
+    ]
+    for name, beats, descriptor_errors, burst in cases:
+        block = running_block()
+        numerology = 1 if name == "mismatch" else 0
+        block.feed(group(0, 2) + packet(1, 0, 0, 0, 2, 0, numerology, *PHASE, samples=lte))
+        block.feed(beats[:41])
+        assert [dest for dest, _ in block.bursts] == [0], name
+        block.write(CONTROL, 0)
+        assert [dest for dest, _ in block.bursts] == [0, 1], name
+        assert block.bursts[1][1] == burst, name
+        assert block.read(STATUS) == 0xB | (4 if descriptor_errors else 0), name
+        assert block.read(DESCRIPTOR_COUNT) == descriptor_errors, name
+        assert block.read(LENGTH_COUNT) == 0, name
+        block.feed(beats[41:] + window(3))
+        assert len(block.bursts) == 2, name
+        assert block.read(DESCRIPTOR_COUNT) == descriptor_errors, name
+        assert block.read(LENGTH_COUNT) == 0, name
+
+
+def test_disable_inside_a_length_overrun_keeps_its_error():
+    # The overrun is counted at the part's 256th beat, where the load ends, before the disable.
+    block = running_block()
+    beats = group(0, 2) + packet(1, 0, 0, 0, 2, 0, 0, samples=tone(2048, [5]) + [(0, 0)] * 80)
+    cut = len(group(0, 2)) + 1 + 256 + 4
+    block.feed(beats[:cut])
+    assert block.read(LENGTH_COUNT) == 1
+    assert len(block.bursts) == 1
+    block.write(CONTROL, 0)
+    assert block.bursts[1:] == [zero_burst(1, 2192)]
+    assert block.read(STATUS) == 0xF
+    assert counters(block) == (0, 1, 2)
+    block.feed(beats[cut:] + window(3))
+    assert len(block.bursts) == 2
+    assert counters(block) == (0, 1, 2)
+
+
+def test_disable_inside_a_disabled_stream_part():
+    block = running_block()
+    block.write(STREAM0 + 4 * 1, 0)
+    beats = group(1, 2, data={0: tone(2048, [5])})
+    block.feed(group(0, 2) + beats[:40])
+    block.write(CONTROL, 0)
+    assert [dest for dest, _ in block.bursts] == [0]
+    assert block.read(STATUS) == 0xB
+    block.write(TWIDDLE_COMMIT, 1)
+    assert block.read(TWIDDLE_ADDRESS) == 1
+
+    # the stream enabled again while the block is disabled
+    block.write(STREAM0 + 4 * 1, 1)
+    block.feed(beats[40:] + window(3))
+    assert len(block.bursts) == 1
+    block.write(CONTROL, 1)
+    block.feed(group(7, 13)[:1] + window(4))
+    assert [dest for dest, _ in block.bursts[1:]] == list(range(8))
+    assert counters(block) == (0, 0, 0)
+
+
+def test_disable_outside_a_group_is_taken_at_once():
+    lte = tone(2048, [5])
+
+    # while waiting for a window start
+    block = running_block()
+    beats = group(3, 2, data={0: lte})
+    block.feed(beats[:40])
+    block.write(CONTROL, 0)
+    assert block.read(STATUS) == 0xB
+    block.feed(beats[40:] + window(2))
+    assert block.bursts == []
+    block.write(CONTROL, 1)
+    block.feed(group(7, 13)[:1] + window(3))
+    assert [dest for dest, _ in block.bursts] == list(range(8))
+    assert counters(block) == (0, 0, 0)
+
+    # between groups, inside a stale packet
+    block = running_block()
+    beats = group(1, 2, data={0: lte})
+    block.feed(window(2, streams=range(3)) + beats[:40])
+    assert block.read(DESCRIPTOR_COUNT) == 1
+    block.write(CONTROL, 0)
+    assert [dest for dest, _ in block.bursts] == [0, 1, 2]
+    assert block.read(STATUS) == 0xF
+    block.feed(beats[40:] + window(2, streams=range(3, 8)))
+    assert len(block.bursts) == 3
+    assert counters(block) == (1, 0, 1)
 
 
 def test_stream_register_taken_at_group_boundary():

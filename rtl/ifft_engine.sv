@@ -407,16 +407,21 @@ module ifft_engine
 
   // Read to write: each pass read is written LATENCY cycles later, at most 10,
   // into the other frame at row m, and no pass write comes without its read.
-  // Reads from before the reset was released are not followed.
+  // Both are checked only where rst_n was high in every cycle from the read to
+  // the write, since a core reset drops the reads in flight.
   a_latency_limit: assert property (@(posedge clk) LATENCY <= 10);
 
+  let held(k) = k > LATENCY || $past(rst_n, k) === 1'b1;
+  let reset_free = held(1) && held(2) && held(3) && held(4) && held(5)
+                && held(6) && held(7) && held(8) && held(9) && held(10);
+
   a_write_follows_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(rst_n, LATENCY) && $past(pass_read, LATENCY)
+    reset_free && $past(pass_read, LATENCY)
     |-> pass_write && pass_write_row_out == $past(pass_write_row, LATENCY)
         && pass_write_frame_out != $past(engine_read_frame, LATENCY));
 
   a_read_before_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $past(rst_n, LATENCY) && pass_write |-> $past(pass_read, LATENCY));
+    reset_free && pass_write |-> $past(pass_read, LATENCY));
 
   a_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pass_write && reorder_write));
 

@@ -55,7 +55,8 @@ module ingress
     REQUEST,
     LOAD,
     LOAD_END,
-    SKIP
+    SKIP,
+    STOP
   } state_t;
 
   // descriptor bits that must be zero
@@ -113,12 +114,12 @@ module ingress
   logic [7:0]   load_beat;
   logic         load_good;
   logic         load_overrun;
+  logic         load_cut;
   logic [1:0]   load_settle;
   logic         part_last;
   logic [8:0]   skip_count;
   logic [8:0]   skip_expected;
   logic         skip_check;
-  logic         skip_in_group;
   logic [7:0]   element_mask;
 
   // decode
@@ -174,8 +175,8 @@ module ingress
       DISABLED: beat_ready = 1'b1;
       DROP: beat_ready = 1'b1;
       DESCRIPTOR: beat_ready = engine_enable;
-      LOAD: beat_ready = 1'b1;
-      SKIP: beat_ready = 1'b1;
+      LOAD: beat_ready = engine_enable;
+      SKIP: beat_ready = engine_enable;
       default: beat_ready = 1'b0;
     endcase
   end
@@ -422,16 +423,7 @@ module ingress
 
         DESCRIPTOR: begin
           if (!engine_enable) begin
-            if (synced && expected_part != PART_LTE) begin
-              target_stream <= expected_stream + 3'd1;
-              target_part <= PART_LTE;
-              target_next_window <= expected_stream == 3'd7;
-              close_to_disable <= 1'b1;
-              close_recorded <= 1'b0;
-              state <= CLOSE;
-            end else begin
-              state <= DISABLED;
-            end
+            state <= STOP;
           end else if (beat_taken) begin
             state <= DECODE;
           end
@@ -439,7 +431,6 @@ module ingress
 
         DECODE: begin
           skip_check <= 1'b0;
-          skip_in_group <= 1'b0;
           skip_count <= 9'd0;
           if (!synced) begin
             if (start_of_window) begin
@@ -512,7 +503,6 @@ module ingress
             end
 
             // a part taken as zero still has its length checked
-            skip_in_group <= 1'b1;
             skip_check <= part_enabled;
             skip_expected <= part_beats;
             descriptor_error <= part_enabled && part_mismatch;
@@ -529,6 +519,7 @@ module ingress
 
         REQUEST: begin
           load_beat <= 8'd0;
+          load_cut <= 1'b0;
           if (load_grant) begin
             load_frame_granted <= load_frame;
             load_half_granted <= load_half;
@@ -536,8 +527,15 @@ module ingress
           end
         end
 
+        // A disable cuts the part being loaded, which then counts as zero.
         LOAD: begin
-          if (beat_taken) begin
+          if (!engine_enable) begin
+            load_good <= 1'b0;
+            load_overrun <= 1'b0;
+            load_cut <= 1'b1;
+            load_settle <= LOAD_SETTLE;
+            state <= LOAD_END;
+          end else if (beat_taken) begin
             load_beat <= load_beat + 8'd1;
             if (beat_last || load_last_beat) begin
               load_good <= beat_last && load_last_beat;
@@ -553,15 +551,18 @@ module ingress
           if (load_settle != 2'd0) begin
             load_settle <= load_settle - 2'd1;
           end else if (record_free) begin
-            length_error <= !load_good;
-            state <= load_overrun ? SKIP : DESCRIPTOR;
+            length_error <= !load_good && !load_cut;
+            if (load_cut) begin
+              state <= STOP;
+            end else begin
+              state <= load_overrun ? SKIP : DESCRIPTOR;
+            end
           end
         end
 
-        // Outside a group the enable is taken at once, as between packets.
         SKIP: begin
-          if (!skip_in_group && !engine_enable) begin
-            state <= DISABLED;
+          if (!engine_enable) begin
+            state <= STOP;
           end else if (beat_taken) begin
             if (skip_count != 9'h1ff) begin
               skip_count <= skip_count + 9'd1;
@@ -570,6 +571,22 @@ module ingress
               length_error <= skip_check && {1'b0, skip_count} + 10'd1 != {1'b0, skip_expected};
               state <= DESCRIPTOR;
             end
+          end
+        end
+
+        // The engine enable is taken in every state that waits on the deframer. An open
+        // group is closed with its missing parts as zero; the beats of the packet in
+        // progress and every later beat are dropped in DISABLED and DROP.
+        STOP: begin
+          if (synced && expected_part != PART_LTE) begin
+            target_stream <= expected_stream + 3'd1;
+            target_part <= PART_LTE;
+            target_next_window <= expected_stream == 3'd7;
+            close_to_disable <= 1'b1;
+            close_recorded <= 1'b0;
+            state <= CLOSE;
+          end else begin
+            state <= DISABLED;
           end
         end
 

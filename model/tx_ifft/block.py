@@ -76,7 +76,7 @@ class Group:
 class Packet:
     """A packet being consumed: as a part of a group, or without effect (group None)."""
 
-    __slots__ = ("fields", "group", "zero", "closes", "beats", "elements")
+    __slots__ = ("fields", "group", "zero", "closes", "beats", "elements", "overrun")
 
     def __init__(self, fields=None, group=None, zero=True, closes=False):
         self.fields = fields
@@ -85,6 +85,12 @@ class Packet:
         self.closes = closes
         self.beats = 0
         self.elements = []
+        self.overrun = False
+
+    @property
+    def expected(self):
+        fields = self.fields
+        return element_beats(fields["part"], fields["numerology"], fields["absent"])
 
 
 class Block:
@@ -233,11 +239,8 @@ class Block:
         self._take_config()
 
     def _take_config(self):
-        # The enable is taken between packets, the stream registers only
-        # between groups.
+        # The enable is taken at once, the stream registers only between groups.
         if self._core_held:
-            return
-        if self._group is not None and self._packet is not None:
             return
         enable, streams = self._snapshot()
         self._set_enable(enable)
@@ -251,6 +254,9 @@ class Block:
         if enable:
             self._mode = DROP
             return
+
+        # A packet in progress is cut: its part never reaches _end, so it stays zero and
+        # its length is not checked, and the rest of it is dropped as while disabled.
         if self._group is not None:
             self._close_group(self._group)
         self._mode = DISABLED
@@ -306,6 +312,13 @@ class Block:
         packet.beats += 1
         if packet.group is not None and not packet.zero and packet.group.enabled:
             packet.elements.extend(unpack_beat(data))
+
+            # The load ends at the part's own length, so an overrun counts there and a
+            # disable in its surplus leaves it counted.
+            if not last and packet.beats == packet.expected:
+                packet.zero = True
+                packet.overrun = True
+                self._count_length_error()
         if last:
             self._packet = None
             self._end(packet)
@@ -316,9 +329,8 @@ class Block:
             return
         fields = packet.fields
         part = fields["part"]
-        expected = element_beats(part, fields["numerology"], fields["absent"])
-        if packet.beats != expected:
-            if group.enabled:
+        if packet.beats != packet.expected:
+            if group.enabled and not packet.overrun:
                 self._count_length_error()
         elif not packet.zero and group.enabled:
             group.parts[part] = packet.elements

@@ -6,6 +6,7 @@ module ingress_tb;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         port_rst_n;
 
   logic [255:0] s_axis_tdata = '0;
   logic         s_axis_tvalid = 1'b0;
@@ -29,6 +30,9 @@ module ingress_tb;
   logic         length_error;
   logic         ingress_idle;
 
+  // the top drives both resets from one flop stage
+  assign port_rst_n = rst_n;
+
   ingress dut (.*);
 
   always #500 clk = ~clk;
@@ -44,19 +48,30 @@ module ingress_tb;
   int ready_percent = 70;
   int grant_delay_max = 12;
 
+  // The bench stops at this cycle count, so that a hang is a failure.
+  parameter int CYCLE_LIMIT = 2000000;
+
   always @(posedge clk) begin
     cycle++;
+    if (cycle == CYCLE_LIMIT) begin
+      $display("FAIL ingress: no finish within %0d cycles, %0d errors", CYCLE_LIMIT, errors);
+      $fatal(1);
+    end
   end
 
+  // the message limit restarts at each begin_scenario
+  int scenario_errors = 0;
+
   task automatic fail(input string message);
-    if (errors < 20) begin
+    if (errors - scenario_errors < 20) begin
       $display("%0d: %s", cycle, message);
     end
     errors++;
   endtask
 
-  // deframer driver
+  // deframer driver, which holds tvalid low while held_beats are left
   logic [256:0] beats [$];
+  int held_beats = 0;
 
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready) begin
@@ -65,7 +80,7 @@ module ingress_tb;
   end
 
   always @(negedge clk) begin
-    if (beats.size() > 0 && (s_axis_tvalid || $urandom_range(99) < valid_percent)) begin
+    if (beats.size() > held_beats && (s_axis_tvalid || $urandom_range(99) < valid_percent)) begin
       s_axis_tvalid = 1'b1;
       {s_axis_tlast, s_axis_tdata} = beats[0];
     end else begin
@@ -219,6 +234,7 @@ module ingress_tb;
   logic [8:0]   load_words [$];
   logic [255:0] load_beats [$];
   logic         load_frames [$];
+  bit           loads_stopped = 1'b0;
 
   always @(negedge clk) begin
     load_grant = 1'b0;
@@ -250,6 +266,9 @@ module ingress_tb;
       load_beats.push_back(load_data);
       load_frames.push_back(load_frame_out);
       last_load_cycle = cycle;
+      if (loads_stopped) begin
+        fail("load beat after the disable");
+      end
     end
     if (rst_n && descriptor_error) descriptor_errors++;
     if (rst_n && length_error) length_errors++;
@@ -343,17 +362,18 @@ module ingress_tb;
   endtask
 
   // wait until every beat is taken and every record seen, then compare the error counts
-  task automatic settle(input string name);
+  task automatic settle(input string name, input int limit = 200000);
     int timeout;
     timeout = 0;
-    while ((beats.size() != 0 || expected_records.size() != 0) && timeout < 200000) begin
+    while ((beats.size() > held_beats || expected_records.size() != 0) && timeout < limit) begin
       @(negedge clk);
       timeout++;
     end
     repeat (40) @(negedge clk);
-    if (beats.size() != 0 || expected_records.size() != 0) begin
-      fail($sformatf("%s: %0d beats and %0d records left", name, beats.size(), expected_records.size()));
+    if (beats.size() > held_beats || expected_records.size() != 0) begin
+      fail($sformatf("%s: %0d beats and %0d records left", name, beats.size() - held_beats, expected_records.size()));
       beats.delete();
+      held_beats = 0;
       expected_records.delete();
     end
     if (descriptor_errors != expected_descriptor_errors || length_errors != expected_length_errors) begin
@@ -369,6 +389,98 @@ module ingress_tb;
     config_snapshot.streams[stream].enable = enable;
     config_snapshot.streams[stream].cell_shift = 3'(shift);
     config_snapshot.streams[stream].ports = 2'(ports);
+  endtask
+
+  // stop the deframer once the first beats of this packet, its descriptor included, are sent
+  task automatic send_and_stop(input packet_t p, input int sent);
+    int queued;
+    queued = beats.size();
+    send(p);
+    held_beats = beats.size() - queued - sent;
+  endtask
+
+  // packets of a window from (stream, part) on, which leave no record
+  task automatic send_rest(input int stream, input int part, input int symbol, input int numerology);
+    for (int s = stream; s < STREAMS; s++) begin
+      for (int q = (s == stream) ? part : 0; q <= numerology + 1; q++) begin
+        send(make_packet(s, q, symbol, 0, numerology));
+      end
+    end
+  endtask
+
+  task automatic wait_beats(input string name, input int left);
+    int timeout;
+    timeout = 0;
+    while (beats.size() > left && timeout < 3000) begin
+      @(negedge clk);
+      timeout++;
+    end
+    if (beats.size() > left) begin
+      fail($sformatf("%s: deframer stalled with %0d beats left", name, beats.size()));
+    end
+  endtask
+
+  // The ingress sees the disable at the next edge, so a load beat taken up to the edge
+  // before is still allowed through the registered load port.
+  task automatic disable_engine();
+    config_snapshot.engine_enable = 1'b0;
+    @(negedge clk);
+    loads_stopped = 1'b1;
+  endtask
+
+  task automatic enable_engine();
+    loads_stopped = 1'b0;
+    config_snapshot.engine_enable = 1'b1;
+  endtask
+
+  task automatic check_stopped(input string name);
+    settle(name, 3000);
+    if (!ingress_idle) begin
+      fail($sformatf("%s: not idle after the disable", name));
+    end
+  endtask
+
+  // the rest of the packet, dropped while disabled
+  task automatic release_input(input string name);
+    held_beats = 0;
+    settle($sformatf("%s, rest of the packet", name), 3000);
+    if (!ingress_idle || load_words.size() != 0) begin
+      fail($sformatf("%s: idle %0b and %0d load beats after the rest of the packet", name, ingress_idle, load_words.size()));
+    end
+  endtask
+
+  string failed_scenarios [$];
+
+  task automatic begin_scenario();
+    scenario_errors = errors;
+  endtask
+
+  // A failed scenario can leave the ingress in any state, so it is reset to keep the
+  // next scenario's result its own.
+  task automatic end_scenario(input string name);
+    if (errors == scenario_errors) begin
+      return;
+    end
+    failed_scenarios.push_back(name);
+    $display("%0d: %s failed with %0d errors, ingress reset", cycle, name, errors - scenario_errors);
+    rst_n = 1'b0;
+    held_beats = 0;
+    loads_stopped = 1'b0;
+    config_snapshot.engine_enable = 1'b1;
+    repeat (4) @(negedge clk);
+    beats.delete();
+    expected_records.delete();
+    grants.delete();
+    load_words.delete();
+    load_beats.delete();
+    load_frames.delete();
+    record_visible_cycle = -1;
+    descriptor_errors = expected_descriptor_errors;
+    length_errors = expected_length_errors;
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    beats.push_back({1'b1, 256'h0});
+    settle($sformatf("%s, reset", name), 3000);
   endtask
 
   packet_t p;
@@ -623,6 +735,218 @@ module ingress_tb;
     send(make_packet(6, PART_NR1, 4, 0, 0));
     window(3, 0, 1);
     settle("enabled again");
+
+    // disable while stream 1's first NR part is loaded, 40 beats in with the deframer stopped
+    begin_scenario();
+    group(0, 5, 0, 1);
+    send(make_packet(1, PART_LTE, 5, 0, 1));
+    expect_record(1, PART_LTE, 1'b0, 1'b1, 1'b0, 5);
+    send_and_stop(make_packet(1, PART_NR1, 5, 0, 1), 41);
+    settle("load cut, up to the stop", 20000);
+    if (load_words.size() != 40) begin
+      fail($sformatf("load cut: %0d load beats before the disable", load_words.size()));
+    end
+    disable_engine();
+    expect_record(1, PART_NR1, 1'b1, 1'b1, 1'b0, 5);
+    expect_record(1, PART_NR2, 1'b1, 1'b0, 1'b1, 5);
+    check_stopped("load cut");
+    release_input("load cut");
+    enable_engine();
+    send_rest(1, PART_NR2, 5, 1);
+    window(6, 0, 1);
+    settle("load cut, enabled again", 20000);
+    end_scenario("load cut");
+
+    // disable 100 beats into stream 4's LTE load while the deframer goes on sending
+    begin_scenario();
+    for (int s = 0; s < 4; s++) begin
+      group(s, 7, 0, 0);
+    end
+    send(make_packet(4, PART_LTE, 7, 0, 0));
+    send_rest(4, PART_NR1, 7, 0);
+    wait_beats("load cut, deframer running", 7 * 257 + 157);
+    disable_engine();
+    expect_record(4, PART_LTE, 1'b1, 1'b1, 1'b0, 7);
+    expect_record(4, PART_NR1, 1'b1, 1'b0, 1'b1, 7);
+    settle("load cut, deframer running", 20000);
+    if (!ingress_idle) begin
+      fail("load cut, deframer running: not idle after the disable");
+    end
+    enable_engine();
+    send_rest(0, PART_LTE, 8, 0);
+    window(9);
+    settle("load cut, deframer running, enabled again", 20000);
+    end_scenario("load cut, deframer running");
+
+    // disable inside a mismatched part of an open 30 kHz group
+    begin_scenario();
+    for (int s = 0; s < 2; s++) begin
+      group(s, 8, 0, 1);
+    end
+    send(make_packet(2, PART_LTE, 8, 0, 1));
+    expect_record(2, PART_LTE, 1'b0, 1'b1, 1'b0, 8);
+    send_and_stop(make_packet(2, PART_NR1, 9, 0, 1), 41);
+    expect_record(2, PART_NR1, 1'b1, 1'b0, 1'b0, 8);
+    expected_descriptor_errors++;
+    settle("mismatched part, up to the stop", 20000);
+    disable_engine();
+    expect_record(2, PART_NR2, 1'b1, 1'b0, 1'b1, 8);
+    check_stopped("mismatched part");
+    release_input("mismatched part");
+    enable_engine();
+    send_rest(2, PART_NR2, 8, 1);
+    window(9, 0, 1);
+    settle("mismatched part, enabled again", 20000);
+    end_scenario("mismatched part");
+
+    // disable inside a disabled stream's part, enabled again before the deframer goes on
+    begin_scenario();
+    set_stream(3, 1'b0, 0, 0);
+    for (int s = 0; s < 3; s++) begin
+      group(s, 10, 0, 0);
+    end
+    send_and_stop(make_packet(3, PART_LTE, 10, 0, 0), 60);
+    settle("disabled stream's part, up to the stop", 20000);
+    disable_engine();
+    check_stopped("disabled stream's part");
+    set_stream(3, 1'b1, 3, 3);
+    enable_engine();
+    repeat (4) @(negedge clk);
+
+    // rest of the LTE packet, dropped up to its tlast
+    held_beats = 0;
+    send_rest(3, PART_NR1, 10, 0);
+    window(11);
+    settle("disabled stream's part, enabled again", 20000);
+    end_scenario("disabled stream's part");
+
+    // disable inside an absent LTE part sent with elements: no length error
+    begin_scenario();
+    for (int s = 0; s < 6; s++) begin
+      group(s, 12, 0, 0);
+    end
+    p = make_packet(6, PART_LTE, 12, 0, 0);
+    p.absent = 1'b1;
+    p.elements = 100;
+    send_and_stop(p, 30);
+    expect_record(6, PART_LTE, 1'b1, 1'b0, 1'b0, 12);
+    settle("absent part, up to the stop", 20000);
+    disable_engine();
+    expect_record(6, PART_NR1, 1'b1, 1'b0, 1'b1, 12);
+    check_stopped("absent part");
+    release_input("absent part");
+    enable_engine();
+    send_rest(6, PART_NR1, 12, 0);
+    window(13);
+    settle("absent part, enabled again", 20000);
+    end_scenario("absent part");
+
+    // disable 20 beats into the surplus of an overlong LTE packet
+    begin_scenario();
+    group(0, 0, 0, 0);
+    p = make_packet(1, PART_LTE, 0, 0, 0);
+    p.elements = 300;
+    send_and_stop(p, 1 + 256 + 20);
+    expect_record(1, PART_LTE, 1'b1, 1'b1, 1'b0, 0);
+    expected_length_errors++;
+    settle("overrun surplus, up to the stop", 20000);
+    disable_engine();
+    expect_record(1, PART_NR1, 1'b1, 1'b0, 1'b1, 0);
+    check_stopped("overrun surplus");
+    release_input("overrun surplus");
+    enable_engine();
+    send_rest(1, PART_NR1, 0, 0);
+    window(1);
+    settle("overrun surplus, enabled again", 20000);
+    end_scenario("overrun surplus");
+
+    // disable inside a malformed NR packet of an open group
+    begin_scenario();
+    for (int s = 0; s < 4; s++) begin
+      group(s, 2, 0, 0);
+    end
+    send(make_packet(4, PART_LTE, 2, 0, 0));
+    expect_record(4, PART_LTE, 1'b0, 1'b1, 1'b0, 2);
+    p = make_packet(4, PART_NR1, 2, 0, 0);
+    p.reserved[100] = 1'b1;
+    send_and_stop(p, 50);
+    expected_descriptor_errors++;
+    settle("malformed packet, up to the stop", 20000);
+    disable_engine();
+    expect_record(4, PART_NR1, 1'b1, 1'b0, 1'b1, 2);
+    check_stopped("malformed packet");
+    release_input("malformed packet");
+    enable_engine();
+    send_rest(5, PART_LTE, 2, 0);
+    window(3);
+    settle("malformed packet, enabled again", 20000);
+    end_scenario("malformed packet");
+
+    // disable inside a repeated NR packet of an open 30 kHz group
+    begin_scenario();
+    for (int s = 0; s < 5; s++) begin
+      group(s, 4, 0, 1);
+    end
+    send(make_packet(5, PART_LTE, 4, 0, 1));
+    expect_record(5, PART_LTE, 1'b0, 1'b1, 1'b0, 4);
+    send(make_packet(5, PART_NR1, 4, 0, 1));
+    expect_record(5, PART_NR1, 1'b0, 1'b1, 1'b0, 4);
+    send_and_stop(make_packet(5, PART_NR1, 4, 0, 1), 50);
+    expected_descriptor_errors++;
+    settle("repeated packet in a group, up to the stop", 20000);
+    disable_engine();
+    expect_record(5, PART_NR2, 1'b1, 1'b0, 1'b1, 4);
+    check_stopped("repeated packet in a group");
+    release_input("repeated packet in a group");
+    enable_engine();
+    send_rest(5, PART_NR2, 4, 1);
+    window(5, 0, 1);
+    settle("repeated packet in a group, enabled again", 20000);
+    end_scenario("repeated packet in a group");
+
+    // disable while a packet is skipped before the window start: idle at once, no record
+    begin_scenario();
+    disable_engine();
+    check_stopped("before the window start, first disable");
+    enable_engine();
+    repeat (4) @(negedge clk);
+    send(make_packet(6, PART_NR1, 6, 0, 0));
+    send_and_stop(make_packet(7, PART_LTE, 6, 0, 0), 60);
+    settle("before the window start, up to the stop", 20000);
+    disable_engine();
+    check_stopped("before the window start");
+    release_input("before the window start");
+    enable_engine();
+    send_rest(7, PART_NR1, 6, 0);
+    window(7);
+    settle("before the window start, enabled again", 20000);
+    end_scenario("before the window start");
+
+    // disable in the surplus of a group's last part: the group is complete, so no record
+    begin_scenario();
+    for (int s = 0; s < 2; s++) begin
+      group(s, 8, 0, 0);
+    end
+    send(make_packet(2, PART_LTE, 8, 0, 0));
+    expect_record(2, PART_LTE, 1'b0, 1'b1, 1'b0, 8);
+    p = make_packet(2, PART_NR1, 8, 0, 0);
+    p.elements = 300;
+    send_and_stop(p, 1 + 256 + 20);
+    expect_record(2, PART_NR1, 1'b1, 1'b1, 1'b1, 8);
+    expected_length_errors++;
+    settle("surplus of a last part, up to the stop", 20000);
+    disable_engine();
+    check_stopped("surplus of a last part");
+    release_input("surplus of a last part");
+    enable_engine();
+    send_rest(3, PART_LTE, 8, 0);
+    window(9);
+    settle("surplus of a last part, enabled again", 20000);
+    end_scenario("surplus of a last part");
+
+    foreach (failed_scenarios[i]) begin
+      $display("failed: %s", failed_scenarios[i]);
+    end
 
     if (errors != 0) begin
       $display("FAIL ingress: %0d errors", errors);

@@ -80,7 +80,9 @@ A register access is a four-phase handshake on ``reg_clk``. The master raises
 all four until ``reg_ack`` is high for one cycle, with ``reg_rdata`` valid in
 that cycle. The master then drops ``reg_req``. The block takes the next access
 only after it has seen ``reg_req`` low for a cycle. A local register acknowledges
-within four cycles of the request, and a twiddle commit within 16.
+within four cycles of the request, and a twiddle commit within 16, counted from
+the first ``reg_clk`` edge that samples ``reg_req`` high to the edge that
+samples ``reg_ack`` high.
 
 While the register port is in reset ``reg_ack`` stays low, and a request waits
 until the reset has ended. A request that is already raised in the first cycle
@@ -123,10 +125,10 @@ Offset   Name               Access  Fields
 0x024    STREAM1 to         RW      as STREAM0, for streams 1 to 7 at 0x024 to 0x03C
  ...     STREAM7
 0x040    TWIDDLE_ADDRESS    RW      7:0 twiddle word to commit next, reset 0
-0x044    TWIDDLE_DATA0      RW      staged twiddle word bits 31:0
-0x048    TWIDDLE_DATA1      RW      staged twiddle word bits 63:32
-0x04C    TWIDDLE_DATA2      RW      staged twiddle word bits 95:64
-0x050    TWIDDLE_DATA3      RW      staged twiddle word bits 127:96
+0x044    TWIDDLE_DATA0      RW      staged twiddle word bits 31:0, reset 0
+0x048    TWIDDLE_DATA1      RW      staged twiddle word bits 63:32, reset 0
+0x04C    TWIDDLE_DATA2      RW      staged twiddle word bits 95:64, reset 0
+0x050    TWIDDLE_DATA3      RW      staged twiddle word bits 127:96, reset 0
 0x054    TWIDDLE_COMMIT     WO      a write commits the staged word; reads 0
 =======  =================  ======  =========================================================
 
@@ -209,15 +211,21 @@ Core reset while a counter reads       Both counters return to zero. The first s
 Register reset while a counter reads   ERRORS reads 0. Once the first status has
 0xFFFF                                 crossed the counter reads 0xFFFF again. That
                                        status sets no bit, and neither do later errors.
-Write to a STREAM register or CONTROL  The register changes at once. The core takes the
-while the engine runs                  new value at its next group boundary, so a
-                                       configuration change never takes effect inside
-                                       a group. A change to ENGINE_ENABLE is also
-                                       taken while the ingress waits between packets.
+Write to a STREAM register or CONTROL  The register changes at once. The core takes a
+while the engine runs                  STREAM value when its next group opens, at that
+                                       group's first descriptor, so a configuration
+                                       change never takes effect inside a group. A
+                                       change to ENGINE_ENABLE is taken as soon as it
+                                       reaches the core, inside a packet too.
 Engine disabled inside a group         The open group is closed with its missing parts
                                        as zero, its burst is sent, the engine drains
-                                       and IDLE rises. Later beats are taken and
-                                       dropped.
+                                       and IDLE rises. A packet in progress is cut:
+                                       its part is zero, and no error is counted.
+                                       The rest of that packet and later beats are
+                                       taken and dropped. Beats that the port has
+                                       taken but the ingress has not yet processed
+                                       when the disable reaches it count as later
+                                       beats.
 Engine enabled                         The ingress drops beats up to the next
                                        s_axis_tlast and starts at the next window.
 DFE backpressure                       The burst pauses with m_axis_tvalid, data and
@@ -233,6 +241,7 @@ Core reset in mid-traffic              Both streams stop at once, and an open bu
                                        DFE's stream receiver. After it, the block
                                        starts at the next full window.
 Register reset in mid-traffic          The core goes on with its last snapshot until
-                                       the reset ends, then takes the reset values at
-                                       its next group boundary and stops.
+                                       the reset ends, then takes the engine enable's
+                                       reset value, 0, at once, closes its open group
+                                       and stops.
 =====================================  ===================================================

@@ -88,7 +88,8 @@ to its ``s_axis_tlast``, counted as a descriptor error and otherwise ignored.
 A packet whose number of element beats differs from its size (256, 128, or 0 for
 an absent part), or whose descriptor beat carries ``s_axis_tlast`` while the part
 is present, is consumed up to its ``s_axis_tlast``. Its part is then taken as
-zero and a length error is counted.
+zero and a length error is counted. The group's burst may leave before that
+packet's last beat once its part is known to be zero.
 
 Group tracking
 --------------
@@ -124,8 +125,8 @@ follow the same positions but produce no transform, burst or error.
 A descriptor counts at most one descriptor error, however many parts it skips
 or groups it closes, and errors count only against enabled streams. A malformed
 descriptor always counts, since its stream field cannot be trusted. Packets
-consumed while the block waits for a window to start count nothing, and neither
-does closing a group on a disable. A packet taken at its position with a wrong
+consumed while the block waits for a window to start count nothing, malformed
+ones included, and neither does closing a group on a disable. A packet taken at its position with a wrong
 length counts a length error, even when its descriptor was also a mismatch.
 
 After a core reset, and whenever the engine is enabled, the ingress drops beats
@@ -137,9 +138,11 @@ it is in.
 Two losses in a row can cost more. If a window is unfinished and the whole
 stream 0 group of the next window is lost as well, every packet of the new
 window up to the expected position is earlier and carries no window start,
-so it is dropped, and the packets after it are taken into the old window, where
-their symbol differs and they count as zero. That window's bursts are then zero
-or missing. The block is back in step at the window after it.
+so it is dropped, and the packets after it are taken into the old window. A
+part that joins a group already open there counts as zero, and a group that
+one of them opens is taken with its data and length, so that window's last
+bursts are zero, missing or carry the next window's data. The block is back in
+step at the window after it.
 
 For example, if stream 3's LTE packet is lost, stream 3's NR descriptor arrives
 while (3, LTE) is expected. It is a later part of the same group, so the block
@@ -548,9 +551,11 @@ delays stay at 0, which is the most the block can ask of a register outside.
 The registers are the only master copy of the configuration. A two-phase
 handshake with two-flop synchronizers and held data copies them into a snapshot
 in the clk domain continuously, and the core takes the latest snapshot at each
-group boundary. The engine enable is also taken while the ingress waits between
-packets, so a disable completes even when the deframer stops inside a group,
-and at once while no group is open, even in the middle of a dropped packet.
+group boundary, when the next group opens at its first descriptor. The engine
+enable is taken as soon as it arrives, inside a packet too. A disable inside a
+packet of an open group takes that packet's part as zero and closes the group,
+and the rest of the packet is dropped, so a disable completes wherever the
+deframer stops.
 Status (idle, core ready and the error counters) crosses back the same way. A
 twiddle commit crosses as a four-phase request with held address and data.
 
@@ -575,9 +580,10 @@ last and dest, so that no pointer drives more than 33 output multiplexers.
 
 A reset of the core domain alone (``rst_n``):
 
-* ``s_axis_tready`` and ``m_axis_tvalid`` fall at the fourth ``clk`` edge after
-  ``rst_n`` falls, when the synchronized reset reaches the logic, and stay low
-  until the reset has ended. An open DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
+* ``s_axis_tready`` and ``m_axis_tvalid`` fall just after the third ``clk`` edge
+  after ``rst_n`` falls, when the synchronized reset reaches the logic, so no
+  beat moves at the fourth edge, where the logic is reset. They stay low until
+  the reset has ended. An open DFE burst ends without ``m_axis_tlast``. The integration rule is that ``rst_n``
   also resets the DFE's stream receiver, so the DFE discards the open burst.
 * The error counters return to zero, and the twiddle table keeps its contents.
 * A register access that needs the core (a twiddle commit) completes with the
@@ -590,9 +596,9 @@ A reset of the register domain alone (``reg_rst_n``):
 
 * ``reg_ack`` stays low while it is asserted, and the core keeps its last
   snapshot.
-* After it, the registers hold their reset values, which the core takes at the
-  next group boundary (or while it waits between packets). The engine enable's
-  reset value is 0, so the engine closes its open group there and stops.
+* After it, the registers hold their reset values. The core takes the stream
+  registers at the next group boundary and the engine enable's reset value, 0,
+  at once, so the engine closes its open group and stops.
 
 Every functional flop is on a scan chain (the spare flops below are the only
 others) and every clock gate has its test enable on

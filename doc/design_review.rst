@@ -973,3 +973,56 @@ Findings of the request's review and of the reading of release 2.0
      - Count the union from sign-off's window clips.
      - checks/drc_windows.py; the 2.0 release record.
      - done: 178 of 392
+
+Release 2.1.1: repairs of 2.1
+=============================
+
+Release 2.1.1 repairs two faults of 2.1 that show at the ports: a disable that
+never completes when the deframer stops inside a packet of an open group, and
+the pass assertions, which fired after a legal core reset shorter than the
+pass pipeline. Row C5 above now covers the stop inside a packet. The reading
+of 2.1's release records gave the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 26 24 8
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - medium
+     - Two commits after 2.1's release commit changed ECO scripts, so a clean
+       checkout of the branch head was not the release's source until a
+       rebuild showed the same final DEF.
+     - Code lands before the record run; the commits after the release commit
+       touch documents and run records only, and the release notes list them.
+     - Release notes, Release 2.1.1.
+     - done
+   * - N2
+     - low
+     - In 2.1's second make, eco/eco.mk and flow/flow.mk both gave rules for
+       the ECO's final database, GDS and picture, so the recipe that ran
+       depended on the include order.
+     - eco/eco.mk is no longer included; one rule builds each view.
+     - make reads the project's files with no warning of an overridden
+       recipe.
+     - done
+   * - N3
+     - low
+     - checks/drc_windows.py, whose window mapping is inferred from sign-off's
+       clips, was not described in the checks notes.
+     - Described in the checks notes, section DRC windows drawn, with the
+       inference stated.
+     - checks/README.rst.
+     - done
+   * - N4
+     - low
+     - 2.1's ECO route started a new branch at the net's nearest pin, not its
+       nearest wire, up to 20.7 um more wire a branch.
+     - Kept open for the next metal-only change; 2.1.1 is routed anew.
+     - README, open points of 2.1.
+     - open

@@ -12,8 +12,9 @@ means that the stage was not reached.
 signoff.csv holds the figures of the last recorded whole sign-off, rows named
 tx_ifft, written by ``signoff run signoff/tx_ifft.toml --record`` (or ``make
 signoff SIGNOFF_FLAGS=--record``). Sign-off's record check holds every later
-whole run to them. The rows of release 1.2's ECO configuration (tx_ifft_eco)
-are in the file at commit c1c8f61.
+whole run to them. The rows are the record run's of commit e7d38eb (release
+2.1.1's layout). The rows of the ECO configurations (tx_ifft_eco) are in the
+file at commit c1c8f61 for release 1.2 and at 98da44e for release 2.1.
 
 .. list-table::
    :header-rows: 1

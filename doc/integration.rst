@@ -13,7 +13,9 @@ the margins and the scan chains.
 Release 2.0 changes the outline, the pins' places and the supply pins; its
 section near the end gives them, and it replaces the earlier figures where they
 differ. Release 2.1 is a metal-only change of 2.0 with the same outline, pins
-and pin order; its section at the end gives what differs for the level above. The rest of these notes was written for releases 1.1 to 1.3. The views
+and pin order; its section gives what differs for the level above. Release
+2.1.1 repairs two faults of 2.1 and is laid out anew with the same outline,
+pins and pin order; its section at the end gives what differs. The rest of these notes was written for releases 1.1 to 1.3. The views
 of those releases were those of release 1.2: the respin layout of release 1.1, built
 by ``make gds`` at commit 9cf120b, with the metal-only ECO of release 1.2 on
 it (eco_layout), which changes what the register port reports. Release 1.2
@@ -737,3 +739,34 @@ handoff-base``. For the level above:
   the same reports): 26 of 26 supply pin shapes joined, the least budget left
   +7.8 ps on a scan input at FF, and the models within 0.32 ps optimistic
   (bound 1 ps) and 0.68 ps pessimistic (bound 10 ps) of the routed block.
+
+Release 2.1.1
+=============
+
+Release 2.1.1 repairs two faults of 2.1 (a disable that hung with the
+deframer stopped inside a packet, and the pass assertions after a short core
+reset) and is laid out anew in 2.0's outline with 2.0's scripts. ``make
+handoff`` writes the views into build/handoff. For the level above:
+
+* The abstract LEF (sha256 f28818f0...) and the pin-order file (752d7217...)
+  are byte-equal to 2.1's and 2.0's, so a level above that has placed and
+  joined 2.1 keeps its floorplan, pin access and supply grid.
+* The scan description is new, since the chains are stitched by location on
+  the new placement: 16 chains on the same scan ports, traced in 887 shift
+  cycles by the own scan check. A level above that stitches the chains must
+  read it again.
+* The netlist, parasitics, timing models, boundary SDCs and GDS are new; the
+  release notes give their checksums. The boundary SDCs' budgets and the
+  minimum output delay are 2.0's, counted from the new tree's mean clock
+  arrival (229.4 ps at SS, 146.2 ps at FF on ``clk``).
+* A disable now completes with the deframer stopped anywhere; the level above
+  sees no change at the ports otherwise. The bench runs with the block's
+  assertions on through core resets of 4 cycles and more.
+* 102 port hold checks read 1 to 8.62 ps apart between the router's two
+  readings, each of a listed cause; ``make check-port-readings`` passes them.
+* ``make check-handoff`` passes on the 2.1.1 views in both modes at SS and FF.
+  ``make integration`` on them gives INTEGRATION PASS in both modes at SS and
+  FF (release run of 32750af): 26 of 26 supply pin shapes joined, the least
+  budget left +7.7 ps on a scan input at FF (deframer inputs +10.4 ps), and
+  the models within 0.30 ps optimistic (bound 1 ps) and 0.71 ps pessimistic
+  (bound 10 ps) of the routed block.

@@ -12,6 +12,163 @@ ASAP7, routed flat with six SRAM macros, of 272.16 x 138.24 um from release
 800 ps (1.25 GHz) from release 1.3 on, 889 ps (1.125 GHz) up to release 1.2,
 at SS, and its register port at 100 MHz.
 
+Release 2.1.1
+=============
+
+Version 2.1.1 is commit 32750af. It is release 2.1's function with two
+repairs, and the RTL, bench and model of 2.1, which stood as patches in eco/,
+are now the sources' own. It is laid out anew in 2.0's outline at 800 ps, by
+2.0's flow and floorplan scripts, unchanged. INFO.REVISION stays 2, and the
+abstract LEF and pin-order file are byte-equal to 2.1's, so it drops in for
+2.1. Release 2.1 stays buildable at 98da44e, where eco/ holds its ECO.
+
+**2.1.1 is released.** On a clean checkout of 32750af, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilds the block from the RTL to GDS and gives
+SIGNOFF PASS on signoff/tx_ifft.toml, and the own checks, ``make handoff``
+and ``make integration`` pass there (release211).
+
+.. image:: ../runs/release211.png
+
+The repairs
+-----------
+
+Both faults show at the ports of 2.1, and the bench holds a check of each in
+its resets and disable runs. repairs_211 gives the cause, fix and runs of
+each.
+
+* **A disable completes when the deframer stops inside a packet.** The
+  ingress took the engine enable only between packets, so a disable with the
+  deframer stopped inside a packet of an open group never completed: STATUS
+  read 0x2 with no end, a commit was refused, and a register reset did not
+  end it. The enable is now taken in every state that waits on the deframer.
+  The packet in progress counts its part as zero, the open group closes with
+  its missing parts as zero and its burst goes out, IDLE and COMMIT_READY
+  rise, and no error is counted. The rest of the packet and every later beat
+  are dropped. A malformed or out-of-order packet inside an open group no
+  longer leaves that group open on a disable. The specification (Clocks,
+  resets and test), the interface rows on a STREAM or CONTROL write and on a
+  disable inside a group, the model and review row C5 state the rule.
+* **No assertion fires on a short core reset.** ``a_write_follows_read`` and
+  ``a_read_before_write`` now require ``rst_n`` high over the whole window
+  from a pass read to its write, so a legal reset of 4 to 8 cycles in the
+  passes no longer stops a simulation with the assertions on. The logic is
+  unchanged by this repair.
+
+The documents also gain eight corrections and closed points, each stating what
+the design already does: the port timing of a core reset (both stream ports
+low just after the third ``clk`` edge), two losses in a row, a malformed
+descriptor while the block waits, the register port's acknowledge count,
+when a STREAM write reaches the next group, the reset of TWIDDLE_DATA0 to 3,
+a burst that may leave before a long packet's last beat, and beats held in
+the port at a disable.
+
+What changed in the build
+-------------------------
+
+* 2.1's patches are folded into rtl/, tb/, model/ and tb/unit (58abcd5), and
+  tb/tx_ifft_runs.svh is the bench with the two new checks. 2.1's ECO left
+  the build and CI there: ``make signoff``, ``make handoff`` and ``make
+  integration`` are the base flow's again.
+* Synthesis covers four more patterns of gate inputs on one net (7847f98):
+  the three that 2.1's patched copy needed, and one that the repaired ingress
+  maps to (AOI221 with A1 and B1 joined).
+* The ingress unit test builds again and holds ten disable cases, and runs
+  in ``make ci`` with the CRS mask and summation unit tests (1896164).
+* The port readings list names this layout's differences (e7d38eb).
+
+Figures
+-------
+
+=============================  ==========================  ==========================
+Figure                         2.1 (ECO on 2.0)            2.1.1
+=============================  ==========================  ==========================
+Setup SS / TT / FF             +33.0 / +149.9 / +197.9 ps  +32.6 / +141.3 / +193.0 ps
+Hold SS / TT / FF              +33.2 / +21.2 / +12.7 ps    +31.6 / +21.8 / +13.7 ps
+Shift setup at SS              +4.119 ns                   +4.222 ns
+Clock skew, port skew          21.9 ps, 13.6 ps            16.1 ps, 9.3 ps
+Static IR drop                 1.105%                      1.184%
+Power at the workload          67.7 mW                     67.7 mW
+Cells, synthesized / routed    60,710 / 70,416             60,772 / 70,928
+Routed utilization             59.45%                      59.54%
+SLVT share, routed             5.89%                       7.95%
+Memory setup scale at SS       2.263                       2.298
+Memory hold check growth, FF   1.671                       1.751
+DRC windows drawn              298 of 392 (30 draws)       206 of 392 (6 draws)
+=============================  ==========================  ==========================
+
+The memory figures of 2.1 are 2.0's layout's, which the ECO kept.
+
+Views
+-----
+
+``make handoff`` writes the views into build/handoff. The abstract LEF
+(f28818f0...) and the pin-order file (752d7217...) are byte-equal to 2.1's
+and 2.0's. The scan description, boundary SDCs, netlist, parasitics, timing
+models and GDS are new, since the block is placed, stitched and routed anew.
+
+The views of the release run:
+
+======================  ================================================================
+View                    sha256
+======================  ================================================================
+tx_ifft.gds             a989b2a1ac5c39831a386520bb4fc5ba71d3a8ba9c3cdcd021754b12df3716a7
+tx_ifft.lef             f28818f016759c72aed017dd3ecf417baec06ca4a29bffd392269eebfa7793f4
+tx_ifft.v               58a1e6d66a2c89dd2d04753169ba4ef8c3c4809675861925418f7ee9e47a617c
+tx_ifft.spef            e2fd0e643225f86322cf8617d14e48d9fe695ad2c97303dcad8832c538454de4
+tx_ifft_func_ss.sdc     e6323137544e088f398736c0fd119f10dcfbfc38fecf64f3019cd670602da23f
+tx_ifft_func_tt.sdc     4d95d763cab415561f4aa56b456ea8783bdf95f790c64114e09a61387643b10b
+tx_ifft_func_ff.sdc     7969d6874b7f20faccd08e39ca6cfa53685f36092c6c799a0f52725c4da7e7c2
+tx_ifft_shift_ss.sdc    5def8a451da94140918be26a9bebd4e110f1c123ada4a5745a5f1c65e0316db4
+tx_ifft_shift_tt.sdc    aeb49f0a3ab7c5df40b027c069c8286d772c3d9da11aa791b6d2139194b984dc
+tx_ifft_shift_ff.sdc    1f2b818479f9ac04ae7dbecafeb94f86e2187f6c8c01401c3bf80e923c8b39fb
+tx_ifft_ss.lib          ed0f2197e85d9af81360bcdd67c25da18b4eb0e8b387c3b1fe53fb02f061e1f6
+tx_ifft_ff.lib          b68fa6cfb029f02945e9706adb41453f972249d7baf4fbdd0b3e53c26fc6e62c
+tx_ifft_shift_ss.lib    26480623aef1d0926cc0a58d614d9cb8c4cee19793739d9f337c2b22516acab0
+tx_ifft_shift_ff.lib    04e924b7503a5470a16f99005223bce57a17135a70b89d108fd380fa81875cf6
+tx_ifft_scan.txt        87e7b83a3faa32386b2f7f6a6fc5f0a3bfbc6c8abdedb6f2b5c39ffa979275aa
+pin_order.txt           752d7217299d76aeba384008de42bf4f031fde60c157a5f523c74290426c0d9a
+======================  ================================================================
+
+Release check
+-------------
+
+release211 has the runs and their excerpts. The record run of a clean
+checkout of e7d38eb gave SIGNOFF PASS and wrote runs/signoff.csv, which
+32750af pins. On a clean checkout of 32750af, ``make gds handoff``, then
+``make signoff SIGNOFF_FLAGS=--release`` and ``make integration`` side by
+side gave SIGNOFF PASS (30 checks; bench 16 of 16 items, faults 20 of 20,
+goals 6 of 6, record 23 of 23), every own check passing with each of its 30
+self-test cases failing as it must, and INTEGRATION PASS: 26 of 26 supply pin
+shapes joined, every budget met in both modes at SS and FF, the least
++7.7 ps on a scan input at FF (deframer inputs +10.4 ps; 2.1: +7.8 and +9.0 ps), and the models within 0.30 ps optimistic (bound 1 ps) and
+0.71 ps pessimistic (bound 10 ps) of the routed block. The final DEF's
+sha256 is b9e844b4... in all three runs and the working tree's trial. CI
+passed on a clean clone of 32750af in 1,802 s.
+
+Open points
+-----------
+
+* Sign-off's mutant draw has a new survivor in the repaired ingress (number
+  100, the disable's branch stuck on for the load's overrun flag), which no
+  bench run catches; the ingress unit test catches the same change.
+* Sign-off's DRC drew 206 of the 392 windows in six draws (the default and
+  seeds 2 to 6), each clean; the other 186 were not drawn.
+* The bench checks the cut group's burst for framing only. That the cut part
+  counts as zero is checked by the model's tests and the ingress unit test's
+  records, not at the ports.
+* Left as they were, since this release repairs two faults and does no other
+  work: the floorplan trials of 2.0 (one seed, one thread count), the flow's
+  own Liberty reading and ``frozen_core`` (Q3, Q4), and the nearest-pin
+  branches of 2.1's ECO route (N4).
+* A commit raised in the access right after ENGINE_ENABLE is written 1 can
+  still be carried out (K9), as in every earlier release.
+
+Commits after 32750af
+---------------------
+
+These change README.md, doc/ and runs/ only: the release notes, README,
+integration notes and the release record with its DRC draws and CI result.
+
 Release 2.1
 ===========
 

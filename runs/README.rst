@@ -371,3 +371,24 @@ file at commit c1c8f61 for release 1.2 and at 98da44e for release 2.1.
      - -
      - -
      - -
+   * - `repairs_211 <repairs_211.rst>`_
+     - 58abcd5 (fold) against 1896164 (repair)
+     - disable inside a packet of an open group and the pass assertions after
+       a short core reset: bench, model, ingress unit test and C5 fault
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `release211 <release211.rst>`_ (release notes, section Release 2.1.1)
+     - record run of e7d38eb, release run of 32750af
+     - 2.1.1, laid out anew in 2.0's outline: SIGNOFF PASS with the release
+       bars, own checks, hand-off and INTEGRATION PASS; six DRC draws, 206 of
+       392 windows
+     - +32.6
+     - 0
+     - +31.6 (FF +13.7)
+     - 0
+     - 0
+     - 21,198 (sign-off's cell and macro area)

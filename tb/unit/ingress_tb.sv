@@ -483,6 +483,24 @@ module ingress_tb;
     settle($sformatf("%s, reset", name), 3000);
   endtask
 
+  // the rest of the interrupted window from (stream, part) on, then a whole window one
+  // symbol on, recorded part by part
+  task automatic finish_window(input string name, input int stream, input int part, input int symbol,
+                               input int numerology);
+    send_rest(stream, part, symbol, numerology);
+    window(symbol + 1, 0, numerology);
+    settle($sformatf("%s, enabled again", name), 20000);
+    end_scenario(name);
+  endtask
+
+  task automatic resume_after_stop(input string name, input int stream, input int part, input int symbol,
+                                   input int numerology);
+    check_stopped(name);
+    release_input(name);
+    enable_engine();
+    finish_window(name, stream, part, symbol, numerology);
+  endtask
+
   packet_t p;
 
   initial begin
@@ -749,13 +767,7 @@ module ingress_tb;
     disable_engine();
     expect_record(1, PART_NR1, 1'b1, 1'b1, 1'b0, 5);
     expect_record(1, PART_NR2, 1'b1, 1'b0, 1'b1, 5);
-    check_stopped("load cut");
-    release_input("load cut");
-    enable_engine();
-    send_rest(1, PART_NR2, 5, 1);
-    window(6, 0, 1);
-    settle("load cut, enabled again", 20000);
-    end_scenario("load cut");
+    resume_after_stop("load cut", 1, PART_NR2, 5, 1);
 
     // disable 100 beats into stream 4's LTE load while the deframer goes on sending
     begin_scenario();
@@ -773,10 +785,7 @@ module ingress_tb;
       fail("load cut, deframer running: not idle after the disable");
     end
     enable_engine();
-    send_rest(0, PART_LTE, 8, 0);
-    window(9);
-    settle("load cut, deframer running, enabled again", 20000);
-    end_scenario("load cut, deframer running");
+    finish_window("load cut, deframer running", 0, PART_LTE, 8, 0);
 
     // disable inside a mismatched part of an open 30 kHz group
     begin_scenario();
@@ -791,13 +800,7 @@ module ingress_tb;
     settle("mismatched part, up to the stop", 20000);
     disable_engine();
     expect_record(2, PART_NR2, 1'b1, 1'b0, 1'b1, 8);
-    check_stopped("mismatched part");
-    release_input("mismatched part");
-    enable_engine();
-    send_rest(2, PART_NR2, 8, 1);
-    window(9, 0, 1);
-    settle("mismatched part, enabled again", 20000);
-    end_scenario("mismatched part");
+    resume_after_stop("mismatched part", 2, PART_NR2, 8, 1);
 
     // disable inside a disabled stream's part, enabled again before the deframer goes on
     begin_scenario();
@@ -815,10 +818,7 @@ module ingress_tb;
 
     // rest of the LTE packet, dropped up to its tlast
     held_beats = 0;
-    send_rest(3, PART_NR1, 10, 0);
-    window(11);
-    settle("disabled stream's part, enabled again", 20000);
-    end_scenario("disabled stream's part");
+    finish_window("disabled stream's part", 3, PART_NR1, 10, 0);
 
     // disable inside an absent LTE part sent with elements: no length error
     begin_scenario();
@@ -833,13 +833,7 @@ module ingress_tb;
     settle("absent part, up to the stop", 20000);
     disable_engine();
     expect_record(6, PART_NR1, 1'b1, 1'b0, 1'b1, 12);
-    check_stopped("absent part");
-    release_input("absent part");
-    enable_engine();
-    send_rest(6, PART_NR1, 12, 0);
-    window(13);
-    settle("absent part, enabled again", 20000);
-    end_scenario("absent part");
+    resume_after_stop("absent part", 6, PART_NR1, 12, 0);
 
     // disable 20 beats into the surplus of an overlong LTE packet
     begin_scenario();
@@ -852,13 +846,7 @@ module ingress_tb;
     settle("overrun surplus, up to the stop", 20000);
     disable_engine();
     expect_record(1, PART_NR1, 1'b1, 1'b0, 1'b1, 0);
-    check_stopped("overrun surplus");
-    release_input("overrun surplus");
-    enable_engine();
-    send_rest(1, PART_NR1, 0, 0);
-    window(1);
-    settle("overrun surplus, enabled again", 20000);
-    end_scenario("overrun surplus");
+    resume_after_stop("overrun surplus", 1, PART_NR1, 0, 0);
 
     // disable inside a malformed NR packet of an open group
     begin_scenario();
@@ -874,13 +862,7 @@ module ingress_tb;
     settle("malformed packet, up to the stop", 20000);
     disable_engine();
     expect_record(4, PART_NR1, 1'b1, 1'b0, 1'b1, 2);
-    check_stopped("malformed packet");
-    release_input("malformed packet");
-    enable_engine();
-    send_rest(5, PART_LTE, 2, 0);
-    window(3);
-    settle("malformed packet, enabled again", 20000);
-    end_scenario("malformed packet");
+    resume_after_stop("malformed packet", 5, PART_LTE, 2, 0);
 
     // disable inside a repeated NR packet of an open 30 kHz group
     begin_scenario();
@@ -896,13 +878,7 @@ module ingress_tb;
     settle("repeated packet in a group, up to the stop", 20000);
     disable_engine();
     expect_record(5, PART_NR2, 1'b1, 1'b0, 1'b1, 4);
-    check_stopped("repeated packet in a group");
-    release_input("repeated packet in a group");
-    enable_engine();
-    send_rest(5, PART_NR2, 4, 1);
-    window(5, 0, 1);
-    settle("repeated packet in a group, enabled again", 20000);
-    end_scenario("repeated packet in a group");
+    resume_after_stop("repeated packet in a group", 5, PART_NR2, 4, 1);
 
     // disable while a packet is skipped before the window start: idle at once, no record
     begin_scenario();
@@ -914,13 +890,7 @@ module ingress_tb;
     send_and_stop(make_packet(7, PART_LTE, 6, 0, 0), 60);
     settle("before the window start, up to the stop", 20000);
     disable_engine();
-    check_stopped("before the window start");
-    release_input("before the window start");
-    enable_engine();
-    send_rest(7, PART_NR1, 6, 0);
-    window(7);
-    settle("before the window start, enabled again", 20000);
-    end_scenario("before the window start");
+    resume_after_stop("before the window start", 7, PART_NR1, 6, 0);
 
     // disable in the surplus of a group's last part: the group is complete, so no record
     begin_scenario();
@@ -936,13 +906,7 @@ module ingress_tb;
     expected_length_errors++;
     settle("surplus of a last part, up to the stop", 20000);
     disable_engine();
-    check_stopped("surplus of a last part");
-    release_input("surplus of a last part");
-    enable_engine();
-    send_rest(3, PART_LTE, 8, 0);
-    window(9);
-    settle("surplus of a last part, enabled again", 20000);
-    end_scenario("surplus of a last part");
+    resume_after_stop("surplus of a last part", 3, PART_LTE, 8, 0);
 
     foreach (failed_scenarios[i]) begin
       $display("failed: %s", failed_scenarios[i]);

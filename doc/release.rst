@@ -166,8 +166,12 @@ Open points
 Commits after 32750af
 ---------------------
 
-These change README.md, doc/ and runs/ only: the release notes, README,
+These change README.md, doc/ and runs/: the release notes, README,
 integration notes and the release record with its DRC draws and CI result.
+One more changes tb/unit/ingress_tb.sv, which is outside the layout and
+sign-off: its ten disable cases share one resume step in place of seven lines
+written out in each, and the unit test gives the same records, errors and
+failures on the earlier RTL as before.
 
 Release 2.1
 ===========

@@ -36,7 +36,9 @@ SIGNOFF_FLAGS=--release` to **SIGNOFF PASS** (30 checks, the 20 planted
 faults and the record among them), with the project's own checks passing;
 `make handoff` and `make integration` passed there too (**INTEGRATION PASS**). CI
 (`.ci/run`, empty HOME) passed on a clean clone of 32750af in 1,802 s. The
-commits after 32750af change README.md, doc/ and runs/ only.
+commits after 32750af change README.md, doc/ and runs/, but for one that
+shares a step between the ingress unit test's disable cases (tb/unit, outside
+the layout and sign-off), with the same results.
 
 Each release is built by `make signoff`, `make handoff` and `make
 integration` at its commit:
